@@ -1,0 +1,614 @@
+Hibonite-ISE plan
+=================
+
+Hibonite-ISE measures uplink interference for the eight cells of a 5G NR
+baseband SoC. Each cell has up to three 100 MHz carriers of 273 PRBs and 16
+receive streams. The channel estimator hands every cell's empty REs and DMRS
+residuals to one slice (``ise_slice``), which keeps per-PRB power averages,
+a narrowband persistence count and a decaying power histogram, and fits the
+power slope of each carrier over a slot. The top level (``ise_top``) holds
+eight slices, the RE ingress registers, a collector that flags site-wide
+ducting and merges narrowband hits across cells, a 128-bit AXI4-Stream
+report port, an AXI4-Lite register file, clocking, resets and test access.
+
+The slice is hardened once and placed eight times. The kit is ASAP7 and the
+core clock is 1.475 GHz (677.9 ps). Ports, registers and word formats are in
+the Hibonite-ISE interface note, which this plan does not repeat.
+
+Sizes
+-----
+
+The sizing parameter is ``LANES`` in the package ``ise_pkg``. It is never
+overridden at instantiation. A slice takes one RE per lane per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Full-load RE rate of a cell
+     - 3 x 273 x 12 x 16 x 14 x 2000 = 4.40 G RE/s
+     - three carriers, 16 streams, 14 symbols, 2000 slots a second
+   * - Lanes needed
+     - 4.40 / 1.475 = 2.98, so 3
+     -
+   * - Slice rate with 4 lanes
+     - 5.90 G RE/s
+     -
+   * - PRB records
+     - 3 x 273 = 819, in 4 banks of 256
+     - record r = 273 x carrier + PRB, bank r mod 4, address r div 4
+   * - Macros a slice
+     - 4 x fakeram_256x64 and 4 x fakeram_256x128
+     - 702.2 and 1404.5 um2
+
+The planned size of a slice is 37,000 cells and of the top 25,000 cells.
+``LANES`` is set from the first synthesis, between 3 and 6, to the value
+whose slice comes nearest 37,000 cells.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 677.9 ps
+     - port, through the test-clock mux ``u_core_clk_mux``
+   * - ``cfg_clk``
+     - 1355.8 ps
+     - divider ``u_cfg_div`` on the core tree, then ``u_cfg_clk_mux``
+   * - ``axil_clk``
+     - 1355.8 ps
+     - output port, the forwarded ``cfg_clk``
+   * - ``tck``
+     - 20 ns
+     - port, asynchronous to the others
+
+``cfg_clk`` is synchronous to ``core_clk`` and rises on every other core
+edge, so paths between them are timed as ordinary single-cycle paths on the
+core clock. The AXI4-Lite master takes its clock from ``axil_clk``, so the
+AXI4-Lite budgets count from that pin. ``tck`` is asynchronous, and every
+signal between ``tck`` and the core or configuration domain passes a
+synchronizer (``ise_sync``).
+
+The divider is a toggle flop that runs in every reset state, so that
+``axil_clk`` has edges while both resets are asserted and the SoC can release
+``axil_aresetn`` through its own synchronizer on ``axil_clk``. It has no
+reset. It is cleared for one core cycle when both resets become asserted
+together, which gives simulation a known phase; in silicon either phase at
+power-up is legal, because both are timed.
+
+The static pin ``test_mode`` selects TCK for the core tree at the root
+(``u_core_clk_mux``) and for the configuration tree after the divider
+(``u_cfg_clk_mux``). The TAP runs on TCK in every mode.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Purpose
+   * - ``func``
+     - core_clk, cfg_clk, tck
+     - test_mode 0, scan_en 0, BIST select 0
+     - normal operation
+   * - ``shift``
+     - tck on every tree
+     - test_mode 1, scan_en 1
+     - scan load and unload at 50 MHz
+   * - ``capture``
+     - tck on every tree
+     - test_mode 1
+     - stuck-at capture, scan_en timed as data
+   * - ``mbist``
+     - core_clk, cfg_clk, tck
+     - test_mode 0, scan_en 0, BIST select 1
+     - memory BIST at core speed
+
+The BIST select is the register ``bist_select`` in ``ise_mbist`` of each
+slice, so its case analysis sits on that register's output pin. In the shift
+and capture modes the slice port ``core_clk`` carries the clock ``tck``.
+
+Slice
+-----
+
+A slice contains, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_ingress``
+     - ``ise_ingress``
+     - port register slice, drop filter, dispatch of streams to the lanes
+   * - ``u_lane0`` to ``u_lane{LANES-1}``
+     - ``ise_power_lane``
+     - I squared plus Q squared, sum over the 12 REs of a stream, log code
+   * - ``u_pool``
+     - ``ise_pool``
+     - pools the stream codes of one PRB and RE type into one record update
+   * - ``u_bank0`` to ``u_bank3``
+     - ``ise_bank``
+     - record read, update and write back, with forwarding
+   * - ``u_profiler``
+     - ``ise_slot_profiler``
+     - per-carrier mean power per symbol, least-squares slope over the slot
+   * - ``u_dump``
+     - ``ise_dump``
+     - reads records in order on request and streams them out
+   * - ``u_events``
+     - ``ise_events``
+     - event queue and port
+   * - ``u_ctl``
+     - ``ise_slice_ctl``
+     - control bus decode, configuration registers, counters
+   * - ``u_mbist``
+     - ``ise_mbist``
+     - March C- on all eight macros at core speed
+
+Each bank holds ``u_ram64`` (``ise_sram_256x64``) and ``u_ram128``
+(``ise_sram_256x128``), and each wrapper holds the kit macro ``u_macro``.
+``ise_clock_gate`` and ``ise_sync`` are the other wrappers. Only wrappers
+instantiate kit cells or macros.
+
+Ingress and lanes
+~~~~~~~~~~~~~~~~~
+
+The port register slice holds two beats. Beats that are dropped (interface
+note, section RE input) leave it and go no further. The others are paired
+into streams in arrival order within each PRB, and each stream goes whole
+to one lane. Lanes take streams in turn (lane 0, 1, ... ``LANES``-1, 0, ...)
+from the first stream after reset on. Each lane has a buffer of two beats
+and takes one RE a cycle, so a stream occupies its lane for 12 cycles. A
+lane starts a stream when its first beat is in the buffer. If the second
+beat is late the lane waits, and a lane never runs ahead of the input. The
+second beat of the next stream for that lane can enter as soon as the first
+beat of the current stream has been read. With the input always valid the
+lanes are busy in every cycle, so the slice takes ``LANES`` REs a cycle.
+
+Streams start in strictly increasing cycles and take the same number of
+cycles in every lane, so their codes reach the pool in stream order, at
+most one a cycle.
+
+For each RE the lane forms ``I*I + Q*Q`` (unsigned, 31 bits) and adds the 12
+values of the stream into a 35-bit sum ``P``. The log code of ``P`` is
+
+- 0 when ``P`` is 0,
+- otherwise ``(e * 1541 + L[m] + 32) >> 6``, where ``e`` is the position of
+  the leading one of ``P`` (0 to 34), ``m`` is the six bits that follow it
+  (zero where they fall below bit 0), and
+  ``L[m] = round(64 * 80 * log10(2) * log2(1 + m/64))``.
+
+The code is in steps of 0.125 dB (one code is ``80 * log10`` of the power),
+and the largest possible code is 833, so codes are 10 bits. The table ``L``
+has 64 entries from 0 to 1524; the RTL holds it as constants and the
+reference model computes it from the formula.
+
+Pooling
+~~~~~~~
+
+The pool adds the stream codes of a PRB (14 bits) and, at the stream that
+carries ``re_last``, issues one record update with the pooled code
+``min(1023, sum >> STREAMS_LOG2)``, the record index, the RE type, the
+carrier and the symbol. Updates go to bank ``r mod 4`` at address
+``r div 4``. Every type 0 update also goes to the slot profiler. The pool
+holds an update until its bank and the profiler can take it, and the lanes
+and the ingress then stall behind it. This happens only for updates that
+come a cycle apart to one bank while its write buffer is full, and when
+the profiler's queue is full.
+
+Record formats
+~~~~~~~~~~~~~~
+
+.. list-table:: Average record (256x64)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [11:0]
+     - ``fast_power``, fast average of empty-RE power
+     - code with 2 fraction bits
+   * - [23:12]
+     - ``fast_residual``, fast average of DMRS residual
+     - code with 2 fraction bits
+   * - [39:24]
+     - ``slow_power``
+     - code with 6 fraction bits
+   * - [55:40]
+     - ``slow_residual``
+     - code with 6 fraction bits
+   * - [63:56]
+     - ``persistence``
+     - count 0 to 255
+
+The histogram record (256x128) holds sixteen 8-bit bins, bin i in bits
+[8i+7:8i].
+
+Record update
+~~~~~~~~~~~~~
+
+An update of type ``t`` with pooled code ``x`` starts from the newest value
+of its record (section Bank pipeline). Each average ``A`` with ``f`` fraction
+bits and shift ``k`` (``K_FAST`` for the fast averages, ``K_SLOW`` for the
+slow ones) becomes, with ``X = x << f`` and ``d = X - A``:
+
+- ``X`` when ``A`` is 0 (a record that was never updated since the sweep takes
+  its first value directly) or when ``k`` is 0,
+- otherwise ``A + ((d + 2**(k-1)) >> k)``, with an arithmetic shift.
+
+The result always lies between ``A`` and ``X``, so it needs no saturation.
+The update stops moving when ``-2**(k-1) <= d < 2**(k-1)``, so an average
+settles within ``2**(k-1-f)`` codes of a constant input. Half a decibel is
+4 codes, so the fast averages hold 0.5 dB for ``K_FAST`` up to 5 (time
+constant 32 updates) and the slow averages for ``K_SLOW`` up to 9 (512
+updates). Larger shifts are applied as written, with a settling error of up
+to ``2**(k-3-f)`` dB.
+
+A type 0 update changes ``fast_power``, ``slow_power``, ``persistence`` and
+the histogram. A type 1 update changes ``fast_residual`` and
+``slow_residual`` alone.
+
+Persistence compares the averages of the record before the update. If
+``fast_power >> 2`` exceeds ``(slow_power >> 6) + NB_MARGIN`` the count
+rises by one and saturates at 255, otherwise it returns to 0. A narrowband
+hit is raised when the new count equals ``NB_PERSIST`` and the old one did
+not (so ``NB_PERSIST`` of 0 never raises one). The hit event carries the
+integer part of the new ``fast_power`` and the new count.
+
+The histogram first decays every bin to ``b - (b >> HIST_DECAY)``
+(``HIST_DECAY`` of 0 means no decay), then adds ``HIST_INC`` to the bin
+``clamp((x - HIST_BASE) >> HIST_STEP, 0, 15)`` (0 where ``x`` is below
+``HIST_BASE``), saturating at 255.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Action
+   * - U0
+     - request accepted, read of both macros issued
+   * - U1
+     - read data captured in flops beside the macro pins; address compares, decoded configuration and the shifted input registered
+   * - U2
+     - forwarding select, record update, result registered in ``u2``
+   * - U3
+     - ``u2`` written to both macros, or into the write buffer
+
+The macros are single port, so a cycle either reads or writes. Reads win:
+when U0 reads, the result in ``u2`` goes to the one-entry write buffer, and
+the buffer writes in the next cycle without a read. When the buffer is full
+and ``u2`` holds a result, the buffer writes, the result takes its place,
+and U0 accepts no request in that cycle. Each macro write also loads
+``last_write``, which holds the address and data of the write made in the
+cycle before.
+
+A request in U2 at cycle c read its macros at cycle c-2, which shows every
+write made up to cycle c-3. A write at c-2 is impossible, since that cycle
+read. The newest value of the record at cycle c is therefore the first of:
+
+1. ``u2``, the result of the request one cycle ahead, if it is for the same record,
+2. the write buffer, if it holds the same record,
+3. ``last_write``, if the write made at c-1 was for the same record,
+4. the macro data captured in U1.
+
+This covers every spacing. At one cycle the result is in ``u2``. At two, the
+earlier result was written at c-1 (``last_write``) or buffered. At three, it
+was buffered at c-2 and either waits in the buffer or was written at c-1.
+From four on it was written by c-3 at the latest, except when it waited in
+the buffer, which source 2 covers. When the buffer and ``last_write`` hold
+the same record, the buffer is the newer. The compares are made in U1
+against the state that ``u2``, the buffer and ``last_write`` will have at
+the next edge, and registered, so that the loop from ``u2`` through the
+select and the update back to ``u2`` holds no address compare, no SRAM delay
+and no configuration decode.
+
+Dump reads use the same pipeline as updates, in cycles when U0 has no
+update, and take the forwarded value in U2 without writing it back. A dump
+read therefore sees every update that entered U0 before it and none after.
+
+After every core reset each bank writes zeros to all 256 entries of both
+macros, all banks together, in the 256 cycles after the reset ends.
+``re_ready``, dump reads and memory BIST wait for the sweep. Control
+accesses are served during it.
+
+Slot profiler
+~~~~~~~~~~~~~
+
+The profiler takes the type 0 updates through a four-entry queue. For each
+carrier it keeps the open symbol with the sum (22 bits) and count (12 bits)
+of its pooled codes, both saturating, and the slot sums ``N`` (symbols
+closed), ``Sx``, ``Sxx``, ``Sy`` and ``Sxy``.
+
+- An update for the open symbol adds to its sum and count.
+- An update for another symbol closes the open one: its mean
+  ``m = floor(sum / count)`` is added as ``N += 1``, ``Sx += s``,
+  ``Sxx += s*s``, ``Sy += m``, ``Sxy += s*m``. If the new symbol is lower
+  than the closed one, the slot closes too. The update then opens its own
+  symbol.
+- A slot closes with a slope event when ``N`` is at least 2:
+  slope ``= trunc(256 * (N*Sxy - Sx*Sy) / (N*Sxx - Sx*Sx))`` (rounded toward
+  zero, saturated to 16 bits signed), mean ``= floor(Sy / N)``, symbols used
+  ``N``. With ``N`` below 2 it closes without an event. Either way the slot
+  sums return to zero.
+- A write of ``PROFILE`` closes the open symbol and the slot of every
+  carrier, in carrier order.
+
+The divisions are serial and take up to 40 cycles, so the queue fills only
+when symbols change faster than that.
+
+Events, dump and control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Narrowband hits come from the banks and slope events from the profiler.
+Both enter an eight-entry queue, a hit first when both come in one cycle.
+
+A dump reads records 0 to 818 in order, through the bank pipelines, and
+keeps at most four records in its buffer so that ``dump_ready`` can stop it
+at any word.
+
+The control unit answers each request three cycles after it arrives and
+holds the cell registers. A clear-on-read counter that counts in the same
+cycle as it is read keeps that count.
+
+Memory BIST
+~~~~~~~~~~~
+
+On a rising edge of ``mbist_start``, ``ise_mbist`` waits for the banks to be
+idle, sets ``bist_select``, which switches every macro's inputs to the BIST
+engine inside the SRAM wrappers, and runs March C- on all eight macros at
+once: up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0.
+The data backgrounds are all zeros and all ones. A read is compared in the
+cycle after it. The run takes 2,560 operations. The array is zero at the end,
+which leaves every record as after the sweep.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_re_slice0`` to ``u_re_slice7``
+     - ``ise_reg_slice``
+     - two-entry register slice of cell k's RE port, at the west edge
+   * - ``u_slice0`` to ``u_slice7``
+     - ``ise_slice``
+     - the cells, written out
+   * - ``u_hub0`` to ``u_hub3``
+     - ``ise_hub``
+     - column hubs in the spine
+   * - ``u_collector``
+     - ``ise_collector``
+     - ducting detector and narrowband merge table
+   * - ``u_report``
+     - ``ise_report``
+     - report formatter, arbiter and port register slice
+   * - ``u_regs``
+     - ``ise_axil_regs``
+     - AXI4-Lite register slices and register file on ``cfg_clk``
+   * - ``u_bridge``
+     - ``ise_ctl_bridge``
+     - control bridge on ``core_clk``
+   * - ``u_core_clk_mux``, ``u_cfg_clk_mux``
+     - ``ise_clock_mux``
+     - test-clock muxes (kit cells behind a wrapper)
+   * - ``u_cfg_div``
+     - ``ise_clock_div``
+     - divide by two, with a kit buffer on its output where the generated clock is defined
+   * - ``u_reset``
+     - ``ise_reset_sync``
+     - synchronizers of the three resets and the reset distribution
+   * - ``u_tap``
+     - ``ise_tap``
+     - IEEE 1149.1 TAP with the BIST data registers and their synchronizers
+
+RE ingress
+~~~~~~~~~~
+
+Each cell's RE port enters a two-entry register slice at the west edge. Its
+outputs drive the slice's port directly, a full cycle along the spine of up
+to 450 um, and the slice's ``re_ready`` returns the same way. With both ends
+registered the path holds no logic, so the cycle is wire and repeaters.
+
+Column hubs
+~~~~~~~~~~~
+
+Hub c serves ``u_slice{c}`` (south row) and ``u_slice{c+4}`` (north row).
+Dump and event words run east from hub to hub through a register in each
+hub, and the hub merges its two slices' words into the stream from the west.
+Dump words are taken a record (two words) at a time, and the hub writes the
+cell number into bits [122:120] of word 0. Event words are taken one at a
+time with the cell number beside them. Each hub serves its three inputs in
+turn. The control bus runs west from the bridge through a register in each
+hub, which raises ``ctl_valid`` only at the addressed slice. Answers return
+east, ORed in each hub, since only one request is in flight.
+
+Collector
+~~~~~~~~~
+
+The ducting detector keeps a cell mask for each carrier. A slope event from
+cell k sets bit k when its slope is at least ``DUCT_SLOPE`` and clears it
+otherwise. When the number of set bits rises to ``DUCT_MIN_CELLS`` the
+detector sends a ducting word and sets ``IRQ_STATUS.DUCTING``. Every slope
+event is also passed on as a slope word.
+
+The merge table has 64 entries of carrier, PRB, cell mask and age. A hit
+from cell k looks up its carrier and PRB. A match sets bit k of the mask
+and clears the age. A miss takes the lowest free entry, or when none is
+free the entry with the largest age (the lowest index among equals), and
+starts it with bit k alone. Every hit then sends a merged-hit word with the
+mask after the merge. ``IRQ_STATUS.NB_MERGED`` is set when a mask reaches two
+cells. Every ``AGE_PERIOD`` x 1024 core cycles each valid entry ages by one
+(saturating at 255), and an entry whose age exceeds ``AGE_LIMIT`` is freed.
+The table takes one event every two cycles, with the compares registered
+between the look-up and the update. With ``MERGE_ENABLE`` or
+``DUCT_ENABLE`` cleared, that part passes no words, raises no interrupt and
+keeps its state.
+
+Report
+~~~~~~
+
+The formatter serves the dump stream and the collector in turn, a packet at
+a time, and drives ``rpt_*`` through a two-entry register slice. With
+``REPORT_ENABLE`` cleared it takes nothing and the streams wait behind it.
+
+Register file and bridge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every AXI4-Lite channel passes a two-entry register slice at the pins. The
+register file decodes the address, serves the top registers at once and
+passes cell accesses to the bridge. The request crosses to the core
+domain by a toggle, so that the bridge raises exactly one single-cycle
+``ctl_valid`` for it. The bridge keeps the answer in a register that holds
+until the configuration side has taken it at a ``cfg_clk`` edge. The
+configuration side sees the core reset state, answers SLVERR for every cell
+access while the core domain is in reset, and completes an access in flight
+with SLVERR when a core reset arrives. Collector interrupts cross to the
+configuration side as toggles, so that none is lost between ``cfg_clk``
+edges.
+
+Resets
+~~~~~~
+
+Each reset is synchronized in ``u_reset`` to its own clock with two flops
+(``ise_sync``); assertion and release then both take two to three cycles.
+Every register is reset synchronously. The core reset reaches each slice
+through one pipeline register, so a slice leaves reset one cycle after the
+top's core domain. Minimum lengths are in the interface note, section
+Resets. The 16 core cycles of ``core_rst_n`` cover the synchronizer (3), the
+distribution register (1), the slice's input register (1) and one full
+configuration handshake of the bridge (4), with margin. The 8
+``axil_clk`` cycles of ``axil_aresetn`` cover its synchronizer (3) and the
+AXI4-Lite register slices (2). The 4 TCK cycles of ``trst_n`` cover its
+synchronizer (3).
+
+A core reset alone clears the slices, the collector, the report path, the
+hubs and the core side of the bridge, and starts a sweep. The register file
+keeps its values and keeps answering. A configuration reset alone clears the
+register file and the configuration side of the bridge; an answer that the
+core side holds for it then is dropped. The TAP reset clears the TAP and
+``BIST_CTRL``, which lowers ``mbist_start``.
+
+Test
+~~~~
+
+Every flop except the TAP's is scanned. Each slice has eight chains,
+placement-ordered and balanced within 1%, each ending in a lockup latch
+(DLLx1). Top chain k runs from ``scan_in[k]`` through the top's own segment
+k, then through chain k of every slice in placement order, and ends in a
+rising-edge scan flop on the top's tree that drives ``scan_out[k]``. A
+lockup latch sits wherever a chain changes clock tree. Clock gates are
+ICGx cells behind ``ise_clock_gate``, with the test enable on ``scan_en``.
+The scan ports stand in the RTL with outputs tied low. BIST start crosses
+from TCK to ``core_clk`` through synchronizers in the top; done and the fail
+bits cross back, the fail bits qualified by done.
+
+Floorplan
+---------
+
+Utilization is the synthesized standard-cell area after scan insertion plus
+the macro area, over the core area, measured at the floorplan.
+
+Slice
+~~~~~
+
+The slice is a rectangle of about 1:1.6 at 63% starting utilization, with
+all ports on the short edge (drawn at the north) that faces the spine. The
+outline is computed by the floorplan script from the synthesized area. With
+the first estimate of 4,700 um2 of cells and 8,427 um2 of macros it is about
+114 x 182 um.
+
+- The north band, about 55 um deep, holds ingress, lanes, pool, profiler,
+  dump and control, with inputs in the west half of the port edge and
+  outputs in the east half.
+- The south 126 um holds four macro columns flush with the south edge, each a
+  256x64 above a 256x128. From west to east: bank 0 (mirrored, pins east), a
+  channel, bank 1 (pins west), bank 2 (mirrored, pins east) back to back with
+  bank 1, a second channel, and bank 3 (pins west). Each channel is the core
+  width less four macro widths, halved (about 23 um), and holds the two bank
+  pipelines whose macros face it, with the U1 flops at the macro pins.
+- Slice routing uses M1 to M6, with M1 rails, straps up to M6 and supply
+  pins on M6.
+
+Top
+~~~
+
+Two rows of four slices, the south row (``u_slice0`` to ``u_slice3``, west to
+east) unrotated and the north row (``u_slice4`` to ``u_slice7``) mirrored
+about the x axis, so that every port edge faces the spine. Channels between
+slices and to the die edge are at most 12 um. The spine is sized by its
+horizontal tracks, because slices block M1 to M6 and M7 runs vertically. M4
+and M6 give 36 tracks per um. The worst cut is at the west end, with
+8 x 216 = 1,728 RE wires; 80 um gives about 2,900 tracks, of which these
+take 60%. Between columns 0 and 1 the cut holds 6 x 216 RE wires and one
+dump, event and control bus, about 1,560. RE inputs enter on the west edge,
+report and AXI4-Lite leave on the east edge, TAP and scan pins sit on the
+north edge, and ``core_clk`` and ``core_rst_n`` at its midpoint. The top
+routes up to M7, with M8 and M9 for power. VDD bumps lie on a 50 um lattice
+and VSS bumps on a second one offset by 25 um in x and y. Each bump feeds
+the M9 straps under its pad.
+
+Clock tree
+~~~~~~~~~~
+
+The root enters at the north midpoint, runs down the central channel to the
+spine centre, passes the test-clock mux and then an H-tree along the spine
+to the clock pin at the middle of each slice's port edge. The longest leaf
+is about 454 um (230 um down the channel, 184 um along the spine, 40 um to
+the port edge), about 230 to 260 ps at SS with the mux. The slice tree is
+built to about 320 ps of the 646 ps, the trunk runs on M7 and M6 at double
+width and spacing, and top flops are balanced to the slices' flops. The
+divided clock has 765 ps. Each slice clocks its macros about 50 ps ahead of
+its flops from a tap of their own, which meets the macros' 50 ps input hold
+with few buffers.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Basis
+   * - Bank loop
+     - 678 - 20 - 34 = 624 ps for clock to output, select, update and setup
+     - one cycle, 20 ps uncertainty, 5% derate
+   * - SRAM read to U1 flop
+     - 240 ps clock to output with the 10% derate, plus wire and setup
+     - typical-only macro view, so an estimate
+   * - RE path, top flop to slice flop
+     - one cycle for up to 450 um on M4 or M6 with repeaters
+     - about 30 ps per 100 um
+   * - Insertion, slice
+     - 380 ps, skew 60 ps
+     - the specification's targets
+   * - Insertion, top
+     - 646 ps (765 ps divided), skew 120 ps
+     - the specification's targets
+   * - SLVT share
+     - at most 32% of cells
+     - the specification's target
+   * - Hold buffers
+     - under 7% of cell area
+     - macro inputs covered by the early macro clock
+   * - IR drop
+     - 0.4% slice, 2.0% top, at full-load power
+     - 3% at 1.25 times full load is 2.4% at full load
