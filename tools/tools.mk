@@ -1,0 +1,72 @@
+# TOOLS
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+POPPY := poppy
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1); \
+                 $(shell $(LAYPNR) --version 2>&1 | head -1); \
+                 $(shell $(EQCHECK) --version 2>&1 | head -1); \
+                 $(shell $(POPPY) --version 2>&1 | head -1)
+
+# SYNTHESIS
+# At medium effort the slice meets its clock by gatesyn's estimate (FLOW-040)
+# and by the placed timing, so no higher effort is spent.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT := medium
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SYNTH_SDC_DIR := /opt/signoff
+synth_command = $(GATESYN) --run-record $(1)/run.json $(SYNTH_SCRIPT)
+synth_summary = grep -h "FLOW-040" $(1)
+
+# LAYOUT
+LAYPNR_FLAGS = -threads $(THREADS) -no_splash -exit
+layout_command = $(LAYPNR) $(LAYPNR_FLAGS) -log $(1)/$(2).log $(3)
+
+# Layout may resize the scan flops that the flow puts in, so SDF* stays
+# free here.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# EQUIVALENCE
+# eqcheck proves a netlist against gatesyn's word-level reference of the RTL,
+# with the synthesis stages as hints. It refuses inputs reached through a
+# link or lying in its working folder, so a job runs in the real folder and
+# reads its inputs from in/ below it. The reference names x values (reads
+# past the end of an array), hence golden_x: dont_care. Scan is off while
+# the chains are unstitched.
+reference_command = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+    -o $(3) --findings $(3).findings $(4)
+define equivalence_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files:$(foreach lib,$(2),$(newline)  - '$(lib)')
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['$(3)']
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+budget_wall_s: 1200
+endef
+define newline
+
+
+endef
+equivalence_command = cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+    || { tail -5 run.log; exit 1; }; grep -h "Verdict:" run.log | sed 's/.*Verdict:/Verdict:/' > $(2)
+
+# SIMULATION
+POPPY_SIM := $(POPPY) sim
+POPPY_VERILATE := $(POPPY) verilate
+
+# INSTALLED TOOLS
+REQUIRED_TOOLS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator openroad
+.PHONY: check-tools
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools: $(TOOL_VERSIONS)"
