@@ -1,0 +1,176 @@
+THREADS ?= 4
+PYTHON ?= python3
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-slice floorplan-slice place-slice views-slice image-slice equivalence-slice \
+        check-floorplan-slice check-floorplan ci-flow clean-slice
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+PLATFORM_VTS := LVT RVT SLVT
+PLATFORM_MACROS := fakeram_256x64 fakeram_256x128
+platform_libs = $(foreach vt,$(PLATFORM_VTS),$(sort $(foreach kind,AO INVBUF OA SEQ SIMPLE, \
+    $(wildcard $(PLATFORM_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*))))
+PLATFORM_LIBS_SS := $(strip $(call platform_libs,SS))
+PLATFORM_LIBS_FF := $(strip $(call platform_libs,FF))
+PLATFORM_LIBS_TT := $(strip $(call platform_libs,TT))
+PLATFORM_MACRO_LIBS := $(foreach macro,$(PLATFORM_MACROS),$(PLATFORM_LIB_DIR)/$(macro).lib)
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(PLATFORM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ifeq ($(PLATFORM_LIBS_SS),)
+$(error no ASAP7 Liberty files under $(PLATFORM_LIB_DIR); is FLOW_HOME set?)
+endif
+export PLATFORM_DIR PLATFORM_LEFS PLATFORM_LIBS_SS PLATFORM_LIBS_FF PLATFORM_LIBS_TT PLATFORM_MACRO_LIBS
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds the sums of its inputs and its settings, and is rewritten only
+# when these differ from the last run.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SLICE INPUTS
+SLICE := build/ise_slice
+RTL_FILES := rtl/ise_pkg.sv $(filter-out rtl/ise_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_SDC := constraints/ise_slice/flow.sdc
+SLICE_VIEWS_SDC := constraints/ise_slice/views.sdc
+SLICE_SDC_FILES := $(sort $(wildcard constraints/ise_slice/*.sdc))
+FLOW_LIB := flow/lib/platform.tcl flow/lib/rc.tcl flow/lib/report.tcl flow/lib/vt.tcl
+SLICE_SETUP := flow/ise_slice/setup.tcl $(FLOW_LIB) tools/tools.mk
+SLICE_NETLIST := $(SLICE)/synth/ise_slice.v
+
+# SLICE SYNTHESIS
+$(SLICE)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SLICE_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk \
+	    $(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS),$(TOOL_VERSIONS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(SLICE_NETLIST) $(SLICE)/synth/counts.txt &: $(SLICE)/synth/inputs.sha
+	@echo "synth: ise_slice"
+	@rm -rf $(SLICE)/synth/stages $(SLICE_NETLIST) $(SLICE)/synth/counts.txt
+	@SYNTH_TOP=ise_slice SYNTH_OUT=$(SLICE)/synth SYNTH_THREADS=$(THREADS) \
+	    SYNTH_LIBS="$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS)" SYNTH_LEFS="$(PLATFORM_LEFS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	    $(call synth_command,$(SLICE)/synth) > $(SLICE)/synth/synth.log 2>&1 \
+	    || { tail -20 $(SLICE)/synth/synth.log; exit 1; }
+	@$(call synth_summary,$(SLICE)/synth/synth.log)
+	@cat $(SLICE)/synth/counts.txt
+
+synth-slice: $(SLICE_NETLIST)
+
+# SLICE LAYOUT STAGES
+# Each stage is one layout session that reads the previous stage's database
+# and writes its own, with a DEF beside it.
+slice_stage = @FLOW_THREADS=$(THREADS) FLOW_DONT_USE="$(FLOW_DONT_USE)" FLOW_SDC=$(SLICE_SDC) \
+    FLOW_OUT=$(SLICE)/$(1) FLOW_REPORTS=$(SLICE)/$(1)/reports $(3) \
+    $(call layout_command,$(SLICE)/$(1),$(2),flow/ise_slice/$(or $(4),$(1)).tcl) > /dev/null \
+    || { tail -30 $(SLICE)/$(1)/$(2).log; exit 1; }
+
+SLICE_FLOORPLAN_SCRIPTS := flow/ise_slice/floorplan.tcl flow/ise_slice/pdn.tcl \
+    flow/ise_slice/pins.tcl $(sort $(wildcard flow/scan/*.tcl))
+
+$(SLICE)/floorplan/inputs.sha: $(SLICE_NETLIST) FORCE
+	$(call stamp,$(SLICE_NETLIST) $(SLICE_SDC_FILES) $(SLICE_SETUP) $(SLICE_FLOORPLAN_SCRIPTS),\
+	    $(TOOL_VERSIONS) $(FLOW_DONT_USE))
+
+$(SLICE)/floorplan/ise_slice.odb $(SLICE)/floorplan/ise_slice.def &: $(SLICE)/floorplan/inputs.sha
+	@echo "floorplan: ise_slice"
+	@rm -rf $(SLICE)/floorplan/ise_slice.* $(SLICE)/floorplan/reports
+	@mkdir -p $(SLICE)/floorplan/reports
+	$(call slice_stage,floorplan,floorplan,FLOW_NETLIST=$(SLICE_NETLIST))
+	@grep -h "^floorplan:" $(SLICE)/floorplan/floorplan.log
+
+floorplan-slice: $(SLICE)/floorplan/ise_slice.odb
+
+$(SLICE)/place/inputs.sha: $(SLICE)/floorplan/ise_slice.odb FORCE
+	$(call stamp,$(SLICE)/floorplan/ise_slice.odb $(SLICE_SDC_FILES) $(SLICE_SETUP) flow/ise_slice/place.tcl,\
+	    $(TOOL_VERSIONS) $(FLOW_DONT_USE))
+
+$(SLICE)/place/ise_slice.odb $(SLICE)/place/ise_slice.def &: $(SLICE)/place/inputs.sha
+	@echo "place: ise_slice"
+	@rm -rf $(SLICE)/place/ise_slice.* $(SLICE)/place/reports
+	@mkdir -p $(SLICE)/place/reports
+	$(call slice_stage,place,place,FLOW_FLOORPLAN_DB=$(SLICE)/floorplan/ise_slice.odb)
+	@cat $(SLICE)/place/place.json
+
+place-slice: $(SLICE)/place/ise_slice.odb
+
+# SLICE VIEWS FOR THE TOP
+SLICE_CORNERS := ss ff tt
+SLICE_VIEWS := $(SLICE)/views/ise_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/views/ise_slice_$(corner).lib)
+
+$(SLICE)/views/inputs.sha: $(SLICE)/place/ise_slice.odb FORCE
+	$(call stamp,$(SLICE)/place/ise_slice.odb $(SLICE_SDC_FILES) $(SLICE_SETUP) flow/ise_slice/views.tcl,\
+	    $(TOOL_VERSIONS))
+
+define slice_view
+	$(call slice_stage,views,views_$(1),FLOW_CORNER=$(1) FLOW_VIEWS_SDC=$(SLICE_VIEWS_SDC) \
+	    FLOW_PLACED_DB=$(SLICE)/place/ise_slice.odb)
+
+endef
+
+$(SLICE_VIEWS) &: $(SLICE)/views/inputs.sha
+	@echo "views: ise_slice"
+	@rm -f $(SLICE_VIEWS)
+	$(foreach corner,$(SLICE_CORNERS),$(call slice_view,$(corner)))
+
+views-slice: $(SLICE_VIEWS)
+
+# SLICE PICTURE
+$(SLICE)/place/ise_slice.png: $(SLICE)/place/ise_slice.odb flow/ise_slice/image.tcl flow/lib/image.tcl
+	@echo "image: ise_slice"
+	$(call slice_stage,place,image,FLOW_PLACED_DB=$(SLICE)/place/ise_slice.odb,image)
+	@test -s $@
+
+image-slice: $(SLICE)/place/ise_slice.png
+
+# SLICE EQUIVALENCE
+# The placed netlist, the last of the flow, is proved against the RTL.
+SLICE_PROOF := $(shell mkdir -p $(SLICE) && realpath $(SLICE))/equivalence
+
+$(SLICE_PROOF)/in:
+	@mkdir -p $@
+
+$(SLICE)/equivalence/verdict.txt: $(SLICE)/place/ise_slice.odb $(SLICE)/synth/inputs.sha | $(SLICE_PROOF)/in
+	@echo "equivalence: ise_slice"
+	@rm -rf $(SLICE_PROOF)/in/* $@
+	@cp $(SLICE)/place/ise_slice.v $(SLICE_PROOF)/in/netlist.v
+	@cp -r $(SLICE)/synth/stages $(SLICE_PROOF)/in/stages
+	@$(call reference_command,ise_slice,$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS),$(SLICE_PROOF)/in/ref.v,\
+	    $(RTL_FILES)) > $(SLICE_PROOF)/reference.log 2>&1 || { tail -20 $(SLICE_PROOF)/reference.log; exit 1; }
+	$(file >$(SLICE_PROOF)/job.yaml,$(call equivalence_job,ise_slice,$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS),core_clk))
+	@$(call equivalence_command,$(SLICE_PROOF),verdict.txt)
+	@cat $@
+
+equivalence-slice: $(SLICE)/equivalence/verdict.txt
+
+# FLOORPLAN CHECKS
+# The check runs on the placed slice, and once more with one pin moved off
+# its edge, where it must fail.
+check_floorplan_slice = $(PYTHON) scripts/check_floorplan.py --level ise_slice \
+    --def $(SLICE)/place/ise_slice.def --floorplan-def $(SLICE)/floorplan/ise_slice.def \
+    --settings $(SLICE)/floorplan/floorplan.json $(foreach lef,$(PLATFORM_LEFS),--lef $(lef))
+
+check-floorplan-slice: $(SLICE)/place/ise_slice.def $(SLICE)/floorplan/ise_slice.def
+	@$(check_floorplan_slice)
+	@$(check_floorplan_slice) --move-pin 're_data[0]' > $(SLICE)/place/moved_pin.txt \
+	    || { cat $(SLICE)/place/moved_pin.txt; exit 1; }
+	@tail -1 $(SLICE)/place/moved_pin.txt
+
+check-floorplan: check-floorplan-slice
+
+# CI
+ci-flow: place-slice views-slice image-slice equivalence-slice
+
+clean-slice:
+	rm -rf $(SLICE)
+
+# TOP LEVEL RULES
+-include flow/ise_top/rules.mk

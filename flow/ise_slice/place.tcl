@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+set out [flow_env FLOW_OUT]
+set reports [flow_env FLOW_REPORTS]
+
+# DESIGN
+read_platform_libs ss
+read_db [flow_file [flow_env FLOW_FLOORPLAN_DB]]
+read_sdc [flow_file [flow_env FLOW_SDC]]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+
+# SLVT CAP
+estimate_parasitics -placement
+if {[limit_slvt_share $slvt_cap_pct]} {
+    estimate_parasitics -placement
+    repair_timing -setup -skip_vt_swap
+    detailed_placement
+}
+check_placement
+
+# OUTPUTS
+estimate_parasitics -placement
+report_stage_timing $reports place
+write_figures $out/place.json [stage_figures]
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] setup.tcl]
+set out [flow_env FLOW_OUT]
+set corner [flow_env FLOW_CORNER]
+
+# DESIGN
+# One corner a session: with several loaded, every view takes the slow
+# clock-to-output, which hides hold at the top.
+read_platform_libs $corner
+read_db [flow_file [flow_env FLOW_PLACED_DB]]
+
+# CONSTRAINTS
+# The views take constraints without input drivers, since write_timing_model
+# would count the clock port's driving cell into every arc.
+read_sdc [flow_file [flow_env FLOW_VIEWS_SDC]]
+set_flow_rc
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}
