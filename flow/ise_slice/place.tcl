@@ -16,6 +16,14 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# Chains are stitched by the flops' places from global placement. Each lockup
+# latch starts on the last flop of its chain and is legalized with the rest.
+source [file join [file dirname [info script]] .. scan stitch.tcl]
+set scan_band 1.62              ;# um, six rows, the band that gave the shortest links
+scan_stitch_chains scan_in scan_out 8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R $scan_band {sync\.stage\[0\]}
+global_connect
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
