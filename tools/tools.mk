@@ -32,10 +32,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # with the synthesis stages as hints. It refuses inputs reached through a
 # link or lying in its working folder, so a job runs in the real folder and
 # reads its inputs from in/ below it. The reference names x values (reads
-# past the end of an array), hence golden_x: dont_care. Scan is off while
-# the chains are unstitched.
+# past the end of an array), hence golden_x: dont_care. Scan is held off,
+# and the scan outputs, which the RTL ties low, are removed (the fifth
+# argument of the reference).
 reference_command = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
-    -o $(3) --findings $(3).findings $(4)
+    $(foreach port,$(5),--remove-port $(port)) -o $(3) --findings $(3).findings $(4)
 define equivalence_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -63,6 +64,10 @@ equivalence_command = cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 # SIMULATION
 POPPY_SIM := $(POPPY) sim
 POPPY_VERILATE := $(POPPY) verilate
+
+# Delay-free Verilog models of the kit's cells, for netlist simulation.
+# Clock gates get none.
+cell_models_command = $(GATESYN) models $(foreach lib,$(1),--lib $(lib)) -o $(2)
 
 # INSTALLED TOOLS
 REQUIRED_TOOLS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator openroad
