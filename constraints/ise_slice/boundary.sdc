@@ -1,0 +1,5 @@
+# INPUT DRIVERS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# OUTPUT LOADS
+set_load 5 [all_outputs]

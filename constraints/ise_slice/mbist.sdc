@@ -1,0 +1,27 @@
+set constraints [file dirname [info script]]
+
+# CLOCKS
+set clock_name core_clk
+set clock_period 677.9
+source $constraints/clocks.sdc
+source $constraints/variation.sdc
+
+# MODE
+# Memory BIST at core speed: scan is off and the SRAM wrappers pass the BIST
+# engine. The BIST select flop keeps only QN, the complement of bist_select,
+# so QN is held at 0.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins {u_mbist.bist_select$_DFFE_PP_/QN}]
+
+# BOUNDARY
+source $constraints/boundary.sdc
+
+# PORTS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock_name]
+source $constraints/budgets.sdc
+source $constraints/ports_re.sdc
+source $constraints/ports_ctl.sdc
+source $constraints/ports_stream.sdc
+source $constraints/test.sdc

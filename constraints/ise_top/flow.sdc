@@ -1,0 +1,32 @@
+set constraints [file dirname [info script]]
+
+# CLOCKS
+source $constraints/clocks.sdc
+source $constraints/variation.sdc
+
+# TEST CLOCK IN THE LAYOUT FLOW
+# scan_en and test_mode stay free, so that the flow also repairs the scan
+# paths for hold. TCK then reaches the core and configuration trees through
+# the test-clock muxes, and the flow times it apart from the functional
+# clocks. The sign-off modes bound every crossing between them instead.
+set_clock_groups -asynchronous -group {core_clk cfg_clk axil_clk} -group tck
+
+# BOUNDARY
+source $constraints/boundary.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set tap_outside [at_mean_arrival tck]
+set re_budget 270
+set rpt_budget 340
+set axil_budget 680
+set tap_budget 10000
+source $constraints/ports_re.sdc
+source $constraints/ports_rpt.sdc
+source $constraints/ports_axil.sdc
+source $constraints/tap.sdc
+
+# RESETS AND SCAN
+source $constraints/resets.sdc
+source $constraints/scan.sdc

@@ -1,0 +1,66 @@
+{
+  "top": "ise_top",
+  "files": [
+    "rtl/ise_pkg.sv",
+    "rtl/ise_clock_gate.sv",
+    "rtl/ise_sram_256x64.sv",
+    "rtl/ise_sram_256x128.sv",
+    "rtl/ise_reg_slice.sv",
+    "rtl/ise_ingress.sv",
+    "rtl/ise_power_lane.sv",
+    "rtl/ise_pool.sv",
+    "rtl/ise_bank.sv",
+    "rtl/ise_slot_profiler.sv",
+    "rtl/ise_dump.sv",
+    "rtl/ise_events.sv",
+    "rtl/ise_slice_ctl.sv",
+    "rtl/ise_mbist.sv",
+    "rtl/ise_slice.sv",
+    "rtl/ise_sync.sv",
+    "rtl/ise_clock_mux.sv",
+    "rtl/ise_clock_div.sv",
+    "rtl/ise_reset_sync.sv",
+    "rtl/ise_tap.sv",
+    "rtl/ise_hub.sv",
+    "rtl/ise_collector.sv",
+    "rtl/ise_report.sv",
+    "rtl/ise_axil_regs.sv",
+    "rtl/ise_ctl_bridge.sv",
+    "rtl/ise_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.6779, "target_ns": 0.6779},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "axil_aresetn", "active": "low", "sync": true},
+    {"port": "trst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "ise_top_tb",
+    "files": ["tb/ise_top_tb.sv"],
+    "inc": ["tb"],
+    "plusargs": [
+      "+test=workload",
+      "+test=axil",
+      "+test=core_reset",
+      "+test=reset_min",
+      "+test=report",
+      "+test=collector",
+      "+test=tap",
+      "+test=model_case"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ise_model.py",
+  "macros": ["ise_slice", "fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ise_top/setup.tcl",
+    "sdc": ["constraints/ise_top/flow.sdc"]
+  },
+  "goal": {"figure": "bench_re_rate_mps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
