@@ -513,8 +513,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 A rising edge of ``mbist_start`` starts March C- on all eight macros of the
-slice, once the banks are idle. ``mbist_done`` rises when it ends and
-stays high until ``mbist_start`` falls. ``mbist_fail[m]`` is set for a
+slice, once the banks are idle. ``mbist_done`` rises when it ends, if
+``mbist_start`` is still high, and stays high until ``mbist_start`` falls. ``mbist_fail[m]`` is set for a
 macro m that failed and holds until the next start. Macro m is bank m/2, the
 256x64 for even m and the 256x128 for odd m. While BIST runs, ``re_ready``
 is low and a dump waits. After BIST every record reads zero. A fall of

@@ -43,9 +43,17 @@ overridden at instantiation. A slice takes one RE per lane per cycle.
      - 4 x fakeram_256x64 and 4 x fakeram_256x128
      - 702.2 and 1404.5 um2
 
-The planned size of a slice is 37,000 cells and of the top 25,000 cells.
-``LANES`` is set from the first synthesis, between 3 and 6, to the value
-whose slice comes nearest 37,000 cells.
+The first synthesis of the full slice gave 44,272 cells with 4 lanes and
+40,884 with 3, against the 37,000 planned, so ``LANES`` is 3. The planned
+size of a slice is corrected to 41,000 cells. Registers are a quarter of the
+cells, and each ASAP7 scan flop has only an inverted output, so nearly every
+register brings an inverter of its own. With 3 lanes the slice takes
+3 x 1.4751 = 4.43 G RE/s, so the lanes must stay busy in more than 99.4% of
+the cycles to keep the 4.40 G RE/s of a full cell. The dispatch below keeps
+them busy in every cycle while the input is valid. The top's first
+synthesis, with the slices as black boxes, gave 32,192 cells against 25,000
+planned, most of them in the eight RE register slices (10,400) and the
+merge table (9,900).
 
 Clocks
 ------
@@ -167,21 +175,26 @@ Ingress and lanes
 
 The port register slice holds two beats. Beats that are dropped (interface
 note, section RE input) leave it and go no further. The others are paired
-into streams in arrival order within each PRB, and each stream goes whole
+into streams in arrival order within each PRB (a dropped beat is gone
+entirely, its ``re_last`` too), and each stream goes whole
 to one lane. Lanes take streams in turn (lane 0, 1, ... ``LANES``-1, 0, ...)
 from the first stream after reset on. Each lane has a buffer of two beats
 and takes one RE a cycle, so a stream occupies its lane for 12 cycles. A
 lane starts a stream when its first beat is in the buffer. If the second
 beat is late the lane waits, and a lane never runs ahead of the input. The
-second beat of the next stream for that lane can enter as soon as the first
-beat of the current stream has been read. With the input always valid the
+first beat of the next stream for that lane can enter as soon as the first
+beat of the current stream has been read. A stream with only its first half
+still takes 12 cycles, six of them at zero power, so that codes stay in
+stream order. Beats enter the lane buffers only in cycles in which the lanes
+advance. With the input always valid the
 lanes are busy in every cycle, so the slice takes ``LANES`` REs a cycle.
 
 Streams start in strictly increasing cycles and take the same number of
 cycles in every lane, so their codes reach the pool in stream order, at
 most one a cycle.
 
-For each RE the lane forms ``I*I + Q*Q`` (unsigned, 31 bits) and adds the 12
+For each RE the lane forms ``I*I + Q*Q`` (unsigned, 32 bits, since
+``I = Q = -32768`` gives 2^31) and adds the 12
 values of the stream into a 35-bit sum ``P``. The log code of ``P`` is
 
 - 0 when ``P`` is 0,
@@ -198,13 +211,15 @@ reference model computes it from the formula.
 Pooling
 ~~~~~~~
 
-The pool adds the stream codes of a PRB (14 bits) and, at the stream that
+The pool adds the stream codes of a PRB (14 bits, saturating at 16,383) and,
+at the stream that
 carries ``re_last``, issues one record update with the pooled code
 ``min(1023, sum >> STREAMS_LOG2)``, the record index, the RE type, the
 carrier and the symbol. Updates go to bank ``r mod 4`` at address
 ``r div 4``. Every type 0 update also goes to the slot profiler. The pool
-holds an update until its bank and the profiler can take it, and the lanes
-and the ingress then stall behind it. This happens only for updates that
+holds up to two updates until their bank and the profiler can take them.
+When both entries are full, the lanes and the ingress stop for a cycle
+(``advance`` is a register, to keep it off long paths). This happens only for updates that
 come a cycle apart to one bank while its write buffer is full, and when
 the profiler's queue is full.
 
@@ -263,8 +278,8 @@ the histogram. A type 1 update changes ``fast_residual`` and
 Persistence compares the averages of the record before the update. If
 ``fast_power >> 2`` exceeds ``(slow_power >> 6) + NB_MARGIN`` the count
 rises by one and saturates at 255, otherwise it returns to 0. A narrowband
-hit is raised when the new count equals ``NB_PERSIST`` and the old one did
-not (so ``NB_PERSIST`` of 0 never raises one). The hit event carries the
+hit is raised when the count rises to ``NB_PERSIST`` (so ``NB_PERSIST`` of 0
+never raises one, and a count that stays at 255 raises none). The hit event carries the
 integer part of the new ``fast_power`` and the new count.
 
 The histogram first decays every bin to ``b - (b >> HIST_DECAY)``
@@ -313,7 +328,8 @@ From four on it was written by c-3 at the latest, except when it waited in
 the buffer, which source 2 covers. When the buffer and ``last_write`` hold
 the same record, the buffer is the newer. The compares are made in U1
 against the state that ``u2``, the buffer and ``last_write`` will have at
-the next edge, and registered, so that the loop from ``u2`` through the
+the next edge, and registered (``last_write`` itself then needs only its
+data), so that the loop from ``u2`` through the
 select and the update back to ``u2`` holds no address compare, no SRAM delay
 and no configuration decode.
 
@@ -324,7 +340,9 @@ read therefore sees every update that entered U0 before it and none after.
 After every core reset each bank writes zeros to all 256 entries of both
 macros, all banks together, in the 256 cycles after the reset ends.
 ``re_ready``, dump reads and memory BIST wait for the sweep. Control
-accesses are served during it.
+accesses are served during it. The configuration of the averages and the
+histogram is registered inside each bank, so a change applies from the
+second request after the write on, the same for every field of a request.
 
 Slot profiler
 ~~~~~~~~~~~~~
@@ -348,33 +366,52 @@ closed), ``Sx``, ``Sxx``, ``Sy`` and ``Sxy``.
 - A write of ``PROFILE`` closes the open symbol and the slot of every
   carrier, in carrier order.
 
-The divisions are serial and take up to 40 cycles, so the queue fills only
-when symbols change faster than that.
+The divisions are serial. A symbol close takes 46 cycles with its slope
+event and an ordinary update two, so the queue fills only when symbols
+change faster than that. Symbols used saturates at 15 and the means at
+1023. An update for carrier 3 cannot reach the profiler, since the ingress
+drops it. A ``PROFILE`` flush is taken at the next idle point, ahead of
+updates still in the queue.
 
 Events, dump and control
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Narrowband hits come from the banks and slope events from the profiler.
-Both enter an eight-entry queue, a hit first when both come in one cycle.
+Both enter an eight-entry queue (six entries and the two of the port
+register slice), a hit first when both come in one cycle, the slope a cycle
+later. An event that finds the queue full is lost, whatever its kind, and
+counts in ``LOST_COUNT``. ``HIT_COUNT`` counts every hit raised, lost ones
+too.
 
-A dump reads records 0 to 818 in order, through the bank pipelines, and
-keeps at most four records in its buffer so that ``dump_ready`` can stop it
-at any word.
+A dump reads records 0 to 818 in order, through the bank pipelines, at most
+one read every second cycle (the rate of two words a record at the port),
+and keeps at most four records in its buffer so that ``dump_ready`` can
+stop it at any word. ``DUMP_BUSY`` is set from the write of ``DUMP`` until
+the final word has left the pins. A dump interrupted by BIST resumes after
+it, so its later records read zero.
 
 The control unit answers each request three cycles after it arrives and
-holds the cell registers. A clear-on-read counter that counts in the same
-cycle as it is read keeps that count.
+holds the cell registers. Counter increments pass a register before they
+count, and an increment that meets the clear of a read is kept.
 
 Memory BIST
 ~~~~~~~~~~~
 
-On a rising edge of ``mbist_start``, ``ise_mbist`` waits for the banks to be
-idle, sets ``bist_select``, which switches every macro's inputs to the BIST
+On a rising edge of the registered ``mbist_start`` (the edge detector is
+reset by the core reset, so a start held high through a core reset starts
+a new run after the sweep), ``ise_mbist`` waits for the sweep to end and
+then for 64 quiet cycles (every bank idle, no beat or code in the lanes, no
+update or dump read pending), sets ``bist_select``, which switches every macro's inputs to the BIST
 engine inside the SRAM wrappers, and runs March C- on all eight macros at
 once: up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0.
 The data backgrounds are all zeros and all ones. A read is compared in the
 cycle after it. The run takes 2,560 operations. The array is zero at the end,
-which leaves every record as after the sweep.
+which leaves every record as after the sweep. ``bist_select`` changes only
+while the macros are idle for a cycle on either side, because its own
+transitions are not timed under case analysis. ``mbist_done`` is set at the
+end only if ``mbist_start`` is still high, and the fail flags are cleared at
+the next start. From the start edge to ``mbist_done`` at the pin takes
+2,631 cycles.
 
 Top
 ---
@@ -426,6 +463,10 @@ Each cell's RE port enters a two-entry register slice at the west edge. Its
 outputs drive the slice's port directly, a full cycle along the spine of up
 to 450 um, and the slice's ``re_ready`` returns the same way. With both ends
 registered the path holds no logic, so the cycle is wire and repeaters.
+The top's register slice offers no beat while its cell is not ready (from
+the core reset until the slice's ``re_ready`` has first risen, which is the
+cell's ``CELL_READY``) or while that cell's BIST runs, so that no beat waits
+in it through a sweep or a BIST.
 
 Column hubs
 ~~~~~~~~~~~
@@ -436,7 +477,8 @@ hub, and the hub merges its two slices' words into the stream from the west.
 Dump words are taken a record (two words) at a time, and the hub writes the
 cell number into bits [122:120] of word 0. Event words are taken one at a
 time with the cell number beside them. Each hub serves its three inputs in
-turn. The control bus runs west from the bridge through a register in each
+turn. The bus between hubs carries a record-end flag beside the data, so
+the top does not use the slices' ``dump_last``. The control bus runs west from the bridge through a register in each
 hub, which raises ``ctl_valid`` only at the addressed slice. Answers return
 east, ORed in each hub, since only one request is in flight.
 
@@ -458,7 +500,12 @@ mask after the merge. ``IRQ_STATUS.NB_MERGED`` is set when a mask reaches two
 cells. Every ``AGE_PERIOD`` x 1024 core cycles each valid entry ages by one
 (saturating at 255), and an entry whose age exceeds ``AGE_LIMIT`` is freed.
 The table takes one event every two cycles, with the compares registered
-between the look-up and the update. With ``MERGE_ENABLE`` or
+between the look-up and the update. A miss on a full table takes about
+nine more cycles, because the search for the oldest entry is serial, and
+ageing walks the table between events (64 cycles a tick). When a slope
+event also completes a ducting mask, the slope word goes first. Event
+kinds 2 and 3 are discarded, and a slope event for carrier 3 is passed on
+as a slope word without changing a mask. With ``MERGE_ENABLE`` or
 ``DUCT_ENABLE`` cleared, that part passes no words, raises no interrupt and
 keeps its state.
 
@@ -467,7 +514,8 @@ Report
 
 The formatter serves the dump stream and the collector in turn, a packet at
 a time, and drives ``rpt_*`` through a two-entry register slice. With
-``REPORT_ENABLE`` cleared it takes nothing and the streams wait behind it.
+``REPORT_ENABLE`` cleared it finishes the record it has started, then takes
+nothing, and the streams wait behind it.
 
 Register file and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,7 +552,17 @@ hubs and the core side of the bridge, and starts a sweep. The register file
 keeps its values and keeps answering. A configuration reset alone clears the
 register file and the configuration side of the bridge; an answer that the
 core side holds for it then is dropped. The TAP reset clears the TAP and
-``BIST_CTRL``, which lowers ``mbist_start``.
+``BIST_CTRL``, which lowers ``mbist_start``. The start register of each
+slice is in the core domain, so a ``START`` held high across a core reset
+starts BIST again once the sweep has ended. ``BIST_STATUS.BUSY`` reads 1
+while some slice has its start high and its done low.
+
+The divider's clear needs both resets in the core domain, so
+``axil_aresetn`` has a second synchronizer on the core clock for it
+(``u_reset``). The clear acts in the first core cycle in which both
+synchronized resets are asserted. A four-state simulation therefore has to
+hold both resets released for three core cycles at the start before it
+asserts them, or ``cfg_clk`` stays unknown.
 
 Test
 ~~~~
@@ -516,7 +574,9 @@ k, then through chain k of every slice in placement order, and ends in a
 rising-edge scan flop on the top's tree that drives ``scan_out[k]``. A
 lockup latch sits wherever a chain changes clock tree. Clock gates are
 ICGx cells behind ``ise_clock_gate``, with the test enable on ``scan_en``.
-The scan ports stand in the RTL with outputs tied low. BIST start crosses
+The scan ports stand in the RTL with outputs tied low, and the top wires
+each slice's ``scan_in`` to the top's ``scan_in``, to be cut and stitched in
+layout. BIST start crosses
 from TCK to ``core_clk`` through synchronizers in the top; done and the fail
 bits cross back, the fail bits qualified by done.
 
