@@ -19,13 +19,30 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.6779, "target_ns": 0.6779}
+    {
+      "port": "core_clk",
+      "period_ns": 0.6779,
+      "target_ns": 0.6779
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ise_slice_tb",
-    "files": ["tb/ise_slice_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/ise_slice_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=resets",
@@ -35,17 +52,29 @@
       "+test=control",
       "+test=events",
       "+test=bist",
+      "+test=log_code",
       "+test=model_case"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ise_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/ise_slice/setup.tcl",
-    "sdc": ["constraints/ise_slice/flow.sdc"]
+    "sdc": [
+      "constraints/ise_slice/flow.sdc"
+    ]
   },
-  "goal": {"figure": "bench_re_rate_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_re_rate_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

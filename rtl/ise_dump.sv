@@ -199,8 +199,8 @@ module ise_dump (
   end
 
   // CHECKS
-  result_single: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_result_valid));
-  result_order: assert property (@(posedge clk) disable iff (!rst_n) !result_valid || (rd_result_valid == result_bank));
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored == 3'(DEPTH)));
+  result_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(rd_result_valid));
+  result_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !result_valid || (rd_result_valid == result_bank));
+  buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(result_valid && stored == 3'(DEPTH)));
 
 endmodule

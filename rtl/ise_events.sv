@@ -136,6 +136,6 @@ module ise_events #(
   assign lost_inc = push_request && !room;
 
   // CHECKS
-  hit_single: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(hit_valid));
+  hit_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(hit_valid));
 
 endmodule

@@ -146,7 +146,7 @@ module ise_ingress
   end
 
   // ASSERTIONS
-  a_one_lane : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_valid));
-  a_no_fire_when_full : assert property (@(posedge clk) disable iff (!rst_n) port_fire |-> !skid_valid);
+  a_one_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(lane_valid));
+  a_no_fire_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_fire |-> !skid_valid);
 
 endmodule

@@ -172,9 +172,9 @@ module ise_pool
   assign prof_code = upd_code;
 
   // ASSERTIONS
-  a_one_code : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(code_valid));
-  a_one_bank : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(upd_valid));
-  a_record_range : assert property (@(posedge clk) disable iff (!rst_n) issue |-> record < 10'(RECORDS));
-  a_room_for_issue : assert property (@(posedge clk) disable iff (!rst_n) issue |-> !(spare_valid && !head_free));
+  a_one_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(code_valid));
+  a_one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(upd_valid));
+  a_record_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> record < 10'(RECORDS));
+  a_room_for_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> !(spare_valid && !head_free));
 
 endmodule

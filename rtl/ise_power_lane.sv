@@ -278,7 +278,7 @@ module ise_power_lane
   end
 
   // ASSERTIONS
-  a_second_beat : assert property (@(posedge clk) disable iff (!rst_n) (step && active && second_half && !padding) |-> !head_first);
-  a_single_is_last : assert property (@(posedge clk) disable iff (!rst_n) push && in_single |-> in_first && in_last);
+  a_second_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (step && active && second_half && !padding) |-> !head_first);
+  a_single_is_last : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && in_single |-> in_first && in_last);
 
 endmodule

@@ -69,9 +69,11 @@ module ise_slice
   logic        mbist_done_d;
   logic [7:0]  mbist_fail_d;
 
+  // A request in the first cycle after the reset pin rises is kept, because
+  // rst_n lags the pin by this register and u_ctl is out of reset by then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctl_valid_q   <= 1'b0;
+      ctl_valid_q   <= ctl_valid & core_rst_n;
       mbist_start_q <= 1'b0;
       mbist_done    <= 1'b0;
       mbist_fail    <= '0;
