@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a flat netlist and holds them to the scan targets."""
+"""Traces the scan chains of a netlist and holds them to the scan targets.
+
+A netlist that instantiates hardened blocks (the slices, in the top) is
+traced through each block by the block's own trace, given with --block.
+"""
 
 import argparse
 import fnmatch
@@ -244,9 +248,10 @@ def read_def_places(path, cells):
 
 # TRACE
 class Trace:
-    def __init__(self, netlist, outputs):
+    def __init__(self, netlist, outputs, blocks=None):
         self.netlist = netlist
         self.outputs = outputs
+        self.blocks = blocks or {}
 
     def master(self, name):
         return self.netlist.instances[name][0]
@@ -293,6 +298,8 @@ class Trace:
                     found.append((name, pin, inversions))
                 elif LOCKUP.match(master) and pin == "D":
                     found.append((name, pin, inversions))
+                elif master in self.blocks and re.match(re.escape(self.blocks[master]["input"]) + r"\[\d+\]$", pin):
+                    found.append((name, pin, inversions))
         return found
 
     def clock_of(self, name, clock_pin="CLK"):
@@ -328,7 +335,7 @@ def active_edge(master, inversions):
 def trace_chain(trace, index, input_name, output_name, synchronizer):
     netlist = trace.netlist
     chain = {"chain": index, "input": input_name, "output": output_name, "elements": [],
-             "flops": 0, "lockups": [], "inversions": 0, "complete": False}
+             "flops": 0, "top_flops": 0, "lockups": [], "blocks": [], "inversions": 0, "complete": False}
     element_misses = []
     if input_name not in netlist.ports:
         element_misses.append(f"no port {input_name}")
@@ -361,6 +368,32 @@ def trace_chain(trace, index, input_name, output_name, synchronizer):
             break
         visited.add(name)
         master = trace.master(name)
+
+        # BLOCKS
+        # A block passes the chain of its own number, as its trace gives it.
+        if master in trace.blocks:
+            block = trace.blocks[master]
+            if pin != f"{block['input']}[{index}]":
+                element_misses.append(f"the chain enters {name} at {pin}, not at {block['input']}[{index}]")
+                break
+            if index >= len(block["chains"]):
+                element_misses.append(f"{master} has no chain {index}")
+                break
+            inner = block["chains"][index]
+            root, edge_inversions, gates = trace.clock_of(name, block["clock"])
+            last = inner["elements"][-1] if inner["elements"] else None
+            element = {"name": name, "master": master, "root": root,
+                       "edge": "rise" if root and not edge_inversions else ("fall" if root else None),
+                       "gates": gates, "flops": inner["flops"],
+                       "ends_in_lockup": bool(last and LOCKUP.match(last["master"]))}
+            chain["elements"].append(element)
+            chain["blocks"].append(name)
+            chain["flops"] += inner["flops"]
+            inversions += inner["inversions"]
+            net = trace.pin_net(name, f"{block['output']}[{index}]")
+            previous = name
+            continue
+
         root, edge_inversions, gates = trace.clock_of(name)
         element = {"name": name, "master": master, "root": root,
                    "edge": active_edge(master, edge_inversions or 0) if root else None,
@@ -368,6 +401,7 @@ def trace_chain(trace, index, input_name, output_name, synchronizer):
         chain["elements"].append(element)
         if SCAN_FLOP.match(master):
             chain["flops"] += 1
+            chain["top_flops"] += 1
             inversions += 1
             net = trace.pin_net(name, "QN")
         else:
@@ -394,7 +428,27 @@ def trace_chain(trace, index, input_name, output_name, synchronizer):
             if synchronizer and re.search(synchronizer, before["name"]):
                 element_misses.append(f"{before['name']}, a synchronizer's first stage, feeds "
                                       f"the lockup latch {after['name']}")
-    if chain["complete"] and (not elements or not LOCKUP.match(elements[-1]["master"])):
+        # A block has a tree of its own, so a flop of the top reaches it
+        # only through a lockup latch. A block's chain ends in its own latch,
+        # which serves whatever follows it.
+        if "flops" in after and SCAN_FLOP.match(before["master"]):
+            element_misses.append(f"{before['name']} feeds {after['name']} with no lockup latch between them")
+        if "flops" in before and not before["ends_in_lockup"]:
+            element_misses.append(f"chain {index} of {before['name']} does not end in a lockup latch")
+    if chain["complete"] and trace.blocks:
+        # The top chain ends in a rising-edge flop on the blocks' tree, never
+        # in a latch.
+        block_trees = {(element["root"], element["edge"]) for element in elements if "flops" in element}
+        last = elements[-1] if elements else None
+        if not last or not SCAN_FLOP.match(last["master"]):
+            element_misses.append(f"the chain ends in {last['name'] if last else 'nothing'}, "
+                                  f"not in a scan flop of the top")
+        elif (last["root"], last["edge"]) not in block_trees or last["edge"] != "rise":
+            element_misses.append(f"the chain ends in {last['name']} ({last['root']} {last['edge']}), "
+                                  f"not in a rising-edge flop on the tree of the blocks")
+        if synchronizer and last and re.search(synchronizer, last["name"]):
+            element_misses.append(f"the chain ends in {last['name']}, a synchronizer's first stage")
+    elif chain["complete"] and (not elements or not LOCKUP.match(elements[-1]["master"])):
         element_misses.append("the chain does not end in a lockup latch")
     if chain["complete"] and not flops:
         element_misses.append("the chain holds no scan flop")
@@ -438,20 +492,39 @@ def scan_enable_tree(trace, enable_port):
 # Each mutation spoils the netlist in memory, so that the check can be seen
 # to fail on it.
 def break_link(netlist, chains, index):
-    elements = chains[index]["elements"]
-    victim = elements[len(elements) // 2]["name"]
+    flops = [element for element in chains[index]["elements"] if SCAN_FLOP.match(element["master"])]
+    victim = flops[len(flops) // 2]["name"]
     netlist.instances[victim][1]["SI"] = f"broken_link_{index}"
     return f"the scan input of {victim} left open"
 
 
+def segment_end(chain):
+    """The lockup latch that ends the chain's own segment, before its first block or at its end."""
+    elements = chain["elements"]
+    for position, element in enumerate(elements):
+        if "flops" in element:
+            if position == 0 or not LOCKUP.match(elements[position - 1]["master"]):
+                raise InputError(f"chain {chain['chain']} has no lockup latch before {element['name']}")
+            return position - 1
+    if not elements or not LOCKUP.match(elements[-1]["master"]):
+        raise InputError(f"chain {chain['chain']} does not end in a lockup latch")
+    return len(elements) - 1
+
+
 def lengthen(netlist, chains, percent):
-    """Moves flops from the end of chain 0 to the end of chain 1, until chain 1 is longer by percent."""
-    first = [element for element in chains[0]["elements"] if SCAN_FLOP.match(element["master"])]
-    second = [element for element in chains[1]["elements"] if SCAN_FLOP.match(element["master"])]
-    lockup_first = chains[0]["lockups"][-1]["name"]
-    lockup_second = chains[1]["lockups"][-1]["name"]
+    """Moves flops from the end of segment 0 to the end of segment 1, until segment 1 is longer by percent."""
+    runs = []
+    for chain in chains[:2]:
+        position = segment_end(chain)
+        run = []
+        for element in reversed(chain["elements"][:position]):
+            if not SCAN_FLOP.match(element["master"]):
+                break
+            run.insert(0, element)
+        runs.append((chain["elements"][position]["name"], run, chain["top_flops"]))
+    (lockup_first, first, first_count), (lockup_second, _, second_count) = runs
     moved = 0
-    while (len(second) + moved) < (1 + percent / 100.0) * (len(first) - moved):
+    while (second_count + moved) < (1 + percent / 100.0) * (first_count - moved):
         moved += 1
     if moved == 0 or moved >= len(first):
         raise InputError("chains too short to move flops between them")
@@ -462,15 +535,73 @@ def lengthen(netlist, chains, percent):
     instances[lockup_first][1]["D"] = instances[keep_end][1]["QN"]
     instances[head][1]["SI"] = instances[lockup_second][1]["D"]
     instances[lockup_second][1]["D"] = instances[tail][1]["QN"]
-    return f"{moved} flops moved from the end of chain 0 to the end of chain 1"
+    return f"{moved} flops moved from the end of segment 0 to the end of segment 1"
+
+
+def bypass_lockup(netlist, chains, index, blocks):
+    """Feeds the first block of a chain from the flop before the lockup latch, and takes the latch out."""
+    chain = chains[index]
+    position = segment_end(chain)
+    elements = chain["elements"]
+    if position + 1 >= len(elements) or "flops" not in elements[position + 1]:
+        raise InputError(f"chain {index} reaches no block after its own segment")
+    lockup = elements[position]["name"]
+    flop = elements[position - 1]["name"]
+    block = elements[position + 1]
+    instances = netlist.instances
+    instances[block["name"]][1][f"{blocks[block['master']]['input']}[{index}]"] = instances[flop][1]["QN"]
+    instances[lockup][1]["D"] = None
+    return f"{block['name']} fed by {flop} with the lockup latch {lockup} taken out"
+
+
+def latch_end(netlist, chains, index):
+    """Drives the scan output from the last block's lockup latch, past the flop that ends the chain."""
+    elements = chains[index]["elements"]
+    if len(elements) < 2 or "flops" not in elements[-2]:
+        raise InputError(f"chain {index} does not end in a flop after a block")
+    last = elements[-1]["name"]
+    instances = netlist.instances
+    end_net = instances[last][1]["QN"]
+    block_net = instances[last][1]["SI"]
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if net == end_net:
+                pins[pin] = block_net
+    instances[last][1]["SI"] = None
+    instances[last][1]["QN"] = f"latch_end_{index}"
+    return f"scan output {index} driven by the lockup latch of {elements[-2]['name']}, past {last}"
+
+
+# BLOCKS
+def read_block(spec):
+    """A hardened block's trace, given as MODULE=JSON, from this script's own run on the block."""
+    module, _, path = spec.partition("=")
+    if not module or not path:
+        raise InputError(f"--block takes MODULE=JSON, not {spec}")
+    try:
+        trace = json.load(open(path))
+        chains = trace["chains"]
+    except (OSError, ValueError, KeyError) as error:
+        raise InputError(f"cannot read the chains of {module} from {path}: {error}")
+    if trace.get("misses"):
+        raise InputError(f"the trace of {module} in {path} has misses: {trace['misses'][0]}")
+    if not chains or any(chain["chain"] != index or not chain["complete"] for index, chain in enumerate(chains)):
+        raise InputError(f"the trace of {module} in {path} does not hold complete chains numbered from 0")
+    roots = {element["root"] for chain in chains for element in chain["elements"]}
+    if len(roots) != 1 or None in roots:
+        raise InputError(f"the chains of {module} do not run from one clock port ({sorted(map(str, roots))})")
+    return module, {"chains": chains, "clock": roots.pop(), "path": path,
+                    "input": chains[0]["input"].split("[")[0], "output": chains[0]["output"].split("[")[0],
+                    "scan_flops": trace["scan_flops"], "balance_pct": trace["balance_pct"]}
 
 
 # REPORT
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
-        epilog="Exits 1 if a target is missed and 2 if an input cannot be read. With --break-link or "
-               "--lengthen the netlist is spoilt first, and the exit is 0 only if the check then fails.")
+        epilog="Exits 1 if a target is missed and 2 if an input cannot be read. With --break-link, "
+               "--lengthen, --bypass-lockup or --latch-end the netlist is spoilt first, and the exit is 0 "
+               "only if the check then fails.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="placed", help="placed layout, for the link lengths")
@@ -480,18 +611,32 @@ def main():
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--lockup", default="DLLx1_ASAP7_75t_*", help="cells a chain may end in")
     parser.add_argument("--balance-pct", type=float, default=1.0)
+    parser.add_argument("--segment-balance-pct", type=float, default=1.0,
+                        help="balance of the netlist's own segments, where there are blocks")
     # Links between neighbouring flops are about a flop pitch long (1 to 2 um
     # here). A chain in netlist order has links of tens of microns.
     parser.add_argument("--max-mean-link-um", type=float, default=5.0)
     parser.add_argument("--synchronizer", default=r"sync\.stage\[0\]",
                         help="pattern of the names of synchronizers' first stages")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=JSON",
+                        help="a hardened block and its own trace")
+    parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
+                        help="instances that stay plain flops, each pattern matching at least one")
     parser.add_argument("--json", help="chains and figures, for the shift simulation")
     parser.add_argument("--break-link", type=int, metavar="CHAIN")
     parser.add_argument("--lengthen", type=float, metavar="PERCENT")
+    parser.add_argument("--bypass-lockup", type=int, metavar="CHAIN")
+    parser.add_argument("--latch-end", type=int, metavar="CHAIN")
     args = parser.parse_args()
-    spoilt = args.break_link is not None or args.lengthen is not None
+    mutations = [args.break_link, args.lengthen, args.bypass_lockup, args.latch_end]
+    spoilt = any(value is not None for value in mutations)
+    if sum(value is not None for value in mutations) > 1:
+        parser.error("give one mutation at a time")
 
     try:
+        blocks = dict(read_block(spec) for spec in args.block)
+        if (args.bypass_lockup is not None or args.latch_end is not None) and not blocks:
+            raise InputError("--bypass-lockup and --latch-end need a --block")
         cells = read_lef(args.lef)
         netlist = read_netlist(args.netlist)
         netlist.index(cells)
@@ -499,7 +644,7 @@ def main():
         misses = []
         names = [(f"{args.input}[{k}]", f"{args.output}[{k}]") for k in range(args.chains)]
         outputs = {name for name in netlist.ports if name.startswith(f"{args.output}[")}
-        trace = Trace(netlist, outputs)
+        trace = Trace(netlist, outputs, blocks)
         chains = []
         for index, (input_name, output_name) in enumerate(names):
             chain, chain_misses = trace_chain(trace, index, input_name, output_name, args.synchronizer)
@@ -512,8 +657,12 @@ def main():
                 raise InputError("the netlist fails before it is spoilt")
             if args.break_link is not None:
                 mutation = break_link(netlist, chains, args.break_link)
-            else:
+            elif args.lengthen is not None:
                 mutation = lengthen(netlist, chains, args.lengthen)
+            elif args.bypass_lockup is not None:
+                mutation = bypass_lockup(netlist, chains, args.bypass_lockup, blocks)
+            else:
+                mutation = latch_end(netlist, chains, args.latch_end)
             netlist.index(cells)
             chains = []
             for index, (input_name, output_name) in enumerate(names):
@@ -526,15 +675,35 @@ def main():
 
     # COVERAGE
     scan_flops = sorted(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master))
-    chained = [element["name"] for chain in chains for element in chain["elements"]]
+    chained = [element["name"] for chain in chains for element in chain["elements"]
+               if SCAN_FLOP.match(element["master"])]
     unchained = sorted(set(scan_flops) - set(chained))
     if not scan_flops:
         misses.append("the netlist holds no scan flop")
     if unchained:
         misses.append(f"{len(unchained)} scan flops lie on no chain, {unchained[0]} among them")
-    other_flops = sorted(name for name, (master, _) in netlist.instances.items() if re.match(r"^DFF", master))
+    plain_flops = sorted(name for name, (master, _) in netlist.instances.items() if re.match(r"^DFF", master))
+    unscanned = {pattern: [name for name in plain_flops if fnmatch.fnmatchcase(name, pattern)]
+                 for pattern in args.unscanned}
+    other_flops = [name for name in plain_flops if not any(name in kept for kept in unscanned.values())]
     if other_flops:
         misses.append(f"{len(other_flops)} flops are not scan flops, {other_flops[0]} among them")
+    for pattern, kept in unscanned.items():
+        if not kept:
+            misses.append(f"no plain flop matches the unscanned pattern {pattern}")
+        swapped = [name for name in scan_flops if fnmatch.fnmatchcase(name, pattern)]
+        if swapped:
+            misses.append(f"{len(swapped)} scan flops match the unscanned pattern {pattern}, {swapped[0]} among them")
+
+    # BLOCK INSTANCES
+    block_instances = sorted(name for name, (master, _) in netlist.instances.items() if master in blocks)
+    if blocks and not block_instances:
+        misses.append(f"the netlist holds no instance of {', '.join(sorted(blocks))}")
+    for chain in chains:
+        if chain["complete"] and sorted(chain["blocks"]) != block_instances:
+            left_out = sorted(set(block_instances) - set(chain["blocks"]))
+            misses.append(f"chain {chain['chain']}: passes {len(chain['blocks'])} of {len(block_instances)} "
+                          f"blocks{', not ' + left_out[0] if left_out else ''}")
 
     # LOCKUP CELLS
     for chain in chains:
@@ -544,18 +713,26 @@ def main():
                               f"not {args.lockup}")
 
     # BALANCE
-    lengths = [chain["flops"] for chain in chains]
-    longest, shortest = max(lengths), min(lengths)
-    spread = 100.0 * (longest - shortest) / longest if longest else 100.0
+    def balance(lengths):
+        longest, shortest = max(lengths), min(lengths)
+        return longest, shortest, 100.0 * (longest - shortest) / longest if longest else 100.0
+
+    longest, shortest, spread = balance([chain["flops"] for chain in chains])
     if spread > args.balance_pct:
         misses.append(f"chains range from {shortest} to {longest} flops, {spread:.2f} % apart, "
                       f"over {args.balance_pct} %")
+    segment_spread = None
+    if blocks:
+        segment_longest, segment_shortest, segment_spread = balance([chain["top_flops"] for chain in chains])
+        if segment_spread > args.segment_balance_pct:
+            misses.append(f"the segments of {netlist.top} range from {segment_shortest} to {segment_longest} "
+                          f"flops, {segment_spread:.2f} % apart, over {args.segment_balance_pct} %")
 
     # SCAN ENABLE
     enable_misses = 0
     for name, (master, pins) in sorted(netlist.instances.items()):
-        if SCAN_FLOP.match(master) or CLOCK_GATE.match(master):
-            driver, inversions = trace.source(pins.get("SE"))
+        if SCAN_FLOP.match(master) or CLOCK_GATE.match(master) or master in blocks:
+            driver, inversions = trace.source(pins.get(args.enable if master in blocks else "SE"))
             if driver != ("", args.enable) or inversions % 2:
                 enable_misses += 1
                 if enable_misses <= 5:
@@ -572,15 +749,20 @@ def main():
         misses.append(f"no port {args.enable}")
 
     # LINKS
+    # Links into and out of a block end at its pins, which the DEF does not
+    # place, so only links between cells of this netlist count.
     if places is not None:
         for chain in chains:
-            points = []
-            for element in chain["elements"]:
-                if element["name"] not in places:
-                    misses.append(f"chain {chain['chain']}: {element['name']} is not placed")
+            links = []
+            for before, after in zip(chain["elements"], chain["elements"][1:]):
+                if "flops" in before or "flops" in after:
+                    continue
+                missing = [element["name"] for element in (before, after) if element["name"] not in places]
+                if missing:
+                    misses.append(f"chain {chain['chain']}: {missing[0]} is not placed")
                     break
-                points.append(places[element["name"]])
-            links = [abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:])]
+                a, b = places[before["name"]], places[after["name"]]
+                links.append(abs(b[0] - a[0]) + abs(b[1] - a[1]))
             chain["link_um"] = round(sum(links), 1)
             chain["mean_link_um"] = round(sum(links) / len(links), 2) if links else 0.0
             chain["longest_link_um"] = round(max(links), 1) if links else 0.0
@@ -589,14 +771,25 @@ def main():
                               f"{args.max_mean_link_um} um, so the chain does not follow the placement")
 
     # PRINT
-    print(f"{'chain':>5} {'flops':>6} {'lockups':>8} {'inversions':>10} {'gate changes':>12} "
+    top_columns = f" {'own':>6} {'blocks':>6}" if blocks else ""
+    print(f"{'chain':>5} {'flops':>6}{top_columns} {'lockups':>8} {'inversions':>10} {'gate changes':>12} "
           f"{'link um':>8} {'mean um':>8} {'longest um':>10}  clock trees")
     for chain in chains:
-        print(f"{chain['chain']:>5} {chain['flops']:>6} {len(chain['lockups']):>8} {chain['inversions']:>10} "
-              f"{chain['branch_changes']:>12} {chain.get('link_um', '-'):>8} {chain.get('mean_link_um', '-'):>8} "
-              f"{chain.get('longest_link_um', '-'):>10}  {', '.join(chain['roots'])}")
-    print(f"scan flops {len(scan_flops)}, chained {len(chained) - sum(len(c['lockups']) for c in chains)}, "
+        top_values = f" {chain['top_flops']:>6} {len(chain['blocks']):>6}" if blocks else ""
+        print(f"{chain['chain']:>5} {chain['flops']:>6}{top_values} {len(chain['lockups']):>8} "
+              f"{chain['inversions']:>10} {chain['branch_changes']:>12} {chain.get('link_um', '-'):>8} "
+              f"{chain.get('mean_link_um', '-'):>8} {chain.get('longest_link_um', '-'):>10}  "
+              f"{', '.join(chain['roots'])}")
+    print(f"scan flops {len(scan_flops)}, chained {len(chained)}, "
           f"balance {spread:.2f} % (longest {longest}, shortest {shortest})")
+    if blocks:
+        print(f"own segments {segment_shortest} to {segment_longest} flops, balance {segment_spread:.2f} %; "
+              f"{len(block_instances)} blocks, {sum(block['scan_flops'] for block in blocks.values())} scan flops "
+              f"in each")
+        for chain in chains:
+            print(f"chain {chain['chain']} blocks: {' '.join(chain['blocks'])}")
+        for pattern, kept in unscanned.items():
+            print(f"unscanned {pattern}: {len(kept)} plain flops")
     print(f"clock gates {len(gates)}, scan enable tree of {tree['repeaters'] if tree else 0} repeaters in "
           f"{tree['levels'] if tree else 0} levels, widest fanout {tree['widest_fanout'] if tree else 0}")
     for miss in misses[:30]:
@@ -608,6 +801,13 @@ def main():
         summary = {"netlist": args.netlist, "scan_flops": len(scan_flops), "balance_pct": round(spread, 3),
                    "clock_gates": len(gates), "scan_enable_tree": tree, "misses": misses,
                    "chains": chains}
+        if blocks:
+            summary["segment_balance_pct"] = round(segment_spread, 3)
+            summary["blocks"] = {module: {"trace": block["path"], "instances":
+                                          [name for name in block_instances if netlist.instances[name][0] == module],
+                                          "scan_flops": block["scan_flops"]}
+                                 for module, block in blocks.items()}
+            summary["unscanned"] = {pattern: len(kept) for pattern, kept in unscanned.items()}
         with open(args.json, "w") as out:
             json.dump(summary, out, indent=1)
 

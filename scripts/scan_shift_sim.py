@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Shifts a random pattern through every scan chain of a netlist in simulation."""
+"""Shifts a random pattern through every scan chain of a netlist in simulation.
+
+Hardened blocks that the netlist instantiates (the slices, in the top) are
+simulated from their own netlists, given with --block-netlist.
+"""
 
 import argparse
 import json
@@ -32,17 +36,28 @@ def read_text(path):
 
 
 def netlist_cells(text):
-    """Masters in use, those of them that are never connected, and the count of scan flops."""
+    """Masters in use (with whether any of them is connected) and their counts."""
     body = text[text.index(";") + 1:]
     used = {}
-    scan_flops = 0
+    counts = {}
     for master, name, connections in INSTANCE.findall(body):
         if master in ("input", "output", "inout", "wire", "assign", "module"):
             continue
         connected = "." in connections
         used[master] = used.get(master, False) or connected
-        scan_flops += bool(SCAN_FLOP.match(master))
-    return used, scan_flops
+        counts[master] = counts.get(master, 0) + 1
+    return used, counts
+
+
+def scan_flop_count(counts):
+    return sum(count for master, count in counts.items() if SCAN_FLOP.match(master))
+
+
+def module_name(text, path):
+    names = re.findall(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)", text, re.M)
+    if len(names) != 1:
+        raise InputError(f"{path} must hold exactly one module, not {len(names)}")
+    return names[0]
 
 
 def model_names(paths):
@@ -118,6 +133,8 @@ def main():
     parser.add_argument("--chains", required=True, help="the trace of scan_chains.py, as JSON")
     parser.add_argument("--cell-models", required=True, help="models of the kit's cells")
     parser.add_argument("--model", action="append", default=[], help="further models: macros, clock gate")
+    parser.add_argument("--block-netlist", action="append", default=[],
+                        help="netlist of a hardened block that the netlist instantiates")
     parser.add_argument("--testbench", required=True)
     parser.add_argument("--bench-top", required=True)
     parser.add_argument("--simulator", required=True, help="command that takes Verilator's options")
@@ -143,11 +160,24 @@ def main():
         os.makedirs(args.work, exist_ok=True)
 
         # NETLIST
+        # Every scan flop lies on a chain, those of each block instance too.
         text = read_text(args.netlist)
-        used, scan_flops = netlist_cells(text)
+        used, counts = netlist_cells(text)
+        scan_flops = scan_flop_count(counts)
+        for path in args.block_netlist:
+            block_text = read_text(path)
+            module = module_name(block_text, path)
+            if not counts.get(module):
+                raise InputError(f"{args.netlist} has no instance of {module}, the module of {path}")
+            block_used, block_counts = netlist_cells(block_text)
+            for master, connected in block_used.items():
+                used[master] = used.get(master, False) or connected
+            scan_flops += counts[module] * scan_flop_count(block_counts)
+            print(f"scan shift: {counts[module]} instances of {module}, "
+                  f"{scan_flop_count(block_counts)} scan flops in each")
         lengths = [chain["flops"] for chain in chains]
         if scan_flops == 0 or sum(lengths) != scan_flops:
-            raise InputError(f"the netlist holds {scan_flops} scan flops and the chains {sum(lengths)}")
+            raise InputError(f"the netlists hold {scan_flops} scan flops and the chains {sum(lengths)}")
         netlist_path = args.netlist
         victim = None
         if args.break_link is not None:
@@ -158,7 +188,7 @@ def main():
 
         # MODELS
         wrappers = os.path.join(args.work, "cell_wrappers.v")
-        write_wrappers(wrappers, used, model_names([args.cell_models] + args.model))
+        write_wrappers(wrappers, used, model_names([args.cell_models] + args.model + args.block_netlist))
 
         # PATTERN
         generator = random.Random(args.seed)
@@ -176,7 +206,7 @@ def main():
             "--binary", "--timing", "-j", str(args.threads), "--top-module", args.bench_top,
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
             "--Mdir", objects, "-o", "shift",
-            args.testbench, netlist_path, args.cell_models, wrappers] + args.model
+            args.testbench, netlist_path] + args.block_netlist + [args.cell_models, wrappers] + args.model
         run(build, os.path.join(args.work, "build.log"), args.build_timeout)
         log_path = os.path.join(args.work, "run.log")
         run([os.path.join(objects, "shift"), f"+cycles={cycles}", f"+pattern={os.path.abspath(pattern_path)}"],

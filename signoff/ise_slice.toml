@@ -73,3 +73,8 @@ reason = "no event kind has a field in bits 12 to 0, and bit 47 is 0 for both ki
 what = "unread_input"
 names = ["re_stream", "ctl_wdata[15]", "test_mode"]
 reason = "beats are paired in arrival order, so the stream number is not needed; no cell register has a field in bit 15; the slice has no logic that test mode changes, since its clock gates take scan_en"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, and one sits wherever a chain changes clock tree, so that shift hold does not rest on the skew between trees"

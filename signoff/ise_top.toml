@@ -80,3 +80,8 @@ reason = "bit 47 of every event word is 0, since both event kinds leave it clear
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot", "axil_arprot"]
 reason = "only word accesses are defined, so address bits 1 and 0 are ignored, and the protection types are accepted and ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, and one sits wherever a chain changes clock tree, so that shift hold does not rest on the skew between trees"

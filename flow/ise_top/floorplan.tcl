@@ -126,7 +126,7 @@ create_blockage -region [list $channel_rows_x0 $rows_high $channel_rows_x1 [expr
 source [file join [file dirname [info script]] pins.tcl]
 
 # SCAN FLOPS
-set swapped [scan_swap_flops $scan_enable_port]
+set swapped [scan_swap_flops $scan_enable_port $scan_unscanned]
 puts "floorplan: $swapped flops swapped for scan flops"
 
 # SPINE GUIDES

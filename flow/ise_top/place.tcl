@@ -92,6 +92,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SCAN CHAINS
+# The top's chains are stitched by the places of the second global
+# placement, and the lockup latches are legalized with the rest. A segment
+# takes the flops on TCK alone (the TAP's reset synchronizer) first, then the
+# core tree's, then the configuration tree's. The functional modes time the
+# scan links too, and this order gives only crossings that they bound: TCK
+# to the core clock by one core period, and the configuration clock is
+# synchronous to the core clock. It also keeps TCK off the latch that feeds
+# a slice, where the crossing check would see TCK enter the slice.
+source [file join [file dirname [info script]] .. scan stitch_top.tcl]
+set scan_band 1.62              ;# um, six rows, as in the slice
+scan_stitch_top scan_in scan_out 8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R $scan_band {sync\.stage\[0\]} \
+    $slice_names {tck u_core_clk_mux.u_ao u_cfg_clk_mux.u_ao}
+global_connect
+
 # REPAIR
 # The spine is about a tenth full, so repair may spend area freely on speed.
 set_opt_config -area_per_period 20
@@ -110,6 +125,7 @@ report_stage_timing $reports place
 set figures [stage_figures]
 write_db $out/ise_top.odb
 write_def $out/ise_top.def
+write_verilog $out/ise_top.v
 
 # ROUTABILITY
 # A trial global route, after the database is written, must close without

@@ -30,7 +30,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # SCAN
+# The TAP stays off the chains, so that shifting them leaves the test access
+# port and its BIST control registers as they were.
 set scan_enable_port scan_en
+set scan_unscanned {u_tap.*}
 
 # ROUTING
 set signal_layers M2-M7

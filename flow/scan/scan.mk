@@ -62,3 +62,66 @@ scan-shift-slice: $(SCAN_SLICE)/shift.txt
 check-scan-slice: scan-chains-slice scan-shift-slice
 
 check-scan: check-scan-slice
+
+# TOP CHAINS
+# Each top chain runs through the top's own segment and the same chain of
+# every slice. The top's trace reads each slice by the slice's own trace of
+# the stage that the top's views come from, and its shift simulation runs
+# the slices from that stage's netlist. Each check runs once more on each
+# spoilt copy of its input and must fail there.
+.PHONY: scan-chains-top scan-shift-top check-scan-top
+
+SCAN_TOP_STAGE ?= place
+SCAN_TOP = $(SCAN)/ise_top/$(SCAN_TOP_STAGE)
+SCAN_TOP_NETLIST = $(TOP)/$(SCAN_TOP_STAGE)/ise_top.v
+SCAN_TOP_DEF = $(TOP)/$(SCAN_TOP_STAGE)/ise_top.def
+SCAN_TOP_UNSCANNED := u_tap.*
+
+# The placement stage sources the stitch scripts, so their sums join the
+# inputs of the top's layout stages.
+TOP_SETUP += flow/scan/stitch.tcl flow/scan/stitch_top.tcl
+
+$(TOP)/%/ise_top.v: $(TOP)/%/ise_top.odb
+	@test -s $@ || { echo "scan: $(TOP)/$* wrote no netlist"; exit 1; }
+
+# CHAIN TRACE
+scan_chains_top = $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --def $(SCAN_TOP_DEF) \
+    $(foreach lef,$(PLATFORM_LEFS) $(SLICE_LEF_VIEW),--lef $(lef)) --chains $(SCAN_CHAINS) \
+    --block ise_slice=$(SCAN_SLICE)/chains.json $(foreach pattern,$(SCAN_TOP_UNSCANNED),--unscanned '$(pattern)')
+
+SCAN_TOP_SPOILS := break-link:3 lengthen:2 bypass-lockup:5 latch-end:6
+
+$(SCAN_TOP)/chains.json: $(SCAN_TOP_DEF) $(SCAN_TOP_NETLIST) $(SCAN_SLICE)/chains.json scripts/scan_chains.py
+	@echo "scan chains: ise_top, $(SCAN_TOP_STAGE)"
+	@mkdir -p $(@D)
+	@$(scan_chains_top) --json $@ > $(@D)/chains.txt || { cat $(@D)/chains.txt; exit 1; }
+	@$(foreach spoil,$(SCAN_TOP_SPOILS),$(scan_chains_top) --$(subst :, ,$(spoil)) \
+	    > $(@D)/chains_$(firstword $(subst :, ,$(spoil))).txt \
+	    || { cat $(@D)/chains_$(firstword $(subst :, ,$(spoil))).txt; exit 1; };)
+	@cat $(@D)/chains.txt
+	@$(foreach spoil,$(SCAN_TOP_SPOILS),tail -1 $(@D)/chains_$(firstword $(subst :, ,$(spoil))).txt;)
+
+scan-chains-top: $(SCAN_TOP)/chains.json
+
+# SHIFT SIMULATION
+SCAN_TOP_BENCH := tests/scan/ise_top_scan_tb.sv tests/scan/clock_gate_model.sv
+scan_shift_top = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_TOP_NETLIST) \
+    --block-netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_TOP)/chains.json --cell-models $(SCAN)/cell_models.v \
+    $(foreach macro,$(PLATFORM_MACROS),--model $(PLATFORM_DIR)/verilog/$(macro).v) \
+    --model tests/scan/clock_gate_model.sv --testbench tests/scan/ise_top_scan_tb.sv \
+    --bench-top ise_top_scan_tb --simulator "$(POPPY_VERILATE)" --threads $(SCAN_SIM_THREADS)
+
+$(SCAN_TOP)/shift.txt: $(SCAN_TOP)/chains.json $(SCAN_SLICE_NETLIST) $(SCAN)/cell_models.v scripts/scan_shift_sim.py \
+        $(SCAN_TOP_BENCH)
+	@echo "scan shift: ise_top, $(SCAN_TOP_STAGE)"
+	@$(scan_shift_top) --work $(SCAN_TOP)/shift > $@ || { cat $@; exit 1; }
+	@$(scan_shift_top) --work $(SCAN_TOP)/shift_broken --break-link 3 > $(@D)/shift_broken.txt \
+	    || { cat $(@D)/shift_broken.txt; exit 1; }
+	@cat $@
+	@tail -1 $(@D)/shift_broken.txt
+
+scan-shift-top: $(SCAN_TOP)/shift.txt
+
+check-scan-top: scan-chains-top scan-shift-top
+
+check-scan: check-scan-top

@@ -28,8 +28,22 @@ proc scan_swap_area_um2 {} {
     return $area
 }
 
+# The pattern of unscanned that an instance matches, if any.
+proc scan_unscanned_pattern {inst unscanned} {
+    # Layout names escape brackets with a backslash.
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $unscanned {
+        if {[string match $pattern $name]} {
+            return $pattern
+        }
+    }
+    return ""
+}
+
 # SWAP
-proc scan_swap_flops {scan_enable_port} {
+# Flops that match a pattern of unscanned keep their master, and a pattern
+# that matches no flop is an error.
+proc scan_swap_flops {scan_enable_port {unscanned {}}} {
     set block [ord::get_db_block]
     set port [$block findBTerm $scan_enable_port]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -38,9 +52,15 @@ proc scan_swap_flops {scan_enable_port} {
     set enable_net [$port getNet]
 
     set swapped 0
+    set kept [dict create]
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {[scan_twin $name] eq ""} {
+            continue
+        }
+        set pattern [scan_unscanned_pattern $inst $unscanned]
+        if {$pattern ne ""} {
+            dict incr kept $pattern
             continue
         }
         set master [scan_master $name]
@@ -71,6 +91,12 @@ proc scan_swap_flops {scan_enable_port} {
         # flop's own QN, which keeps the input driven and adds no long wire.
         [$flop findITerm SI] connect [dict get $nets QN]
         incr swapped
+    }
+    foreach pattern $unscanned {
+        if {![dict exists $kept $pattern]} {
+            error "scan: no flop matches the unscanned pattern $pattern"
+        }
+        puts "scan: [dict get $kept $pattern] flops of $pattern left unscanned"
     }
     return $swapped
 }
