@@ -417,8 +417,9 @@ def rule_macro_columns(context, columns, orients, stack, pin_sides):
         boxes = [component_box(component, macros) for component in stacked]
         if abs(boxes[0][1] - y0) > 1e-3:
             misses.append(f"{bank} does not stand on the south edge of the core")
+        gap = float(context["settings"]["macro_stack_gap_um"])
         for lower, upper in zip(boxes, boxes[1:]):
-            if abs(upper[1] - lower[3]) > 1e-3 or abs(upper[0] - lower[0]) > 1e-3:
+            if abs(upper[1] - lower[3] - gap) > 1e-3 or abs(upper[0] - lower[0]) > 1e-3:
                 misses.append(f"{bank} macros are not stacked in one column")
         for component in stacked:
             if component["orient"] != orient:

@@ -34,7 +34,7 @@ if {[dict size $banks] != 4} {
 }
 set macro_width [um [[[dict get $banks 0 ram64] getMaster] getWidth]]
 set column_height [expr {[um [[[dict get $banks 0 ram64] getMaster] getHeight]] \
-                         + [um [[[dict get $banks 0 ram128] getMaster] getHeight]]}]
+                         + [um [[[dict get $banks 0 ram128] getMaster] getHeight]] + $macro_stack_gap}]
 
 # OUTLINE
 # The core is sized from the netlist, cells after the scan swap plus macros
@@ -88,7 +88,10 @@ source [flow_file [flow_env PLATFORM_DIR]/openRoad/make_tracks.tcl]
 # West to east: bank 0 mirrored, channel, bank 1 and bank 2 back to back
 # (bank 2 mirrored), channel, bank 3. The mirrored columns turn their pins
 # east, so every macro faces a channel. Columns stand on the south edge with
-# the 256x128 below the 256x64.
+# the 256x128 below the 256x64. The wide-metal rule wants 72 nm between the
+# macros' M4 obstructions and between the 256x64's lowest pin (rd_out[0],
+# 48 nm above its edge) and the 256x128 beneath, so the 256x64 stands two
+# M4 pitches clear.
 set column_x [list $core_x0 \
                   [expr {$core_x0 + $macro_width + $channel}] \
                   [expr {$core_x0 + 2 * $macro_width + $channel}] \
@@ -101,7 +104,7 @@ foreach bank {0 1 2 3} {
     set inst [dict get $banks $bank ram128]
     place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orient -exact
     set inst [dict get $banks $bank ram64]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y0 + $ram128_height}]] \
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y0 + $ram128_height + $macro_stack_gap}]] \
         -orientation $orient -exact
 }
 foreach inst [macro_insts] {
@@ -201,6 +204,7 @@ write_figures $out/floorplan.json [dict create \
     macro_area_um2 [format %.2f $macro_area] \
     utilization_pct [format %.2f [expr {100.0 * $utilization}]] \
     macro_halo_um $macro_halo \
+    macro_stack_gap_um $macro_stack_gap \
     pin_layer $pin_layer \
     scan_flops $swapped]
 write_db $out/$design.odb

@@ -13,6 +13,7 @@ set core_margin_x 0.54          ;# ten sites
 set core_margin_y 2.16          ;# eight rows and 45 M4 tracks
 set site asap7sc7p5t
 set macro_halo 2.0              ;# rows and cells keep this far from a macro
+set macro_stack_gap 0.096       ;# two M4 pitches between stacked macros, see the floorplan
 set min_channel 18.0            ;# narrowest bank channel that keeps tapped rows
 set min_north_band 40.0
 set capture_width 6.0           ;# read capture strips beside the rd_out pins
@@ -36,3 +37,7 @@ set scan_enable_port scan_en
 # PLACEMENT
 set place_density 0.70
 set slvt_cap_pct 31.0           ;# the specification's 32 %, less a point for later stages
+
+# REPAIR AFTER THE TREE
+set area_per_period 20          ;# the default stopped setup repair 30 ps short on the four-lane slice
+set hold_margin 6               ;# ps, hold inside the slice reads 4 to 6 ps worse in flat timing

@@ -12,8 +12,8 @@ read_db [flow_file [flow_env FLOW_PLACED_DB]]
 # The views take constraints without input drivers, since write_timing_model
 # would count the clock port's driving cell into every arc.
 read_sdc [flow_file [flow_env FLOW_VIEWS_SDC]]
-set_flow_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef [flow_file [flow_env FLOW_ROUTED_SPEF]]
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
