@@ -30,24 +30,58 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.6779, "target_ns": 0.6779},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.6779,
+      "target_ns": 0.6779
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "axil_aresetn", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": true}
+    {
+      "port": "axil_aresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "ise_top_tb",
-    "files": ["tb/ise_top_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/ise_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/top_mixed",
+      "tests/cases/top_table"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=axil",
+      "+test=axil +seed=2",
       "+test=core_reset",
+      "+test=core_reset +seed=3",
       "+test=reset_min",
+      "+test=reset_min +seed=2",
       "+test=report",
+      "+test=report +seed=3",
       "+test=collector",
       "+test=tap",
       "+test=model_case"
@@ -55,12 +89,24 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/ise_model.py",
-  "macros": ["ise_slice", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "ise_slice",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/ise_top/setup.tcl",
-    "sdc": ["constraints/ise_top/flow.sdc"]
+    "sdc": [
+      "constraints/ise_top/flow.sdc"
+    ]
   },
-  "goal": {"figure": "bench_re_rate_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_re_rate_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

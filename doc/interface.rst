@@ -548,7 +548,9 @@ outside the Shift-IR and Shift-DR states.
      - 1 bit, captured as 0
 
 Shift order is LSB first. ``BIST_CTRL`` is reset by a TAP reset, which
-therefore lowers ``mbist_start``.
+therefore lowers ``mbist_start``. The core domain passes ``START`` on only
+after it has seen it low since the last core reset, so a run needs a rising
+edge of ``START`` after both resets.
 
 Resets
 ------

@@ -552,9 +552,10 @@ hubs and the core side of the bridge, and starts a sweep. The register file
 keeps its values and keeps answering. A configuration reset alone clears the
 register file and the configuration side of the bridge; an answer that the
 core side holds for it then is dropped. The TAP reset clears the TAP and
-``BIST_CTRL``, which lowers ``mbist_start``. The start register of each
-slice is in the core domain, so a ``START`` held high across a core reset
-starts BIST again once the sweep has ended. ``BIST_STATUS.BUSY`` reads 1
+``BIST_CTRL``, which lowers ``mbist_start``. The core side takes ``START``
+only once it has seen it low since the last core reset, so that a ``START``
+left high by a TAP that has not been reset yet, or held high through a core
+reset, starts no run. ``START`` must then fall and rise again. ``BIST_STATUS.BUSY`` reads 1
 while some slice has its start high and its done low.
 
 The divider's clear needs both resets in the core domain, so

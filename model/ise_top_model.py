@@ -11,7 +11,6 @@ from ise_model import Beat, SliceModel
 # SIZES
 CELLS = 8
 TABLE_ENTRIES = 64
-AGE_CYCLES = 1024
 
 # TOP REGISTERS
 TOP_ID = 0x000

@@ -207,11 +207,18 @@ module ise_tap (
     .q   (start_sync)
   );
 
+  // The start is armed only once the level has been seen low since the core
+  // reset, so that a START left high by a TAP that has not been reset yet,
+  // or held through a core reset, starts no run.
+  logic start_armed;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      start_core <= 8'd0;
+      start_armed <= 1'b0;
+      start_core  <= 8'd0;
     end else begin
-      start_core <= {8{start_sync}};
+      start_armed <= start_armed | ~start_sync;
+      start_core  <= {8{start_sync & start_armed}};
     end
   end
 

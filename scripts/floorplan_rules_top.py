@@ -183,7 +183,9 @@ def rule_guides(context, units, tolerance_um):
         if not re.match(r"^(SDF|DFF|DLL|DHL)", component["master"]):
             continue
         name = component["name"].replace("\\", "")
-        for unit, patterns in units:
+        for unit, patterns, *free in units:
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in (free[0] if free else [])):
+                break
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
                 counts[unit] = counts.get(unit, 0) + 1
                 x0, x1 = spans[unit]
@@ -191,10 +193,10 @@ def rule_guides(context, units, tolerance_um):
                 if box[0] < x0 - tolerance_um or box[2] > x1 + tolerance_um:
                     misses.append(f"{name} at x {box[0]:.1f} lies outside {unit} ({x0:.1f} to {x1:.1f} um)")
                 break
-    for unit, patterns in units:
+    for unit, *rest in units:
         if not counts.get(unit):
             misses.append(f"no register of {unit}")
-    return misses, ", ".join(f"{unit} {counts.get(unit, 0)}" for unit, patterns in units)
+    return misses, ", ".join(f"{unit} {counts.get(unit, 0)}" for unit, *rest in units)
 
 
 # LEVEL
@@ -220,7 +222,9 @@ check.LEVELS["ise_top"] = [
     ("keepouts", {}),
     ("top_layers", {"signal_top": "M7", "supply_top": "M9"}),
     ("guides", {"units": [("ingress", ["u_re_slice[0-7].out_data*", "u_re_slice[0-7].skid_data*"]),
-                          ("centre", ["u_tap.*", "u_reset.*", "u_cfg_div.*"]),
+                          # The BIST start register of each slice leaves the centre
+                          # towards its slice, as repair moves it.
+                          ("centre", ["u_tap.*", "u_reset.*", "u_cfg_div.*"], ["u_tap.start_core*"]),
                           ("hub0", ["u_hub0.*"]), ("hub1", ["u_hub1.*"]), ("hub2", ["u_hub2.*"]),
                           ("east", ["u_hub3.*", "u_collector.*", "u_report.*", "u_regs.*", "u_bridge.*"])],
                 "tolerance_um": 5.0}),

@@ -1,0 +1,1129 @@
+// SHARED STEPS
+task automatic wait_cycles(input int cycles);
+  repeat (cycles) @(posedge core_clk);
+endtask
+
+task automatic wait_until_cycle(input longint unsigned cycle);
+  while (core_cycle < cycle) @(posedge core_clk);
+endtask
+
+task automatic irq_check();
+  bit expected;
+  repeat (6) @(posedge axil_clk);
+  expected = |(irq_expected & irq_enable[1:0]);
+  if (irq !== expected) fail($sformatf("irq %b, expected %b (status %b, enable %b)", irq, expected, irq_expected, irq_enable[1:0]));
+endtask
+
+task automatic irq_status_check();
+  top_check(IRQ_STATUS);
+  irq_check();
+endtask
+
+// random PRBs with every beat pattern the interface allows, dropped ones included
+function automatic void push_random_prbs(int cell_index, int count);
+  for (int index = 0; index < count; index++) begin
+    int choice = $urandom_range(0, 19);
+    int carrier = $urandom_range(0, 2);
+    int prb = $urandom_range(0, 272);
+    int streams = $urandom_range(0, 3) == 0 ? 16 : $urandom_range(1, 16);
+    int amplitude = 1 << $urandom_range(3, 14);
+    if (choice == 0) push_prb(cell_index, carrier, $urandom_range(0, 13), prb, 2 + $urandom_range(0, 1), 2, amplitude);
+    else if (choice == 1) push_prb(cell_index, 3, $urandom_range(0, 13), prb, 0, 2, amplitude);
+    else if (choice == 2) push_prb(cell_index, carrier, $urandom_range(0, 13), $urandom_range(273, 511), 1, 2, amplitude);
+    else push_prb(cell_index, carrier, $urandom_range(0, 13), prb, $urandom_range(0, 1), streams, amplitude, 1, $urandom_range(0, 5) == 0);
+  end
+endfunction
+
+// Three type 0 updates of one record, low, high and high again. With
+// NB_PERSIST 1, NB_MARGIN 4, K_FAST 1 and K_SLOW 8 the third raises a hit.
+function automatic void push_hit(int cell_index, int carrier, int prb, int symbol);
+  push_prb(cell_index, carrier, symbol, prb, 0, 1, 64, 0);
+  push_prb(cell_index, carrier, symbol, prb, 0, 1, 640, 0);
+  push_prb(cell_index, carrier, symbol, prb, 0, 1, 640, 0);
+endfunction
+
+task automatic hit_setup(input int cell_index);
+  cell_set(cell_index, CELL_NB, 32'h0001_0004);
+  cell_set(cell_index, CELL_AVG, 32'h0000_0801);
+  cell_set(cell_index, CELL_POOL, 32'h0000_0000);
+endtask
+
+// one type 0 PRB of one stream per symbol, the amplitude rising by `step` percent a symbol
+function automatic void push_slot(int cell_index, int carrier, int prb, int symbols, int step);
+  real amplitude = 300.0;
+  for (int symbol = 0; symbol < symbols; symbol++) begin
+    push_prb(cell_index, carrier, symbol, prb, 0, 1, $rtoi(amplitude), 0);
+    amplitude = amplitude * (100.0 + step) / 100.0;
+  end
+endfunction
+
+task automatic dump_cell(input int cell_index);
+  int earlier = dumps_completed[cell_index];
+  cell_set(cell_index, CELL_DUMP, 1);
+  wait_dumps();
+  if (dumps_completed[cell_index] != earlier + 1) fail($sformatf("cell %0d: %0d dumps completed, expected one", cell_index, dumps_completed[cell_index] - earlier));
+endtask
+
+// TEST WORKLOAD
+int workload_symbol [CELLS] = '{default: 0};
+int workload_carrier [CELLS] = '{default: 0};
+int workload_prb [CELLS] = '{default: 0};
+int workload_kind [CELLS] = '{default: 0};
+bit workload_stop = 0;
+
+function automatic void next_workload_prb(int cell_index);
+  int amplitude = 400 + 50 * ((workload_prb[cell_index] * 7 + cell_index) % 13);
+  if ((workload_prb[cell_index] % 37) == cell_index) amplitude = 9000;
+  push_prb(cell_index, workload_carrier[cell_index], workload_symbol[cell_index], workload_prb[cell_index], workload_kind[cell_index], 16, amplitude);
+  workload_kind[cell_index]++;
+  if (workload_kind[cell_index] == 2) begin
+    workload_kind[cell_index] = 0;
+    workload_prb[cell_index]++;
+    if (workload_prb[cell_index] == PRBS) begin
+      workload_prb[cell_index] = 0;
+      workload_carrier[cell_index]++;
+      if (workload_carrier[cell_index] == CARRIERS) begin
+        workload_carrier[cell_index] = 0;
+        workload_symbol[cell_index] = (workload_symbol[cell_index] + 1) % 14;
+      end
+    end
+  end
+endfunction
+
+task automatic test_workload();
+  int window;
+  longint unsigned start_beats [CELLS];
+  real start_ns;
+  real end_ns;
+  real lowest;
+  int dump_target;
+  if (!$value$plusargs("cycles=%d", window)) window = 10000;
+  power_on();
+  wait_core_ready();
+  report_ready_percent = 100;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    workload_symbol[cell_index] = 0;
+    workload_carrier[cell_index] = 0;
+    workload_prb[cell_index] = 34 * cell_index;
+    workload_kind[cell_index] = 0;
+    re_gap_percent[cell_index] = 0;
+  end
+
+  // SOURCE ALWAYS VALID
+  note("Source always valid");
+  workload_stop = 0;
+  fork
+    while (!workload_stop) begin
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        while (re_queue[cell_index].size() < 64) next_workload_prb(cell_index);
+      end
+      @(posedge core_clk);
+    end
+  join_none
+  wait_cycles(8);
+  foreach (start_beats[cell_index]) start_beats[cell_index] = beats_accepted[cell_index];
+  start_ns = $realtime;
+  re_source_watch = 1;
+  wait_cycles(window);
+  re_source_watch = 0;
+  end_ns = $realtime;
+  lowest = 1.0e9;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    real rate = 6.0 * (beats_accepted[cell_index] - start_beats[cell_index]) / ((end_ns - start_ns) / 1000.0);
+    note($sformatf("cell %0d: %0d beats accepted, %0.1f REs per us", cell_index, beats_accepted[cell_index] - start_beats[cell_index], rate));
+    if (re_source_gaps[cell_index] != 0) fail($sformatf("cell %0d: the source was not valid in %0d cycles of the window", cell_index, re_source_gaps[cell_index]));
+    if (rate < lowest) lowest = rate;
+  end
+  workload_stop = 1;
+  $display("FIGURE re_rate_mps %0d", $rtoi(lowest));
+  $display("FIGURE workload_start_ns %0d", $rtoi(start_ns));
+  $display("FIGURE workload_end_ns %0d", $rtoi(end_ns));
+  note($sformatf("workload: %0d cycles, lowest cell %0.1f REs per us", window, lowest));
+
+  // CHECKS AFTER THE WINDOW
+  note("Checks after the window");
+  wait_idle();
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) counters_settle(cell_index);
+  dump_target = seed % CELLS;
+  dump_cell(dump_target);
+endtask
+
+// TEST AXIL
+task automatic test_axil();
+  bit [31:0] value;
+  int response;
+  bit [11:0] writable [4] = '{TOP_CTRL, IRQ_ENABLE, DUCT_CFG, MERGE_CFG};
+  bit [11:0] unmapped [5] = '{12'h900, 12'hA54, 12'hFFC, 12'hFFF, 12'h9A0};
+  int words [13] = '{CELL_ID, CELL_CTRL, CELL_AVG, CELL_NB, CELL_HIST, CELL_POOL, CELL_DUMP, CELL_STATUS, CELL_BEAT_COUNT, CELL_RECORD_COUNT, CELL_DROP_COUNT, CELL_HIT_COUNT, CELL_LOST_COUNT};
+  int config_words [5] = '{CELL_CTRL, CELL_AVG, CELL_NB, CELL_HIST, CELL_POOL};
+  power_on();
+  wait_core_ready();
+
+  // TOP RESET VALUES
+  note("Top reset values");
+  top_check(TOP_ID);
+  top_check(TOP_CTRL);
+  top_status_check(1);
+  top_check(IRQ_STATUS);
+  top_check(IRQ_ENABLE);
+  top_check(DUCT_CFG);
+  top_check(MERGE_CFG);
+
+  // UNLISTED AND READ-ONLY TOP WORDS
+  note("Unlisted and read-only top words");
+  for (int index = 0; index < 4; index++) begin
+    bit [11:0] address = (index == 3) ? 12'(4 * $urandom_range(7, 63)) : 12'(12'h01C + 4 * index * 9);
+    top_write(address, $urandom);
+    top_check(address);
+  end
+  top_write(TOP_ID, $urandom);
+  top_check(TOP_ID);
+  top_write(TOP_STATUS, $urandom);
+  top_status_check(1);
+  top_write(IRQ_STATUS, 32'hFFFF_FFFF);
+  top_check(IRQ_STATUS);
+
+  // BYTE STROBES
+  note("Byte strobes");
+  repeat (24) begin
+    bit [11:0] address = writable[$urandom_range(0, 3)];
+    top_write(address, $urandom, 4'($urandom_range(0, 15)));
+    top_check(address);
+  end
+
+  // ADDRESS BITS [1:0] IGNORED
+  note("Address bits [1:0] ignored");
+  top_write(DUCT_CFG | 12'h2, $urandom);
+  top_check(DUCT_CFG | 12'h1);
+  top_check(DUCT_CFG | 12'h3);
+
+  // DECODE ERRORS
+  note("Decode errors");
+  foreach (unmapped[index]) begin
+    axil_read(unmapped[index], value, response);
+    if (response != DECERR) fail($sformatf("read of 0x%03h: %s, expected DECERR", unmapped[index], response_name(response)));
+    axil_write(unmapped[index], $urandom, 4'hF, response);
+    if (response != DECERR) fail($sformatf("write of 0x%03h: %s, expected DECERR", unmapped[index], response_name(response)));
+  end
+  top_write(TOP_CTRL, 32'h7);
+  top_write(IRQ_ENABLE, 32'h0);
+  top_write(DUCT_CFG, 32'h0006_0100);
+  top_write(MERGE_CFG, 32'h0400_0010);
+
+  // CELL RESET VALUES
+  note("Cell reset values");
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    foreach (words[index]) cell_check(cell_index, words[index]);
+    cell_check(cell_index, CELL_PROFILE);
+    cell_check(cell_index, 'h0E);
+    cell_check(cell_index, 'h3F);
+    cell_check(cell_index, $urandom_range('h0E, 'h3F));
+  end
+
+  // CELL CONFIGURATION REGISTERS
+  note("Cell configuration registers");
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    foreach (config_words[index]) begin
+      cell_set(cell_index, config_words[index], $urandom);
+      cell_check(cell_index, config_words[index]);
+    end
+  end
+
+  // PARTIAL STROBES ON CELL REGISTERS
+  note("Partial strobes on cell registers");
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    int word = config_words[$urandom_range(1, 4)];
+    bit [3:0] strobe = 4'($urandom_range(0, 14));
+    cell_write(cell_index, word, $urandom, response, strobe);
+    if (response != SLVERR) fail($sformatf("cell %0d word 0x%02h with strobe %b: %s, expected SLVERR", cell_index, word, strobe, response_name(response)));
+    cell_check(cell_index, word);
+  end
+
+  // WRITES TO READ-ONLY AND UNLISTED CELL WORDS
+  note("Writes to read-only and unlisted cell words");
+  for (int cell_index = 0; cell_index < CELLS; cell_index += 3) begin
+    cell_set(cell_index, CELL_ID, $urandom);
+    cell_check(cell_index, CELL_ID);
+    cell_set(cell_index, CELL_STATUS, $urandom);
+    cell_check(cell_index, CELL_STATUS);
+    cell_set(cell_index, 'h20, $urandom);
+    cell_check(cell_index, 'h20);
+  end
+
+  // READ AND WRITE WAITING TOGETHER
+  note("Read and write waiting together");
+  concurrent_check(DUCT_CFG, -1);
+  concurrent_check(MERGE_CFG, -1);
+  concurrent_check(cell_address(3, CELL_AVG), 3);
+  concurrent_check(cell_address(6, CELL_HIST), 6);
+  top_write(DUCT_CFG, 32'h0006_0100);
+  top_write(MERGE_CFG, 32'h0400_0010);
+
+  // EXACTLY ONE EXECUTION OF EACH ACCESS
+  note("Exactly one execution of each access");
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    cell_set(cell_index, CELL_CTRL, (cell_index == 6) ? 32'h0 : 32'h1);
+    cell_set(cell_index, CELL_NB, 32'h0008_0030);
+  end
+  side_effect_check();
+  cell_set(6, CELL_CTRL, 32'h1);
+  dump_once_check($urandom_range(0, 7));
+  burst_read_check();
+endtask
+
+// An AR, AW and W presented in the same cycle: when the read is accepted no
+// later than the write, it must return the value from before the write.
+task automatic concurrent_check(input bit [11:0] address, input int cell_index);
+  bit [31:0] old_value;
+  bit [31:0] new_value = $urandom;
+  bit [31:0] read_value;
+  int read_response;
+  int write_response;
+  longint unsigned read_cycle;
+  longint unsigned write_cycle;
+  int word = address[7:2];
+  old_value = (cell_index < 0) ? top_expected(address) : cell_model[cell_index].register_value(word);
+  axil_delays = 0;
+  fork
+    axil_write(address, new_value, 4'hF, write_response);
+    begin
+      axil_read(address, read_value, read_response);
+    end
+  join
+  axil_delays = 1;
+  read_cycle = read_accept_cycle;
+  write_cycle = write_accept_cycle;
+  if (read_response != OKAY || write_response != OKAY) fail($sformatf("read and write of 0x%03h together: %s and %s", address, response_name(read_response), response_name(write_response)));
+  if (cell_index < 0) top_shadow_write(address, new_value, 4'hF);
+  else cell_model[cell_index].write_register(word, new_value);
+  if (read_cycle <= write_cycle) begin
+    if (read_value !== old_value) fail($sformatf("read of 0x%03h waiting with a write returned 0x%08h, expected the old value 0x%08h", address, read_value, old_value));
+  end else begin
+    note($sformatf("read of 0x%03h accepted after its write, so either value is legal", address));
+  end
+  if (cell_index < 0) top_check(address);
+  else cell_check(cell_index, word);
+endtask
+
+// Counters are read again and again while beats flow. A read executed twice
+// would lose the beats counted between the two executions.
+task automatic side_effect_check();
+  bit reads_done;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    re_gap_percent[cell_index] = 30;
+    push_random_prbs(cell_index, 60);
+  end
+  reads_done = 0;
+  repeat (40) begin
+    int cell_index = $urandom_range(0, 7);
+    int choice = $urandom_range(0, 3);
+    counter_read(cell_index, CELL_BEAT_COUNT + choice);
+  end
+  if (re_queues_empty()) fail("counter reads did not overlap the traffic");
+  wait_idle();
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    re_gap_percent[cell_index] = 0;
+    counters_settle(cell_index);
+  end
+endtask
+
+task automatic dump_once_check(input int cell_index);
+  bit [31:0] value;
+  int earlier = dumps_completed[cell_index];
+  report_ready_percent = 80;
+  cell_set(cell_index, CELL_DUMP, 1);
+  cell_get(cell_index, CELL_DUMP, value);
+  if (value !== 32'h1) fail($sformatf("cell %0d DUMP read 0x%08h during a dump, expected 1", cell_index, value));
+  cell_get(cell_index, CELL_STATUS, value);
+  if (value !== 32'h3) fail($sformatf("cell %0d STATUS 0x%08h during a dump, expected 0x3", cell_index, value));
+  cell_set(cell_index, CELL_DUMP, 1);
+  wait_dumps();
+  wait_cycles(300);
+  if (dumps_completed[cell_index] != earlier + 1) fail($sformatf("cell %0d: %0d dumps for one DUMP write", cell_index, dumps_completed[cell_index] - earlier));
+  cell_check(cell_index, CELL_DUMP);
+  cell_check(cell_index, CELL_STATUS);
+  report_ready_percent = 100;
+endtask
+
+// Reads issued back to back, with the next AR before the previous R.
+task automatic burst_read_check();
+  bit [11:0] addresses [6];
+  bit [31:0] expected [6];
+  int received;
+  int sent;
+  int ticket;
+  addresses[0] = TOP_ID;
+  addresses[1] = DUCT_CFG;
+  addresses[2] = cell_address(1, CELL_AVG);
+  addresses[3] = TOP_CTRL;
+  addresses[4] = cell_address(5, CELL_ID);
+  addresses[5] = MERGE_CFG;
+  expected[0] = top_expected(TOP_ID);
+  expected[1] = top_expected(DUCT_CFG);
+  expected[2] = cell_model[1].register_value(CELL_AVG);
+  expected[3] = top_expected(TOP_CTRL);
+  expected[4] = cell_id_value();
+  expected[5] = top_expected(MERGE_CFG);
+  ticket = read_ticket_next++;
+  while (ticket != read_ticket_served) @(posedge axil_clk);
+  received = 0;
+  sent = 0;
+  @(negedge axil_clk);
+  axil_arvalid <= 1'b1;
+  axil_araddr <= addresses[0];
+  while (received < 6) begin
+    axil_rready <= ($urandom_range(99) < 60);
+    @(posedge axil_clk);
+    if (axil_arvalid === 1'b1 && axil_arready === 1'b1) begin
+      sent++;
+      axil_reads_outstanding++;
+    end
+    if (axil_rvalid === 1'b1 && axil_rready === 1'b1) begin
+      if (axil_rresp !== 2'b00 || axil_rdata !== expected[received]) fail($sformatf("burst read %0d of 0x%03h: %s 0x%08h, expected OKAY 0x%08h", received, addresses[received], response_name(axil_rresp), axil_rdata, expected[received]));
+      received++;
+      axil_reads_outstanding--;
+    end
+    @(negedge axil_clk);
+    if (sent < 6) begin
+      axil_arvalid <= 1'b1;
+      axil_araddr <= addresses[sent];
+    end else begin
+      axil_arvalid <= 1'b0;
+    end
+  end
+  axil_rready <= 1'b0;
+  read_ticket_served++;
+endtask
+
+// TEST CORE RESET
+bit background_stop = 0;
+
+task automatic background_top_reads();
+  bit [11:0] addresses [5] = '{TOP_ID, TOP_CTRL, IRQ_ENABLE, DUCT_CFG, MERGE_CFG};
+  while (!background_stop) begin
+    bit [31:0] value;
+    int response;
+    bit [11:0] address = addresses[$urandom_range(0, 4)];
+    bit [31:0] expected = top_expected(address);
+    axil_read(address, value, response);
+    if (response == ABORTED) continue;
+    if (response != OKAY || value !== expected) fail($sformatf("top read 0x%03h across a core reset: %s 0x%08h, expected OKAY 0x%08h", address, response_name(response), value, expected));
+  end
+endtask
+
+task automatic test_core_reset();
+  power_on();
+  wait_core_ready();
+  top_write(DUCT_CFG, 32'h0003_0280);
+  top_write(IRQ_ENABLE, 32'h3);
+  top_write(MERGE_CFG, 32'h0300_0020);
+  background_stop = 0;
+  fork
+    background_top_reads();
+  join_none
+  for (int offset = 0; offset < 24; offset++) reset_during_access(0, offset);
+  for (int offset = 0; offset < 24; offset++) reset_during_access(1, offset);
+  background_stop = 1;
+  wait_core_ready();
+
+  // RECOVERY
+  note("Recovery");
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) push_random_prbs(cell_index, 12);
+  wait_idle();
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) counters_settle(cell_index);
+  dump_cell($urandom_range(0, 7));
+endtask
+
+// A core reset of the minimum length lands `offset` core cycles after the
+// AXI4-Lite handshake of a cell access.
+task automatic reset_during_access(input bit write_access, input int offset);
+  int cell_index = offset % CELLS;
+  int other = (cell_index + 3) % CELLS;
+  bit [31:0] earlier = 32'h0000_0900 | 32'(offset % 8);
+  bit [31:0] value;
+  bit [31:0] first_value = 32'h0000_0A02;
+  int response;
+  int first_response;
+  longint unsigned release_cycle;
+  string access = write_access ? string'("write") : string'("read");
+  step($sformatf("core reset %0d cycles after the handshake of a cell %s", offset, access));
+  if (offset % 4 == 0) wait_core_ready();
+  cell_set(cell_index, CELL_AVG, earlier);
+  for (int index = 0; index < CELLS; index++) push_random_prbs(index, 2);
+  fork
+    begin
+      if (write_access) cell_write(cell_index, CELL_AVG, 32'h0000_0C04, response, 4'hF, 1);
+      else axil_read(cell_address(cell_index, CELL_AVG), value, response, 1);
+    end
+    begin
+      @(marked_accept);
+      repeat (offset) @(posedge core_clk);
+      fork
+        core_reset_pulse(16);
+        if (write_access) begin
+          int during_response;
+          bit [31:0] during_value;
+          longint unsigned fall = core_cycle;
+          wait_cycles(8);
+          axil_read(cell_address(other, CELL_ID), during_value, during_response);
+          if (read_accept_cycle >= fall + 8 && read_accept_cycle <= fall + 14 && during_response != SLVERR) fail($sformatf("cell read during a core reset: %s, expected SLVERR", response_name(during_response)));
+        end
+      join
+    end
+  join
+  release_cycle = core_release_cycle;
+  if (response == ABORTED) fail("cell access aborted with no configuration reset");
+  else if (offset <= 2 && response != SLVERR) fail($sformatf("cell %s with a core reset %0d cycles after its handshake: %s, expected SLVERR", access, offset, response_name(response)));
+  else if (!write_access && response == OKAY && value !== earlier) fail($sformatf("cell read across a core reset: OKAY with 0x%08h, expected 0x%08h", value, earlier));
+
+  // FIRST ACCESS AFTER THE RESET
+  step("First access after the reset");
+  // It may still find the core in reset and answer SLVERR, but only if it is
+  // accepted within 3 core cycles of synchronizer and 3 configuration cycles
+  // of the crossing after the release.
+  axil_delays = 0;
+  cell_write(other, CELL_AVG, first_value, first_response);
+  axil_delays = 1;
+  if (first_response == SLVERR && write_accept_cycle > release_cycle + 9) fail($sformatf("cell write accepted %0d core cycles after the core reset ended answered SLVERR", write_accept_cycle - release_cycle));
+  do begin
+    axil_read(cell_address(other, CELL_AVG), value, response);
+  end while (response == SLVERR && core_cycle - release_cycle < 40);
+  if (response != OKAY) fail($sformatf("cell read %0d cycles after a core reset: %s", core_cycle - release_cycle, response_name(response)));
+  else if (value !== cell_model[other].register_value(CELL_AVG)) fail($sformatf("cell %0d AVG 0x%08h after the first write since the reset (%s), expected 0x%08h", other, value, response_name(first_response), cell_model[other].register_value(CELL_AVG)));
+  cell_check(cell_index, CELL_AVG);
+  begin
+    bit [31:0] status;
+    top_read(TOP_STATUS, status);
+    if (status[0] !== 1'b0) fail("CORE_READY set during the zero sweep");
+  end
+endtask
+
+// TEST RESET MINIMUM LENGTHS
+task automatic background_traffic(input int cycles);
+  longint unsigned stop_cycle = core_cycle + cycles;
+  while (core_cycle < stop_cycle) begin
+    bit [31:0] value;
+    int response;
+    int cell_index = $urandom_range(0, 7);
+    if (re_queue[cell_index].size() < 40 && model_live) push_random_prbs(cell_index, 2);
+    report_ready_percent = $urandom_range(30, 100);
+    case ($urandom_range(0, 3))
+      0: axil_read(cell_address(cell_index, CELL_AVG), value, response);
+      1: axil_read(TOP_CTRL, value, response);
+      2: axil_write(DUCT_CFG, duct_cfg, 4'hF, response);
+      default: wait_cycles(5);
+    endcase
+  end
+  report_ready_percent = 100;
+endtask
+
+task automatic check_idcode();
+  bit [127:0] data_out;
+  tap_idle_after_reset();
+  tap_data(32, 0, data_out);
+  if (data_out[31:0] !== 32'h015E_5001) fail($sformatf("IDCODE 0x%08h, expected 0x015E5001", data_out[31:0]));
+endtask
+
+task automatic recovery_check(input bit core_was_reset, input bit axil_was_reset, input bit tap_was_reset);
+  int cell_index = $urandom_range(0, 7);
+  if (axil_was_reset) begin
+    axil_delays = 0;
+    top_check(MERGE_CFG);
+    axil_delays = 1;
+    top_check(IRQ_ENABLE);
+    top_check(TOP_CTRL);
+  end
+  if (tap_was_reset) check_idcode();
+  if (core_was_reset) wait_core_ready();
+  cell_check(cell_index, CELL_AVG);
+  cell_check(cell_index, CELL_NB);
+  if (!core_was_reset) begin
+    top_status_check(1);
+  end
+endtask
+
+task automatic test_reset_min();
+  int kinds [$];
+  power_on(16, 8, 4);
+  check_idcode();
+  wait_core_ready();
+  recovery_check(1, 1, 0);
+
+  // RESET COMBINATIONS FROM A RANDOM STATE
+  note("Reset combinations from a random state");
+  for (int kind = 0; kind < 6; kind++) begin
+    kinds.push_back(kind);
+    kinds.push_back(kind);
+  end
+  kinds.shuffle();
+  foreach (kinds[index]) begin
+    int kind = kinds[index];
+    bit tap_reset = (kind == 2 || kind == 5);
+    step($sformatf("reset combination %0d", kind));
+    for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_AVG, 32'h0000_0500 | 32'($urandom_range(0, 7)));
+    top_write(IRQ_ENABLE, 32'($urandom_range(1, 3)));
+    top_write(MERGE_CFG, 32'h0400_0000 | 32'($urandom_range(0, 255)));
+    background_traffic($urandom_range(50, 400));
+    fork
+      begin
+        // the TAP is shifting when any of the resets comes
+        bit [127:0] data_out;
+        tap_instruction(4'b0001, data_out[3:0]);
+        if (!tap_reset) begin
+          tap_data(32, 0, data_out);
+          if (data_out[31:0] !== 32'h015E_5001 && !tap_abort) fail($sformatf("IDCODE 0x%08h across a reset of another domain", data_out[31:0]));
+        end else begin
+          tap_data(66, 0, data_out);
+        end
+      end
+      begin
+        repeat ($urandom_range(1, 6)) @(posedge tck);
+        case (kind)
+          0: core_reset_pulse(16);
+          1: axil_reset_pulse(8);
+          2: trst_pulse(4);
+          3: fork
+            core_reset_pulse(16);
+            axil_reset_pulse(8);
+          join
+          4: fork
+            core_reset_pulse(16);
+            begin
+              wait_cycles($urandom_range(1, 20));
+              axil_reset_pulse(8);
+            end
+          join
+          default: fork
+            core_reset_pulse(16);
+            axil_reset_pulse(8);
+            trst_pulse(4);
+          join
+        endcase
+      end
+    join
+    recovery_check(kind != 1 && kind != 2, kind == 1 || kind >= 3, tap_reset);
+    wait_idle(100);
+    counters_settle($urandom_range(0, 7));
+  end
+
+  // CONFIGURATION RESET IN EACH CYCLE OF A CELL ACCESS
+  note("Configuration reset in each cycle of a cell access");
+  for (int offset = 0; offset < 24; offset++) axil_reset_during_access(offset);
+endtask
+
+// An answer that the bridge holds when the configuration reset comes must be
+// dropped, so the next access returns its own data.
+task automatic axil_reset_during_access(input int offset);
+  int cell_index = offset % CELLS;
+  int other = (cell_index + 5) % CELLS;
+  bit [31:0] value;
+  bit [31:0] expected_avg = cell_model[cell_index].register_value(CELL_AVG);
+  int response;
+  bit write_access = offset[0];
+  step($sformatf("configuration reset %0d cycles after the handshake of a cell access", offset));
+  fork
+    begin
+      if (write_access) axil_write(cell_address(cell_index, CELL_HIST), 32'h2004_5000 | 32'(offset), 4'hF, response, 1);
+      else axil_read(cell_address(cell_index, CELL_AVG), value, response, 1);
+    end
+    begin
+      @(marked_accept);
+      repeat (offset) @(posedge core_clk);
+      axil_reset_pulse(8);
+    end
+  join
+  if (response == OKAY && !write_access && value !== expected_avg) fail($sformatf("cell read before a configuration reset: 0x%08h, expected 0x%08h", value, expected_avg));
+  if (response != OKAY && response != ABORTED) fail($sformatf("cell access with a configuration reset: %s", response_name(response)));
+  if (write_access) begin
+    bit [31:0] hist;
+    cell_get(cell_index, CELL_HIST, hist);
+    if (hist !== cell_model[cell_index].hist_cfg && hist !== ((32'h2004_5000 | 32'(offset)) & 32'hFF0F_73FF)) fail($sformatf("cell %0d HIST 0x%08h after a write cut by a configuration reset", cell_index, hist));
+    cell_model[cell_index].hist_cfg = hist;
+  end
+  top_check(DUCT_CFG);
+  cell_check(other, CELL_ID);
+  cell_check(other, CELL_AVG);
+endtask
+
+// TEST REPORT
+task automatic test_report();
+  int dumped [3] = '{1, 2, 5};
+  bit [31:0] value;
+  bit [191:0] full_scale;
+  power_on();
+  wait_core_ready();
+
+  // RECORDS TO DUMP
+  note("Records to dump");
+  for (int cell_index = 0; cell_index < 8; cell_index += 4) hit_setup(cell_index);
+  foreach (dumped[index]) push_random_prbs(dumped[index], 30);
+  // I and Q of -32768 give an RE power of 2^31, which needs the 32nd bit
+  for (int re = 0; re < 6; re++) full_scale[32*re +: 32] = 32'h8000_8000;
+  begin
+    beat_t beat;
+    beat.data = full_scale;
+    beat.carrier = 1;
+    beat.symbol = 2;
+    beat.prb = 7;
+    beat.stream = 0;
+    beat.kind = 0;
+    beat.last = 0;
+    re_queue[2].push_back(beat);
+    beat.last = 1;
+    re_queue[2].push_back(beat);
+  end
+  foreach (dumped[index]) push_random_prbs(dumped[index], 10);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (cell_index == 1 || cell_index == 2 || cell_index == 5) continue;
+    cell_set(cell_index, CELL_POOL, 0);
+    push_slot(cell_index, cell_index % 3, 40 + cell_index, 4 + cell_index % 3, 10 + 5 * cell_index);
+  end
+  wait_idle();
+
+  // SEVERAL DUMPS WITH BACK-PRESSURE
+  note("Several dumps with back-pressure");
+  report_ready_percent = 50;
+  foreach (dumped[index]) cell_set(dumped[index], CELL_DUMP, 1);
+  cell_get(1, CELL_DUMP, value);
+  if (value !== 32'h1) fail($sformatf("cell 1 DUMP 0x%08h during its dump, expected 1", value));
+  cell_set(1, CELL_DUMP, 1);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (cell_index == 1 || cell_index == 2 || cell_index == 5) continue;
+    cell_set(cell_index, CELL_PROFILE, 1);
+  end
+  for (int prb = 0; prb < 6; prb++) begin
+    push_hit(0, 2, 100 + prb, 9);
+    push_hit(4, 2, 100 + prb, 9);
+  end
+  fork
+    wait_dumps();
+    begin
+      longint unsigned pattern_end = core_cycle + 2500;
+      while (core_cycle < pattern_end && (dump_state[1] != 0 || dump_state[2] != 0 || dump_state[5] != 0)) begin
+        case ($urandom_range(0, 3))
+          0: begin
+            report_hold_ready = 1;
+            wait_cycles($urandom_range(5, 40));
+            report_hold_ready = 0;
+          end
+          1: begin
+            report_ready_percent = 100;
+            wait_cycles($urandom_range(5, 60));
+          end
+          default: begin
+            report_ready_percent = $urandom_range(10, 90);
+            wait_cycles($urandom_range(20, 100));
+          end
+        endcase
+      end
+      report_ready_percent = 50;
+    end
+  join
+  report_ready_percent = 100;
+  wait_idle();
+  foreach (dumped[index]) cell_check(dumped[index], CELL_DUMP);
+
+  // REPORT_ENABLE CLEARED HOLDS THE STREAMS
+  note("REPORT_ENABLE cleared holds the streams");
+  top_write(TOP_CTRL, 32'h6);
+  cell_set(6, CELL_DUMP, 1);
+  repeat (300) begin
+    @(posedge core_clk);
+    if (rpt_tvalid !== 1'b0) begin
+      fail("rpt_tvalid with REPORT_ENABLE cleared");
+      break;
+    end
+  end
+  top_write(TOP_CTRL, 32'h7);
+  wait_dumps();
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) counters_settle(cell_index);
+endtask
+
+// TEST COLLECTOR
+task automatic test_collector();
+  bit [31:0] value;
+  int phase_symbol;
+  power_on();
+  wait_core_ready();
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) hit_setup(cell_index);
+
+  // MERGE ACROSS CELLS
+  note("Merge across cells");
+  push_hit(0, 1, 100, 2);
+  wait_idle(60);
+  push_hit(3, 1, 100, 2);
+  wait_idle(60);
+  push_hit(5, 1, 100, 2);
+  push_hit(2, 0, 5, 2);
+  push_hit(7, 2, 272, 2);
+  push_hit(6, 0, 0, 2);
+  wait_idle();
+  top_status_check(1);
+  irq_status_check();
+  top_write(IRQ_ENABLE, 32'h2);
+  irq_check();
+  top_write(IRQ_STATUS, 32'h2);
+  irq_status_check();
+
+  // FULL TABLE AND REPLACEMENT
+  note("Full table and replacement");
+  for (int index = 0; index < 64; index++) push_hit(index % 8, 1 + index % 2, 130 + index, 4);
+  wait_idle();
+  top_status_check(1);
+  push_hit(1, 0, 200, 4);
+  wait_idle(60);
+  push_hit(2, 0, 201, 4);
+  push_hit(4, 2, 131, 4);
+  wait_idle();
+  top_status_check(1);
+
+  // MERGE_ENABLE CLEARED KEEPS THE TABLE
+  note("MERGE_ENABLE cleared keeps the table");
+  top_write(TOP_CTRL, 32'h3);
+  push_hit(6, 0, 210, 4);
+  push_hit(5, 2, 133, 4);
+  wait_idle();
+  top_status_check(1);
+  top_write(TOP_CTRL, 32'h7);
+  push_hit(7, 2, 133, 4);
+  wait_idle();
+  top_status_check(1);
+
+  // DUCTING ON CARRIER 0
+  note("Ducting on carrier 0");
+  // The open symbols of the hit phases are closed with DUCT_ENABLE cleared, so
+  // their slopes pass no words and leave the cell masks as they are.
+  top_write(TOP_CTRL, 32'h5);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_PROFILE, 1);
+  wait_idle();
+  top_write(TOP_CTRL, 32'h7);
+  top_write(IRQ_ENABLE, 32'h1);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) push_slot(cell_index, 0, 60, 4, cell_index < 6 ? 30 : 0);
+  wait_idle(60);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_PROFILE, 1);
+  wait_idle();
+  irq_status_check();
+  top_write(IRQ_STATUS, 32'h1);
+  irq_status_check();
+  push_slot(2, 0, 61, 4, 0);
+  wait_idle(60);
+  cell_set(2, CELL_PROFILE, 1);
+  wait_idle();
+  push_slot(6, 0, 61, 4, 30);
+  wait_idle(60);
+  cell_set(6, CELL_PROFILE, 1);
+  wait_idle();
+
+  // a cell already in the mask keeps the count where it is, so no ducting word
+  push_slot(0, 0, 62, 4, 30);
+  wait_idle(60);
+  cell_set(0, CELL_PROFILE, 1);
+  wait_idle();
+
+  // DUCTING ON CARRIER 2 WITH A NEGATIVE THRESHOLD
+  note("Ducting on carrier 2 with a negative threshold");
+  top_write(DUCT_CFG, 32'h0002_FE00);
+  push_slot(7, 2, 70, 5, -20);
+  push_slot(1, 2, 70, 5, 0);
+  wait_idle(60);
+  cell_set(7, CELL_PROFILE, 1);
+  cell_set(1, CELL_PROFILE, 1);
+  wait_idle();
+  push_slot(4, 2, 71, 3, 2);
+  wait_idle(60);
+  cell_set(4, CELL_PROFILE, 1);
+  wait_idle();
+  irq_status_check();
+  top_write(IRQ_STATUS, 32'h3);
+
+  // AGEING
+  note("Ageing");
+  ageing_check();
+
+  if (ducting_words < 3) fail($sformatf("collector run gave %0d ducting words, expected at least 3", ducting_words));
+  if (collector.replacements < 2) fail($sformatf("collector run replaced %0d entries, expected at least 2", collector.replacements));
+  if (age_ticks < 3) fail($sformatf("collector run saw %0d ageing ticks, expected at least 3", age_ticks));
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) counters_settle(cell_index);
+endtask
+
+// With AGE_LIMIT 1 and AGE_PERIOD 1 every entry of the table, all of one age,
+// is freed at the second tick, which gives the time base of later ticks.
+task automatic ageing_check();
+  bit [31:0] status;
+  longint unsigned previous_accept;
+  longint unsigned tick;
+  longint unsigned start = core_cycle;
+  if (collector.valid_count() == 0) fail("ageing check needs a filled table");
+  top_write(MERGE_CFG, 32'h0001_0001);
+  previous_accept = core_cycle;
+  do begin
+    previous_accept = read_accept_cycle;
+    top_read(TOP_STATUS, status);
+  end while (status[22:16] != 0 && core_cycle - start < 6000);
+  if (status[22:16] != 0) begin
+    fail("merge table not freed within three ageing periods after AGE_LIMIT 1 and AGE_PERIOD 1");
+    return;
+  end
+  tick = (previous_accept + read_accept_cycle) / 2 - 4;
+  collector.age_tick(1);
+  collector.age_tick(1);
+  ageing_known = 1;
+  next_age_tick = tick + 1024;
+  if (new_entry_words == 0) fail("no new entry seen before the ageing check");
+  note($sformatf("ageing tick estimated at core cycle %0d", tick));
+
+  // WINDOW 1: four new entries
+  wait_until_cycle(tick + 250);
+  for (int index = 0; index < 4; index++) push_hit(index, 0, 10 + index, 6);
+  wait_until_cycle(tick + 800);
+  top_status_check(1);
+
+  // WINDOW 2: two more, one refreshed, the table filled and two replaced
+  wait_until_cycle(tick + 1024 + 250);
+  push_hit(4, 0, 14, 6);
+  push_hit(5, 0, 15, 6);
+  push_hit(6, 0, 11, 6);
+  for (int index = 0; index < 58; index++) push_hit(index % 8, 2, 210 + index, 6);
+  wait_until_cycle(tick + 1024 + 560);
+  push_hit(7, 1, 20, 6);
+  push_hit(7, 1, 21, 6);
+  wait_until_cycle(tick + 1024 + 850);
+  top_status_check(1);
+
+  // WINDOW 3: a freed entry is taken again as a new one
+  wait_until_cycle(tick + 2048 + 250);
+  push_hit(5, 0, 13, 6);
+  push_hit(6, 2, 212, 6);
+  wait_until_cycle(tick + 2048 + 800);
+  top_status_check(1);
+  wait_until_cycle(tick + 3072 + 800);
+  top_status_check(1);
+  ageing_known = 0;
+  top_write(MERGE_CFG, 32'h0400_0010);
+endtask
+
+// TEST TAP
+task automatic test_tap();
+  bit [3:0] captured;
+  bit [127:0] data_out;
+  bit [7:0] pattern;
+  bit [31:0] value;
+  int polls;
+  power_on();
+
+  // IDCODE IN THE FIRST CYCLE AFTER THE TAP RESET
+  note("IDCODE in the first cycle after the TAP reset");
+  check_idcode();
+
+  // INSTRUCTION CAPTURE AND BYPASS
+  note("Instruction capture and BYPASS");
+  foreach (pattern[index]) pattern[index] = $urandom_range(0, 1);
+  tap_instruction(4'b1111, captured);
+  if (captured !== 4'b0001) fail($sformatf("instruction register captured %b, expected 0001", captured));
+  tap_data(8, {120'b0, pattern}, data_out);
+  if (data_out[7:0] !== {pattern[6:0], 1'b0}) fail($sformatf("BYPASS shifted out %b for %b", data_out[7:0], pattern));
+  tap_instruction(4'b0101, captured);
+  tap_data(8, {120'b0, ~pattern}, data_out);
+  if (data_out[7:0] !== {~pattern[6:0], 1'b0}) fail($sformatf("unused instruction 0101 shifted out %b, expected BYPASS", data_out[7:0]));
+
+  // TMS RESET SELECTS IDCODE
+  note("TMS reset selects IDCODE");
+  tap_reset_by_tms();
+  tap_data(32, 0, data_out);
+  if (data_out[31:0] !== 32'h015E_5001) fail($sformatf("IDCODE after a TMS reset 0x%08h", data_out[31:0]));
+
+  // TRST_N DURING A SHIFT
+  note("trst_n during a shift");
+  tap_instruction(4'b1111, captured);
+  fork
+    tap_data(32, 0, data_out);
+    begin
+      repeat (12) @(posedge tck);
+      trst_pulse(4);
+    end
+  join
+  check_idcode();
+
+  // MEMORY BIST ON EVERY MACRO
+  note("Memory BIST on every macro");
+  wait_core_ready();
+  push_random_prbs(3, 20);
+  wait_idle(60);
+  tap_instruction(4'b1000, captured);
+  tap_data(2, 2'b01, data_out);
+  if (data_out[1:0] !== 2'b00) fail($sformatf("BIST_CTRL captured %b before the start, expected 00", data_out[1:0]));
+
+  // BIST runs for 2,560 operations, so it is still running here
+  wait_cycles(40);
+  if (re_ready !== '0) fail($sformatf("re_ready %b while BIST runs", re_ready));
+  cell_get(2, CELL_STATUS, value);
+  if (value !== 32'h0000_0005) fail($sformatf("cell 2 STATUS 0x%08h while BIST runs, expected 0x5 (READY and BIST_BUSY)", value));
+  tap_instruction(4'b1001, captured);
+  tap_data(66, 0, data_out);
+  if (data_out[1:0] !== 2'b10) fail($sformatf("BIST_STATUS DONE and BUSY %b early in BIST, expected 10", data_out[1:0]));
+  polls = 1;
+  do begin
+    tap_data(66, 0, data_out);
+    polls++;
+  end while (data_out[0] !== 1'b1 && polls < 8);
+  if (data_out[0] !== 1'b1) fail("BIST_STATUS DONE not set after eight polls");
+  if (data_out[1] !== 1'b0) fail("BIST_STATUS BUSY with DONE");
+  if (data_out[65:2] !== 64'b0) fail($sformatf("BIST_STATUS FAIL 0x%016h, expected 0", data_out[65:2]));
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    cell_get(cell_index, CELL_STATUS, value);
+    if (value !== 32'h0000_0009) fail($sformatf("cell %0d STATUS 0x%08h after BIST, expected 0x9", cell_index, value));
+    cell_model[cell_index].zero_records();
+  end
+  tap_instruction(4'b1000, captured);
+  tap_data(2, 2'b00, data_out);
+  if (data_out[1:0] !== 2'b01) fail($sformatf("BIST_CTRL captured %b during BIST, expected 01", data_out[1:0]));
+  tap_instruction(4'b1001, captured);
+  tap_data(66, 0, data_out);
+  if (data_out[0] !== 1'b0) fail("BIST_STATUS DONE still set after START cleared");
+  cell_check(5, CELL_STATUS);
+
+  // RECORDS AFTER BIST
+  note("Records after BIST");
+  dump_cell(3);
+  push_random_prbs(3, 10);
+  wait_idle();
+  counters_settle(3);
+endtask
+
+// TEST MODEL CASE
+bit [255:0] case_stimulus [0:4095];
+bit [131:0] case_expected [0:4095];
+bit [127:0] case_records [CELLS][$];
+bit [127:0] case_hits [$];
+bit [127:0] case_slopes [$];
+bit [127:0] case_ducting [$];
+bit case_active = 0;
+
+function automatic void case_word(bit [3:0] user, bit [127:0] data);
+  bit [127:0] expected;
+  if (!case_active) return;
+  if (user <= 1) begin
+    int cell_index = report_cell;
+    if (user == 0) cell_index = data[122:120];
+    if (case_records[cell_index].size() == 0) begin
+      fail($sformatf("case: record word of cell %0d beyond the model's", cell_index));
+      return;
+    end
+    expected = case_records[cell_index].pop_front();
+  end else if (user == 3) begin
+    if (case_ducting.size() == 0) begin
+      fail("case: ducting word beyond the model's");
+      return;
+    end
+    expected = case_ducting.pop_front();
+  end else if (user == 2) begin
+    if (case_hits.size() == 0) begin
+      fail($sformatf("case: merged-hit word %h beyond the model's", data));
+      return;
+    end
+    expected = case_hits.pop_front();
+  end else begin
+    if (case_slopes.size() == 0) begin
+      fail($sformatf("case: slope word %h beyond the model's", data));
+      return;
+    end
+    expected = case_slopes.pop_front();
+  end
+  if (data !== expected) fail($sformatf("case: report word kind %0d %h, the model gives %h", user, data, expected));
+endfunction
+
+task automatic test_model_case();
+  string case_name;
+  if ($value$plusargs("case=%s", case_name)) begin
+    run_case(case_name);
+  end else begin
+    run_case("top_mixed");
+    run_case("top_table");
+  end
+endtask
+
+task automatic run_case(input string case_name);
+  string stimulus_file;
+  string expected_file;
+  int line;
+  bit [31:0] value;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) case_records[cell_index].delete();
+  case_hits.delete();
+  case_slopes.delete();
+  case_ducting.delete();
+  stimulus_file = {"tests/cases/", case_name, "/stimulus.hex"};
+  expected_file = {"tests/cases/", case_name, "/report.hex"};
+  for (int index = 0; index < 4096; index++) begin
+    case_stimulus[index] = {8'hEE, 248'b0};
+    case_expected[index] = {4'hE, 128'b0};
+  end
+  $readmemh(stimulus_file, case_stimulus);
+  $readmemh(expected_file, case_expected);
+  if (case_stimulus[0][255:248] == 8'hEE || case_expected[0][131:128] == 4'hE) begin
+    fail($sformatf("case files %s and %s not read", stimulus_file, expected_file));
+    return;
+  end
+  for (line = 0; line < 4096 && case_expected[line][131:128] != 4'hF; line++) begin
+    bit [3:0] user = case_expected[line][131:128];
+    bit [127:0] data = case_expected[line][127:0];
+    if (user == 4'hE) begin
+      fail("case: expected file ends without its end marker");
+      return;
+    end
+    if (user == 0) case_records[data[122:120]].push_back(data);
+    else if (user == 1) case_records[case_expected[line - 1][122:120]].push_back(data);
+    else if (user == 2) case_hits.push_back(data);
+    else if (user == 3) case_ducting.push_back(data);
+    else case_slopes.push_back(data);
+  end
+  note($sformatf("case %s: %0d expected report words", expected_file, line));
+  power_on();
+  wait_core_ready();
+  case_active = 1;
+  for (line = 0; line < 4096; line++) begin
+    bit [255:0] entry = case_stimulus[line];
+    case (entry[255:248])
+      8'h01: begin
+        beat_t beat;
+        beat.data = entry[191:0];
+        beat.carrier = entry[239:238];
+        beat.symbol = entry[237:234];
+        beat.prb = entry[233:225];
+        beat.stream = entry[224:221];
+        beat.kind = entry[220:219];
+        beat.last = entry[218];
+        re_queue[entry[242:240]].push_back(beat);
+      end
+      8'h02: cell_set(entry[242:240], entry[237:232], entry[31:0]);
+      8'h03: top_write(entry[43:32], entry[31:0]);
+      8'h04: wait_cycles(entry[31:0]);
+      8'h05: wait_idle(entry[31:0] == 0 ? 200 : entry[31:0]);
+      8'h06: begin
+        cell_get(entry[242:240], entry[237:232], value);
+        if (entry[237:232] >= CELL_BEAT_COUNT && entry[237:232] <= CELL_HIT_COUNT) begin
+          int slot = counter_slot(entry[237:232]);
+          counter_read_sum[entry[242:240]][slot] = counter_read_sum[entry[242:240]][slot] + value;
+        end
+        if (value !== entry[31:0]) fail($sformatf("case line %0d: cell %0d word 0x%02h read 0x%08h, the model gives 0x%08h", line, entry[242:240], entry[237:232], value, entry[31:0]));
+      end
+      8'h07: begin
+        top_read(entry[43:32], value);
+        if (value !== entry[31:0]) fail($sformatf("case line %0d: top 0x%03h read 0x%08h, the model gives 0x%08h", line, entry[43:32], value, entry[31:0]));
+      end
+      8'h08: wait_dumps();
+      8'hFF: break;
+      default: begin
+        fail($sformatf("case line %0d: unknown operation %02h", line, entry[255:248]));
+        break;
+      end
+    endcase
+  end
+  wait_idle();
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (case_records[cell_index].size() != 0) fail($sformatf("case: %0d record words of cell %0d never came", case_records[cell_index].size(), cell_index));
+  end
+  if (case_hits.size() != 0) fail($sformatf("case: %0d merged-hit words never came", case_hits.size()));
+  if (case_slopes.size() != 0) fail($sformatf("case: %0d slope words never came", case_slopes.size()));
+  if (case_ducting.size() != 0) fail($sformatf("case: %0d ducting words never came", case_ducting.size()));
+  case_active = 0;
+endtask
