@@ -11,6 +11,12 @@ if {$clock_name eq "core_clk"} {
     set input_budget 340
     set output_budget 340
 
+    # re_ready crosses the spine back to the cell's register slice at the
+    # top's west edge, up to 450 um away, and there enables its 215 output
+    # flops. It takes 500 ps outside, so the slice drives it from the flop
+    # at its pin within the remaining 158 ps.
+    set ready_budget 500
+
     # Each chain ends in a lockup latch that opens on the falling edge. With
     # scan_en at 0 no register reads a scan input, so at core speed the scan
     # outputs keep a nominal budget that still times the latch.
@@ -24,5 +30,6 @@ if {$clock_name eq "core_clk"} {
     # edge. These budgets serve every port in the scan modes.
     set input_budget 12000
     set output_budget 5000
+    set ready_budget 5000
     set chain_output_budget 5000
 }

@@ -30,3 +30,8 @@ source $constraints/tap.sdc
 # RESETS AND SCAN
 source $constraints/resets.sdc
 source $constraints/scan.sdc
+
+# TEST-CLOCK MUXES
+# test_mode is static, so the muxes gate no clock. With test_mode left free
+# the timer would infer a gating check at each mux against TCK.
+set_disable_inferred_clock_gating [get_cells {u_core_clk_mux.u_ao u_cfg_clk_mux.u_ao}]

@@ -1,0 +1,66 @@
+Runs
+====
+
+Every run below was made from a clean checkout of the named commit, with
+4 threads. Figures are at SS with 5% derates and 20 ps of setup
+uncertainty unless a column says otherwise. WNS and TNS are setup, hold is
+the worst hold slack at FF, and area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - fbebf4a with ``LANES`` = 4
+     - slice
+     - synthesis
+     - +4 (estimate)
+     -
+     -
+     -
+     -
+     - 6,442
+     - ``lanes.rst``
+   * - S2
+     - 09000ce
+     - slice
+     - detailed route, GDS
+     - +21.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,266
+     - ``slice_first_route.rst``
+   * - T1
+     - 09000ce
+     - top
+     - placement, trial route
+     - -35.3
+     - -5,254
+     - not judged
+     - 0
+     -
+     - 5,692
+     - ``top_first_place.rst``
+   * - M1
+     - 09000ce
+     - slice
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``slice_first_route.rst``
