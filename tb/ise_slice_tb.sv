@@ -258,6 +258,10 @@ module ise_slice_tb;
       reset_edges = 0;
     end
 
+    // The macro models have no faults, so no fail flag may ever rise.
+    if (reset_acted && (core_rst_n === 1'b1 || deep_reset) && mbist_fail !== 8'd0)
+      bench_error($sformatf("mbist_fail %b on fault-free macros", mbist_fail));
+
     if (deep_reset) begin
       if (re_ready !== 1'b0)
         bench_error("re_ready is not low in reset");

@@ -339,8 +339,26 @@ task automatic same_record_patterns();
   same_record_pattern(32, 0);
 endtask
 
+// Three one-beat PRBs on two records of one bank, with every pair of spacings from one to four
+// cycles, so that each forwarding source is needed in every bank, also beside a dump.
+task automatic spacing_patterns();
+  int record;
+  int gap;
+  for (int bank = 0; bank < 4; bank++)
+    for (int spacing = 0; spacing < 16; spacing++)
+      for (int choice = 0; choice < 8; choice++) begin
+        for (int n = 0; n < 3; n++) begin
+          record = bank + 4 * ((choice >> n) & 1);
+          gap = (n == 0) ? 0 : (n == 1) ? spacing % 4 : spacing / 4;
+          push_constant_prb(record / PRBS, 0, record % PRBS, $urandom_range(1), 1,
+                            200 + $urandom_range(20000), $urandom_range(3000), gap);
+        end
+        wait_idle(30);
+      end
+endtask
+
 task automatic test_same_record();
-  int records [6] = '{0, 4, 8, 1, 5, 2};
+  int records [8] = '{0, 4, 8, 1, 5, 2, 3, 7};
   int record;
   bit traffic_done;
   watchdog_cycles = 300000;
@@ -352,18 +370,34 @@ task automatic test_same_record();
 
   // Directed spacings, alone and beside a dump
   same_record_patterns();
+  spacing_patterns();
   dump_all();
   ctl_write_reg(REG_DUMP, 32'd1);
   same_record_patterns();
   wait_dump(20000);
+  traffic_done = 1'b0;
+  fork
+    begin
+      spacing_patterns();
+      traffic_done = 1'b1;
+    end
+    begin
+      while (!traffic_done) begin
+        if (!dump_active)
+          ctl_write_reg(REG_DUMP, 32'd1);
+        wait_cycles(1);
+      end
+    end
+  join
+  wait_dump(20000);
   dump_all();
 
-  // Random dense traffic on six records of three banks, with dumps running throughout
+  // Random dense traffic on eight records of the four banks, with dumps running throughout
   traffic_done = 1'b0;
   fork
     begin
       for (int n = 0; n < 1500; n++) begin
-        record = records[$urandom_range(5)];
+        record = records[$urandom_range(7)];
         push_constant_prb(record / PRBS, $urandom_range(13), record % PRBS, $urandom_range(1),
                           $urandom_range(4, 1), 200 + $urandom_range(20000), $urandom_range(3000),
                           ($urandom_range(3) == 0) ? $urandom_range(2) : 0);
@@ -476,6 +510,20 @@ task automatic test_average_step();
   step_updates(1, amplitude_a2, 0);
   step_updates(7, amplitude_a1, amplitude_b1);
   dump_all();
+
+  // Every K_FAST and every K_SLOW, on two records of each bank with random inputs. A dump follows
+  // each setting, because later settings can hide an error made under an earlier one.
+  for (int n = 0; n < 16; n++) begin
+    ctl_write_reg(REG_AVG, {20'd0, 4'(n), 5'd0, 3'(n + n / 8)});
+    for (int round = 0; round < 3; round++)
+      for (int record = 400; record < 408; record++) begin
+        push_prb(record / PRBS, 0, record % PRBS, 0, 2, random_amplitude(60, 820));
+        push_prb(record / PRBS, 0, record % PRBS, 1, 2, random_amplitude(60, 820));
+        wait_queue_below(16);
+      end
+    wait_idle(60);
+    dump_all();
+  end
   wait_cycles(100);
   settle_events();
   check_counters();
@@ -841,7 +889,7 @@ task automatic bist_run(bit drop_start_early, int offset);
     end
     begin
       wait_cycles(offset + 100);
-      ctl_expect(REG_STATUS, 32'h0000_0005, 32'h0000_000F);
+      ctl_expect(REG_STATUS, 32'h0000_0005, 32'h0000_FF0F);
       ctl_write_reg(REG_DUMP, 32'd1);
     end
   join
