@@ -250,7 +250,11 @@ Accesses to cell registers are carried to the slice by the control bridge
 and take about 10 to 20 core cycles. While the core domain is in reset,
 every access to a cell address answers SLVERR at once, and an access to a
 cell that is in flight when a core reset is asserted completes with SLVERR.
-A cell read that completes with SLVERR returns 0. Side effects of a cell
+A cell read that completes with SLVERR returns 0. The configuration side
+sees the end of a core reset a few cycles late, so a cell access accepted
+within 9 core cycles after ``core_rst_n`` rises may still answer SLVERR;
+later ones are served. Writes to read-only or unlisted cell words answer
+OKAY and change nothing. Side effects of a cell
 access (a clear-on-read, a dump start) happen exactly once for each access
 that completes with OKAY, and never for one that completes with SLVERR
 before it reached the slice. An access in flight when the core reset
@@ -286,7 +290,7 @@ Top registers
      - ``TOP_STATUS``
      - RO
      -
-     - [0] ``CORE_READY`` (core domain out of reset and every cell's sweep done), [15:8] ``CELL_READY`` (one bit a cell), [22:16] ``MERGE_COUNT`` (valid merge table entries)
+     - [0] ``CORE_READY`` (core domain out of reset and every cell ready), [15:8] ``CELL_READY`` (one bit a cell, set once the cell's ``re_ready`` has risen since the core reset, that is once its sweep is done), [22:16] ``MERGE_COUNT`` (valid merge table entries)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -309,6 +313,8 @@ Top registers
      - [7:0] ``AGE_LIMIT`` (age ticks), [31:16] ``AGE_PERIOD`` (units of 1024 core cycles, 0 stops ageing)
 
 Other offsets up to 0x0FF read 0 and ignore writes, with OKAY.
+The first age tick after a write of ``AGE_PERIOD`` comes within one new
+period of it.
 ``TOP_CTRL``, ``IRQ_ENABLE``, ``DUCT_CFG`` and ``MERGE_CFG`` are reset by
 ``axil_aresetn`` only. ``IRQ_STATUS`` bits are set by the collector in the
 core domain and cleared by writing 1. A bit that is set by the collector

@@ -593,8 +593,12 @@ Slice
 The slice is a rectangle of about 1:1.6 at 63% starting utilization, with
 all ports on the short edge (drawn at the north) that faces the spine. The
 outline is computed by the floorplan script from the synthesized area. With
-the first estimate of 4,700 um2 of cells and 8,427 um2 of macros it is about
-114 x 182 um.
+the first estimate of 4,700 um2 of cells and 8,427 um2 of macros it was
+about 114 x 182 um. With 3 lanes the scan netlist has 6,645 um2 of cells,
+so the die is 124.146 x 198.720 um (1:1.601) at 62.95% (run S2), the
+channels are 28.1 um wide and the north band is 68 um deep. The core sits
+0.54 um inside the die in x and 2.16 um in y, so that only the M6 straps
+become supply pins.
 
 - The north band, about 55 um deep, holds ingress, lanes, pool, profiler,
   dump and control, with inputs in the west half of the port edge and
@@ -622,7 +626,10 @@ take 60%. Between columns 0 and 1 the cut holds 6 x 216 RE wires and one
 dump, event and control bus, about 1,560. RE inputs enter on the west edge,
 report and AXI4-Lite leave on the east edge, TAP and scan pins sit on the
 north edge, and ``core_clk`` and ``core_rst_n`` at its midpoint. The top
-routes up to M7, with M8 and M9 for power. VDD bumps lie on a 50 um lattice
+routes up to M7, with M8 and M9 for power. With the slice of run S2 the die
+is 540.864 x 494.910 um, the channels 8.6 to 8.9 um and the spine 80.19 um
+(run T1). The track count then gives 1,880 wires against 2,828 free tracks
+at the west end (66.5%) and 1,608 (56.9%) between columns 0 and 1. VDD bumps lie on a 50 um lattice
 and VSS bumps on a second one offset by 25 um in x and y. Each bump feeds
 the M9 straps under its pad.
 
