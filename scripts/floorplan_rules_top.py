@@ -228,7 +228,9 @@ check.LEVELS["ise_top"] = [
                           ("hub0", ["u_hub0.*"]), ("hub1", ["u_hub1.*"]), ("hub2", ["u_hub2.*"]),
                           ("east", ["u_hub3.*", "u_collector.*", "u_report.*", "u_regs.*", "u_bridge.*"])],
                 "tolerance_um": 5.0}),
-    ("scan", {"plain_flops": r"^DFF", "allowed": [("u_tap.*", "TAP registers are not scanned")]}),
+    ("scan", {"plain_flops": r"^DFF", "allowed": [("u_tap.*", "TAP registers are not scanned"),
+                                                   ("u_cfg_div.*", "the divider's flop is clocked ahead of "
+                                                    "the core tree, and TCK replaces its clock in test")]}),
 ]
 
 

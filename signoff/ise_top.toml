@@ -3,7 +3,7 @@ design = "designs/ise_top.json"
 
 [files]
 synth = "build/ise_top/synth/ise_top.v"
-def = "build/ise_top/place/ise_top.def"
+def = "build/ise_top/route/ise_top.def"
 
 # MODES
 [[mode]]

@@ -35,3 +35,9 @@ source $constraints/scan.sdc
 # test_mode is static, so the muxes gate no clock. With test_mode left free
 # the timer would infer a gating check at each mux against TCK.
 set_disable_inferred_clock_gating [get_cells {u_core_clk_mux.u_ao u_cfg_clk_mux.u_ao}]
+
+# SCAN LINKS BETWEEN SLICES
+# As in the functional modes, no slice reads its scan_in at core speed, so
+# the links between slices are cut for setup on the core clock; under TCK
+# they keep a 20 ns cycle.
+set_false_path -setup -from [get_clocks core_clk] -through [get_pins {u_slice*/scan_in[*]}]

@@ -20,3 +20,11 @@ if {[llength $chain_outputs]} {
     set_max_delay -ignore_clock_latency 677.9 -to $chain_outputs
     set_false_path -hold -to $chain_outputs
 }
+
+# SCAN LINKS BETWEEN SLICES
+# With scan_en at 0 no slice reads its scan_in: the equivalence proof of
+# each slice, made with scan_en held at 0, shows the slice equal to its RTL,
+# where scan_in is unread. The slices' timing views keep the scan input's
+# setup arc without that condition, so these links are cut for setup. Their
+# hold stays timed.
+set_false_path -setup -through [get_pins {u_slice*/scan_in[*]}]

@@ -149,3 +149,89 @@ ci-flow-top: ci-flow place-top tracks-top image-top check-floorplan-top
 
 clean-top:
 	rm -rf $(TOP)
+
+# TOP CLOCK TREE AND ROUTING
+# The tree and the route are a stage each. The tree stage balances the top's
+# flops to the slices' flops, and so reads the slice's clock tree delay from
+# its Liberty views and its own skew from the slice's clock reports. The
+# clock report reads the routed top once for each corner and fails where
+# insertion, skew or the hold cells' share of the cell area misses its
+# target. It runs once more on the placed top, which has no tree, and must
+# fail there.
+.PHONY: clock-top route-top clock-report-top
+
+SLICE_LIB_VIEW_FF := $(SLICE)/views/ise_slice_ff.lib
+TOP_SLICE_VIEWS = $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEW_SS) $(SLICE_LIB_VIEW_FF)
+TOP_CLOCK_LIB := flow/lib/clock.tcl flow/lib/vt.tcl flow/ise_top/timing.tcl
+TOP_REPORT_CORNERS := ss ff
+top_slice_clock = SLICE_LIB_FF=$(SLICE_LIB_VIEW_FF) FLOW_SLICE_CLOCK_SS=$(SLICE)/route/clock_ss.json \
+    FLOW_SLICE_CLOCK_FF=$(SLICE)/route/clock_ff.json
+
+$(TOP)/clock/inputs.sha: $(TOP)/place/ise_top.odb $(SLICE_CLOCK_REPORTS) FORCE
+	$(call stamp,$(TOP)/place/ise_top.odb $(TOP_SDC_FILES) $(TOP_SETUP) $(TOP_CLOCK_LIB) $(TOP_SLICE_VIEWS) \
+	    $(SLICE_CLOCK_REPORTS) flow/ise_top/clock.tcl,$(TOOL_VERSIONS) $(FLOW_DONT_USE))
+
+$(TOP)/clock/ise_top.odb $(TOP)/clock/ise_top.def $(TOP)/clock/clock.json &: $(TOP)/clock/inputs.sha
+	@echo "clock: ise_top"
+	@rm -rf $(TOP)/clock/ise_top.* $(TOP)/clock/reports
+	@mkdir -p $(TOP)/clock/reports
+	$(call top_stage,clock,clock,FLOW_PLACED_DB=$(TOP)/place/ise_top.odb $(top_slice_clock))
+	@grep -h "^clock:" $(TOP)/clock/clock.log | tail -1
+	@cat $(TOP)/clock/clock.json
+
+clock-top: $(TOP)/clock/ise_top.odb
+
+$(TOP)/route/inputs.sha: $(TOP)/clock/ise_top.odb FORCE
+	$(call stamp,$(TOP)/clock/ise_top.odb $(TOP_SDC_FILES) $(TOP_SETUP) $(TOP_CLOCK_LIB) $(TOP_SLICE_VIEWS) \
+	    flow/ise_top/route.tcl,$(TOOL_VERSIONS) $(FLOW_DONT_USE))
+
+TOP_ROUTED := $(foreach kind,odb def v spef,$(TOP)/route/ise_top.$(kind))
+
+$(TOP_ROUTED) $(TOP)/route/route.json &: $(TOP)/route/inputs.sha
+	@echo "route: ise_top"
+	@rm -rf $(TOP)/route/ise_top.* $(TOP)/route/reports
+	@mkdir -p $(TOP)/route/reports
+	$(call top_stage,route,route,FLOW_CLOCK_DB=$(TOP)/clock/ise_top.odb SLICE_LIB_FF=$(SLICE_LIB_VIEW_FF))
+	@cat $(TOP)/route/route.json
+
+route-top: $(TOP_ROUTED)
+
+# The specification's targets for the top's trees and hold cells. Insertion
+# and skew of the core clock include the slices' own trees.
+TOP_MAX_INSERTION_PS := 646
+TOP_MAX_DIVIDED_INSERTION_PS := 765
+TOP_MAX_SKEW_PS := 120
+TOP_MAX_HOLD_AREA_PCT := 7
+TOP_CLOCK_REPORTS := $(foreach corner,$(TOP_REPORT_CORNERS),$(TOP)/route/clock_$(corner).json)
+
+top_clock_report = FLOW_THREADS=$(THREADS) FLOW_OUT=$(TOP)/route FLOW_CORNER=$(1) FLOW_ROUTED_DB=$(3) FLOW_REPORT=$(4) \
+    FLOW_MODE_SDC=constraints/ise_top/func.sdc SLICE_LEF=$(SLICE_LEF_VIEW) SLICE_LIB_SS=$(SLICE_LIB_VIEW_SS) \
+    SLICE_LIB_TT=$(SLICE_LIB_VIEW_TT) $(top_slice_clock) FLOW_MAX_INSERTION_PS=$(TOP_MAX_INSERTION_PS) \
+    FLOW_MAX_DIVIDED_INSERTION_PS=$(TOP_MAX_DIVIDED_INSERTION_PS) FLOW_MAX_SKEW_PS=$(TOP_MAX_SKEW_PS) \
+    FLOW_MAX_HOLD_AREA_PCT=$(TOP_MAX_HOLD_AREA_PCT) \
+    $(call layout_command,$(TOP)/route,$(2),flow/ise_top/clock_report.tcl) > /dev/null
+
+define top_clock_report_corner
+	@$(call top_clock_report,$(1),clock_report_$(1),$(TOP)/route/ise_top.odb,$(TOP)/route/clock_$(1).json) \
+	    || { tail -30 $(TOP)/route/clock_report_$(1).log; exit 1; }
+	@grep -h "^clock report:" $(TOP)/route/clock_report_$(1).log
+
+endef
+
+$(TOP_CLOCK_REPORTS) &: $(TOP_ROUTED) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) \
+        $(TOP_CLOCK_LIB) flow/ise_top/clock_report.tcl
+	@echo "clock report: ise_top"
+	@rm -f $(TOP_CLOCK_REPORTS)
+	$(foreach corner,$(TOP_REPORT_CORNERS),$(call top_clock_report_corner,$(corner)))
+
+$(TOP)/route/clock_unbuilt.txt: $(TOP_CLOCK_REPORTS) $(TOP)/place/ise_top.odb
+	@rm -f $@
+	@if $(call top_clock_report,ss,clock_report_unbuilt,$(TOP)/place/ise_top.odb,$(TOP)/route/clock_unbuilt.json); then \
+	    echo "clock report: passed the placed top, which has no tree"; exit 1; fi
+	@grep -h "has no tree" $(TOP)/route/clock_report_unbuilt.log > $@ \
+	    || { echo "clock report: failed the placed top for another cause"; tail -5 $(TOP)/route/clock_report_unbuilt.log; exit 1; }
+	@cat $@
+
+clock-report-top: $(TOP)/route/clock_unbuilt.txt
+
+ci-flow-top: route-top clock-report-top

@@ -31,9 +31,11 @@ set tap_distance 25
 
 # SCAN
 # The TAP stays off the chains, so that shifting them leaves the test access
-# port and its BIST control registers as they were.
+# port and its BIST control registers as they were. So does the divider's
+# flop, which is clocked ahead of the core tree and would need a lockup
+# latch on either side.
 set scan_enable_port scan_en
-set scan_unscanned {u_tap.*}
+set scan_unscanned {u_tap.* u_cfg_div.*}
 
 # ROUTING
 set signal_layers M2-M7

@@ -75,7 +75,7 @@ SCAN_TOP_STAGE ?= place
 SCAN_TOP = $(SCAN)/ise_top/$(SCAN_TOP_STAGE)
 SCAN_TOP_NETLIST = $(TOP)/$(SCAN_TOP_STAGE)/ise_top.v
 SCAN_TOP_DEF = $(TOP)/$(SCAN_TOP_STAGE)/ise_top.def
-SCAN_TOP_UNSCANNED := u_tap.*
+SCAN_TOP_UNSCANNED := u_tap.* u_cfg_div.*
 
 # The placement stage sources the stitch scripts, so their sums join the
 # inputs of the top's layout stages.
