@@ -162,8 +162,8 @@ def rule_top_layers(context, signal_top, supply_top):
     return misses, f"signals up to {highest}, supplies up to {max(supply, key=LAYER_ORDER.index)}"
 
 
-def rule_guides(context, units, tolerance_um):
-    """Each unit's registers lie in its stretch of the spine."""
+def rule_guides(context, units, tolerance_um, outside_pct):
+    """Each unit's registers lie in its stretch of the spine, but for the few that repair pulls towards far loads."""
     design = context["placed"]
     macros = context["macros"]
     settings = context["settings"]
@@ -179,6 +179,7 @@ def rule_guides(context, units, tolerance_um):
     }
     misses = []
     counts = {}
+    outside = {}
     for component in design["components"]:
         if not re.match(r"^(SDF|DFF|DLL|DHL)", component["master"]):
             continue
@@ -191,11 +192,19 @@ def rule_guides(context, units, tolerance_um):
                 x0, x1 = spans[unit]
                 box = check.component_box(component, macros)
                 if box[0] < x0 - tolerance_um or box[2] > x1 + tolerance_um:
-                    misses.append(f"{name} at x {box[0]:.1f} lies outside {unit} ({x0:.1f} to {x1:.1f} um)")
+                    outside.setdefault(unit, []).append(
+                        f"{name} at x {box[0]:.1f} lies outside {unit} ({x0:.1f} to {x1:.1f} um)")
                 break
     for unit, *rest in units:
         if not counts.get(unit):
             misses.append(f"no register of {unit}")
+            continue
+        stray = outside.get(unit, [])
+        if 100.0 * len(stray) / counts[unit] > outside_pct:
+            misses.extend(stray)
+        elif stray:
+            print(f"note: {unit}: {len(stray)} of {counts[unit]} registers outside, within {outside_pct}%: "
+                  + "; ".join(stray[:3]))
     return misses, ", ".join(f"{unit} {counts.get(unit, 0)}" for unit, *rest in units)
 
 
@@ -227,7 +236,7 @@ check.LEVELS["ise_top"] = [
                           ("centre", ["u_tap.*", "u_reset.*", "u_cfg_div.*"], ["u_tap.start_core*"]),
                           ("hub0", ["u_hub0.*"]), ("hub1", ["u_hub1.*"]), ("hub2", ["u_hub2.*"]),
                           ("east", ["u_hub3.*", "u_collector.*", "u_report.*", "u_regs.*", "u_bridge.*"])],
-                "tolerance_um": 5.0}),
+                "tolerance_um": 5.0, "outside_pct": 2.0}),
     ("scan", {"plain_flops": r"^DFF", "allowed": [("u_tap.*", "TAP registers are not scanned"),
                                                    ("u_cfg_div.*", "the divider's flop is clocked ahead of "
                                                     "the core tree, and TCK replaces its clock in test")]}),
