@@ -53,10 +53,21 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      - 5,692
      - ``top_first_place.rst``
+   * - SO1
+     - 09000ce
+     - slice
+     - whole sign-off, four modes
+     - +35.9
+     -
+     - +4.0
+     - 0
+     - 0
+     - 7,266
+     - ``slice_first_route.rst``
    * - M1
      - 09000ce
      - slice
-     - mutants
+     - mutants, 24 of 30
      -
      -
      -
@@ -64,3 +75,36 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      -
      - ``slice_first_route.rst``
+   * - S3
+     - 6e47789
+     - slice
+     - detailed route, GDS
+     - +20.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 7,354
+     - ``slice_first_route.rst``
+   * - T2
+     - 6e47789
+     - top
+     - placement, trial route
+     - +1.3
+     - 0
+     - not judged
+     - 0
+     -
+     - 5,705
+     - ``top_first_place.rst``
+   * - M2
+     - 6e47789
+     - top
+     - mutants, 20 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_first_place.rst``

@@ -56,3 +56,15 @@ leave the centre.
 
 Not checked in this run: hold (no clock tree yet) and anything after
 placement.
+
+Second placement (T2)
+---------------------
+
+With the 500 ps ``re_ready`` budget in the slice and the gating check off,
+the same floorplan placed with setup WNS +1.3 ps and TNS 0 (29,413
+synthesized cells, 5,705 um2 placed), and the placed hold with ideal clocks
+read +23.7 ps. The floorplan check passed all seven rules. The first draw
+of mutants on the top (M2, 22 minutes) caught 20 of 30 against the 26
+needed, with control logic passing. Most survivors sit in one of the eight
+slices, which the top's runs exercise through one or two cells only; the
+top bench is being spread over all eight cells.

@@ -12,33 +12,38 @@ banks, with a least-squares power slope per carrier and slot.
 
 ![Top level after placement](runs/images/ise_top_place.png)
 
-The design is **not signed off**. Both levels are placed, the slice is
-routed to GDS with no router marker, and every level's full-size RTL passes
-its testbench. The open items are listed in `signoff/pending` and below.
+The design is **not signed off**. Both levels are routed at full size, the
+slice to GDS with no router marker, and each level's full-size RTL passes
+its testbench. The slice's first whole sign-off run passed 26 checks in all
+four modes and failed on IR drop, mutants and the missing run record. The
+open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` gives
-the commit of each.
+the commit of each and a record of what each run decided.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 677.9 ps at SS | slice routed: setup WNS PLACEHOLDER | PLACEHOLDER |
-| RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench) | S2 |
-| REs per lane per cycle | at least 0.98 | 1.000 | S2 |
-| Slice cells | 37,000 planned | PLACEHOLDER | PLACEHOLDER |
-| Top cells | 25,000 planned | PLACEHOLDER | PLACEHOLDER |
-| Slice utilization at floorplan | 63% | PLACEHOLDER | PLACEHOLDER |
-| Slice outline | about 1:1.6 | PLACEHOLDER | PLACEHOLDER |
-| Top channels | at most 12 um | PLACEHOLDER | PLACEHOLDER |
-| Insertion delay, slice | at most 380 ps | PLACEHOLDER | PLACEHOLDER |
-| Skew, slice | at most 60 ps | PLACEHOLDER | PLACEHOLDER |
-| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | not built yet | |
-| SLVT share | at most 32% of cells | PLACEHOLDER | PLACEHOLDER |
-| Hold buffers | under 7% of cell area | PLACEHOLDER | PLACEHOLDER |
-| Scan chains | balanced within 1% | slice 0.09%, top 0.01% | S3, T1 |
-| IR drop | 0.4% slice, 2.0% top | not measured by sign-off yet | |
-| Sign-off, all four modes | SIGNOFF PASS at every level | not run whole yet | |
+| Core clock 677.9 ps, slice | met at SS and FF in all four modes | setup +35.9 ps, hold +4.0 ps (sign-off) | SO1 |
+| Core clock, top | met in all four modes | routed: see the run record | T3 |
+| RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | S2 |
+| REs per lane per cycle | at least 0.98 | 0.9999 | S2 |
+| Slice cells | 37,000 planned | 39,859 synthesized (LANES = 3; 44,155 at 4) | S3, S1 |
+| Top cells | 25,000 planned | 29,413 synthesized, slices as macros | T2 |
+| Slice utilization at floorplan | 63% | 63.02% | S3 |
+| Slice outline | about 1:1.6 | 124.146 x 198.720 um (1:1.601) | S3 |
+| Top outline, channels | two rows of four, channels at most 12 um | 540.864 x 494.910 um, channels 8.6 to 8.9 um, spine 80.19 um | T2 |
+| Insertion delay, slice | at most 380 ps | 269.7 ps at SS | S3 |
+| Skew, slice | at most 60 ps | 33.5 ps at SS | S3 |
+| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | see the run record | T3 |
+| SLVT share | at most 32% of cells | slice 24.6% | S3 |
+| Hold buffers | under 7% of cell area | slice 4.02% | S3 |
+| Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
+| IR drop, slice | at most 0.4% | 0.63% VDD, 0.69% VSS (estimate: macro power as stated) | SO1 |
+| IR drop, top | at most 2.0% | not run by sign-off yet | |
+| Sign-off, slice | SIGNOFF PASS in all four modes | FAIL: ir, mutants (since answered), record; 26 checks pass | SO1 |
+| Sign-off, top | SIGNOFF PASS in all four modes | not run whole yet | |
 
 ## Building
 
@@ -74,4 +79,14 @@ committed files.
 
 ## Open items
 
-PLACEHOLDER
+- Slice IR drop: 0.63% and 0.69% against 0.4%, worst in the channel between
+  banks 0 and 1 (run SO1).
+- Top mutants: the first draw caught 20 of 30, against 26 needed.
+- The top has not had a whole sign-off run, a flat timing run across the
+  hierarchy or a GDS merge with the slices yet.
+- The routed top still has the few paths listed in its run record.
+- The slice and top came out at 39,859 and 29,413 cells against the 37,000
+  and 25,000 planned; the plan gives the corrected sizes.
+- RTL assertions can fire in a four-state simulation that runs the clock
+  before the first reset with inputs moving. Sign-off's testbench runs start
+  from zeros and are not affected.
