@@ -54,12 +54,12 @@ show the fault gone. Where that test does not exist yet, the entry says so.
      - The longest clock leaf is 454 um, not 410, and costs 232 to 260 ps of the 266 ps left to the top.
      - medium
      - Slice tree built to about 320 ps, top trunk on M7 and M6 at double width and spacing.
-     - the clock reports of both levels: slice 264 ps and 31.5 ps (run S2); top about 513 ps and 61 ps through the slices (run T3)
+     - the clock reports of both levels: slice 264 ps and 31.5 ps (run S2); the top's report stopped at its hold-cell miss before these figures (run T3)
    * - DR9
      - 848 macro inputs a slice at about five hold buffers each take 5.3% of cell area, and shift hold adds 2.2%, over the 7% cap.
      - medium
      - Macros are clocked about 50 ps ahead of their flops from a tap of their own, and hold buffers are budgeted.
-     - the hold-cell share of the clock reports and ``make check-vt-share``: slice 3.96% (run S2); sign-off hold at FF on the slice (passed, run SO1)
+     - the hold-cell share of the clock reports and ``make check-vt-share``: slice 3.96% (run S2), top 7.89%, over the cap and listed (run T3); sign-off hold at FF on the slice (passed, run SO1)
    * - DR10
      - Two requests to one record two cycles apart lose the first update, because only the U2 register was forwarded.
      - high

@@ -108,3 +108,14 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      -
      - ``top_first_place.rst``
+   * - T3
+     - 00cfe10
+     - top
+     - detailed route
+     - +11.8
+     - 0
+     - +5.3
+     - 0
+     - 1
+     - 6,506
+     - ``top_first_route.rst``

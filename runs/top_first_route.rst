@@ -1,0 +1,60 @@
+Top through the clock tree and routing (T3)
+===========================================
+
+The top's tree runs from the north pin down the central channel on M7 to
+the test-clock mux, then along the spine on M6 to each slice column, with
+the top's own flops on delay-chain taps balanced to the slices' flops
+(pin arrival plus the slice view's tree delay). The run is the CI flow at
+commit 00cfe10 from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS / TNS (ps)
+     - FF hold WNS (ps)
+     - Other
+   * - Global route, before repair
+     - -15.8 / -441
+     - +0.6
+     - overflow 0
+   * - Global route, after repair
+     - +8.8 / 0
+     - +6.1
+     - 2,475 hold cells added
+   * - Detailed route, extracted
+     - +11.8 / 0
+     - +5.3
+     - 1 router marker, SLVT 19.8%, hold cells 7.89% of cell area
+
+The marker is an M6 spacing fault between two H-tree nets of the trunk::
+
+    violation type: Metal Spacing
+        srcs: net:core_htree_0_270 net:core_htree_1_137
+        bbox = (137.2120, 248.1600) - (137.3760, 248.1920) on Layer M6
+
+The trunk's wires are 0.160 um wide at double spacing, since the kit allows
+no other width on M6 and M7, and the router left one end where two of them
+meet at a column tap. The clock report then stopped on the hold cells::
+
+    clock report: ss: hold_area_pct 7.89 over 7
+
+Most hold cells sit on the RE ingress and on scan links. The tree clocks
+the RE ingress flops 45 ps early; an earlier trial with a 60 ps lead needed
+3.3%, but it would move those flops 48 ps off the mean arrival at the RE
+pins, which sign-off allows only for registers listed as clocked apart for
+pin timing. Both misses are in the pending list. Next: an ECO stage on the
+routed top that reroutes the two trunk nets, and the ingress lead with its
+listed offset.
+
+Before this run, the routed top had read -88 ps on the links from one
+slice's ``scan_out`` to the next slice's ``scan_in``, because the slices'
+views keep the scan input's setup arc unconditioned although no slice reads
+``scan_in`` with ``scan_en`` at 0, and -342 ps of hold where the divider's
+flop, clocked ahead of the core tree, sat on a chain. The links are now cut
+for setup on the proof that each slice equals its RTL with ``scan_en`` at
+0, and the divider's flop is off the chains.
+
+Not run: a whole sign-off of the top, flat timing across the hierarchy, the
+top's insertion and skew figures (the report stops at its first miss) and
+the GDS merge.

@@ -26,7 +26,7 @@ the commit of each and a record of what each run decided.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock 677.9 ps, slice | met at SS and FF in all four modes | setup +35.9 ps, hold +4.0 ps (sign-off) | SO1 |
-| Core clock, top | met in all four modes | routed: see the run record | T3 |
+| Core clock, top | met in all four modes | routed, func mode in the flow: setup +11.8 ps at SS, hold +5.3 ps at FF; 1 router marker | T3 |
 | RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | S2 |
 | REs per lane per cycle | at least 0.98 | 0.9999 | S2 |
 | Slice cells | 37,000 planned | 39,859 synthesized (LANES = 3; 44,155 at 4) | S3, S1 |
@@ -36,9 +36,9 @@ the commit of each and a record of what each run decided.
 | Top outline, channels | two rows of four, channels at most 12 um | 540.864 x 494.910 um, channels 8.6 to 8.9 um, spine 80.19 um | T2 |
 | Insertion delay, slice | at most 380 ps | 269.7 ps at SS | S3 |
 | Skew, slice | at most 60 ps | 33.5 ps at SS | S3 |
-| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | see the run record | T3 |
-| SLVT share | at most 32% of cells | slice 24.6% | S3 |
-| Hold buffers | under 7% of cell area | slice 4.02% | S3 |
+| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | not measured yet: the report stops at the hold-cell miss | T3 |
+| SLVT share | at most 32% of cells | slice 24.6%; top 19.8% | S3, T3 |
+| Hold buffers | under 7% of cell area | slice 4.02%; top 7.89% | S3, T3 |
 | Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
 | IR drop, slice | at most 0.4% | 0.63% VDD, 0.69% VSS (estimate: macro power as stated) | SO1 |
 | IR drop, top | at most 2.0% | not run by sign-off yet | |
@@ -84,7 +84,8 @@ committed files.
 - Top mutants: the first draw caught 20 of 30, against 26 needed.
 - The top has not had a whole sign-off run, a flat timing run across the
   hierarchy or a GDS merge with the slices yet.
-- The routed top still has the few paths listed in its run record.
+- The routed top has one router marker on its clock trunk and 7.89% of its
+  cell area in hold cells against 7% (run T3).
 - The slice and top came out at 39,859 and 29,413 cells against the 37,000
   and 25,000 planned; the plan gives the corrected sizes.
 - RTL assertions can fire in a four-state simulation that runs the clock
