@@ -592,7 +592,7 @@ module ise_slice_tb;
     expected_slopes.delete();
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   function automatic logic [191:0] random_beat_data(int amplitude);
     logic [191:0] value;
     for (int n = 0; n < 6; n++) begin
