@@ -49,7 +49,7 @@ show the fault gone. Where that test does not exist yet, the entry says so.
      - VDD and VSS alternating on one 50 um grid put each rail's feed points 71 to 100 um apart, for 1.8 to 3.2% of drop against a 1.6% top budget.
      - high
      - Each rail has its own 50 um lattice, the second offset by 25 um, fed on the M9 straps under each pad. The drop is split 0.4% to the slice and 2.0% to the top.
-     - sign-off ``ir``: the slice reads 0.63% and 0.69% against its 0.4% (run SO1, listed as pending); the top not run whole yet
+     - sign-off ``ir``: the slice read 0.63% and 0.69% (run SO1), and 0.267% and 0.287% against its 0.4% with M5 straps at 2.7 um (run S4); the top not run whole yet
    * - DR8
      - The longest clock leaf is 454 um, not 410, and costs 232 to 260 ps of the 266 ps left to the top.
      - medium
@@ -59,7 +59,7 @@ show the fault gone. Where that test does not exist yet, the entry says so.
      - 848 macro inputs a slice at about five hold buffers each take 5.3% of cell area, and shift hold adds 2.2%, over the 7% cap.
      - medium
      - Macros are clocked about 50 ps ahead of their flops from a tap of their own, and hold buffers are budgeted.
-     - the hold-cell share of the clock reports and ``make check-vt-share``: slice 3.96% (run S2), top 7.89%, over the cap and listed (run T3); sign-off hold at FF on the slice (passed, run SO1)
+     - the hold-cell share of the clock reports and ``make check-vt-share``: slice 3.96% (run S2), top 8.47%, over the cap and listed (run T4); sign-off hold at FF on the slice (passed, run SO1)
    * - DR10
      - Two requests to one record two cycles apart lose the first update, because only the U2 register was forwarded.
      - high

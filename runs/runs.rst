@@ -119,3 +119,25 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 1
      - 6,506
      - ``top_first_route.rst``
+   * - S4
+     - b893667
+     - slice
+     - detailed route, GDS; sign-off power and ir
+     - +11.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 7,312
+     - ``slice_first_route.rst``
+   * - T4
+     - b893667
+     - top
+     - detailed route
+     - 0.0
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 6,544
+     - ``top_first_route.rst``

@@ -74,8 +74,46 @@ that is never read in the cycle it is written, BIST starting one to three
 cycles earlier after traffic, which the specification does not time, and a
 fail flag that only a real macro fault would show.
 
-The drop is worst in the channel between banks 0 and 1 at the height of the
-macro stacks, where the M5 and M6 straps end at the macros and the current
-of the two bank pipelines and the macro clock buffers has the longest way
-to the M6 pins. ``record`` failed because ``runs/signoff.csv`` did not exist
-yet. Not run here: the top, and any ECO.
+``record`` failed because ``runs/signoff.csv`` did not exist yet. Not run
+here: the top, and any ECO.
+
+Denser grid (S4)
+----------------
+
+The drop was worst in channel 0, where the rows run on 4.5 um past the last
+M5 strap and end at the macro halo, so the rails under bank 1's capture
+strip (192 U1 flops and the macro clock buffers) were fed from one side
+only. Channel 1's straps happened to fall within 1.3 um of its row ends.
+Halving the M5 pitch to 2.7 um puts every rail end within 2.7 um of a via
+stack and halves the current through each M5 to M6 via; the rails, the M6
+straps and the M6 pins stay as they were. Variants were compared on the
+routed slice with sign-off's drop alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst VDD drop (mV)
+   * - M5 at 5.4 um (before)
+     - 4.44
+   * - 5.4 um plus straps at each channel's row ends
+     - 2.61 (VSS 2.91)
+   * - M5 at 2.7 um, 0.12 um wide (chosen)
+     - 1.92
+   * - 3.6 um, 0.216 um wide
+     - 1.44
+   * - 2.7 um, 0.216 um wide
+     - 1.24
+
+The chosen grid is the smallest change with about 30% of margin. Sign-off's
+``power`` and ``ir`` on it::
+
+    PASS  ir  drop/VDD 0.267 %, 1.87 mV at (82.944, 105.57)
+              drop/VSS 0.287 %, 2.01 mV at clkbuf_leaf_0_core_clk (82.944, 105.84)
+
+at 68.0 mW. With it (S4) the slice routes with no overflow and no marker,
+setup +11.5 ps at SS and hold +5.8 ps at FF, 3.13% of cell area in hold
+cells, 23.5% SLVT, and a tree of 252.1 ps with 29.0 ps of skew. The 8.7 ps
+less setup margin than S3 is not shown to come from the grid. Not run on
+the new grid: a whole sign-off, so DRC with the doubled M5 straps is
+unchecked.

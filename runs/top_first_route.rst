@@ -58,3 +58,15 @@ for setup on the proof that each slice equals its RTL with ``scan_en`` at
 Not run: a whole sign-off of the top, flat timing across the hierarchy, the
 top's insertion and skew figures (the report stops at its first miss) and
 the GDS merge.
+
+With the slice's denser grid (T4)
+---------------------------------
+
+The slice's new views (more M5 blockage) changed the top's placement and
+routing a little. At commit b893667 the top placed at +22.4 ps, and routed
+with no overflow and no router marker: the trunk's spacing fault of T3 did
+not recur, so no ECO was needed for it. Setup at SS ended at 0.0 ps and
+hold at +1.5 ps (SS) and +1.7 ps (FF), with 8.47% of the cell area in hold
+cells, which is still over the 7% cap and listed. The setup margin of
+0.0 ps leaves nothing for sign-off's own extraction; the top has not had a
+whole sign-off run yet.

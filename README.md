@@ -15,8 +15,9 @@ banks, with a least-squares power slope per carrier and slot.
 The design is **not signed off**. Both levels are routed at full size, the
 slice to GDS with no router marker, and each level's full-size RTL passes
 its testbench. The slice's first whole sign-off run passed 26 checks in all
-four modes and failed on IR drop, mutants and the missing run record. The
-open items are listed in `signoff/pending` and below.
+four modes and failed on IR drop, mutants and the missing run record; the
+first two pass now by their own checks, but the whole run has not been
+repeated. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ the commit of each and a record of what each run decided.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock 677.9 ps, slice | met at SS and FF in all four modes | setup +35.9 ps, hold +4.0 ps (sign-off) | SO1 |
-| Core clock, top | met in all four modes | routed, func mode in the flow: setup +11.8 ps at SS, hold +5.3 ps at FF; 1 router marker | T3 |
+| Core clock, top | met in all four modes | routed, func mode in the flow: setup 0.0 ps at SS, hold +1.5 ps; no router marker | T4 |
 | RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | S2 |
 | REs per lane per cycle | at least 0.98 | 0.9999 | S2 |
 | Slice cells | 37,000 planned | 39,859 synthesized (LANES = 3; 44,155 at 4) | S3, S1 |
@@ -34,15 +35,15 @@ the commit of each and a record of what each run decided.
 | Slice utilization at floorplan | 63% | 63.02% | S3 |
 | Slice outline | about 1:1.6 | 124.146 x 198.720 um (1:1.601) | S3 |
 | Top outline, channels | two rows of four, channels at most 12 um | 540.864 x 494.910 um, channels 8.6 to 8.9 um, spine 80.19 um | T2 |
-| Insertion delay, slice | at most 380 ps | 269.7 ps at SS | S3 |
-| Skew, slice | at most 60 ps | 33.5 ps at SS | S3 |
-| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | not measured yet: the report stops at the hold-cell miss | T3 |
-| SLVT share | at most 32% of cells | slice 24.6%; top 19.8% | S3, T3 |
-| Hold buffers | under 7% of cell area | slice 4.02%; top 7.89% | S3, T3 |
+| Insertion delay, slice | at most 380 ps | 252.1 ps at SS | S4 |
+| Skew, slice | at most 60 ps | 29.0 ps at SS | S4 |
+| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | not measured yet: the report stops at the hold-cell miss | T4 |
+| SLVT share | at most 32% of cells | slice 23.5%; top 17.4% | S4, T4 |
+| Hold buffers | under 7% of cell area | slice 3.13%; top 8.47% | S4, T4 |
 | Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
-| IR drop, slice | at most 0.4% | 0.63% VDD, 0.69% VSS (estimate: macro power as stated) | SO1 |
+| IR drop, slice | at most 0.4% | 0.267% VDD, 0.287% VSS (estimate: macro power as stated) | S4 |
 | IR drop, top | at most 2.0% | not run by sign-off yet | |
-| Sign-off, slice | SIGNOFF PASS in all four modes | FAIL: ir, mutants (since answered), record; 26 checks pass | SO1 |
+| Sign-off, slice | SIGNOFF PASS in all four modes | first run FAIL on ir, mutants and record, 26 checks pass; ir and mutants answered since, whole run not repeated | SO1 |
 | Sign-off, top | SIGNOFF PASS in all four modes | not run whole yet | |
 
 ## Building
@@ -79,13 +80,13 @@ committed files.
 
 ## Open items
 
-- Slice IR drop: 0.63% and 0.69% against 0.4%, worst in the channel between
-  banks 0 and 1 (run SO1).
+- The slice needs a second whole sign-off run on its denser grid (DRC on
+  the doubled M5 straps is unchecked) and its run record.
 - Top mutants: the first draw caught 20 of 30, against 26 needed.
 - The top has not had a whole sign-off run, a flat timing run across the
   hierarchy or a GDS merge with the slices yet.
-- The routed top has one router marker on its clock trunk and 7.89% of its
-  cell area in hold cells against 7% (run T3).
+- The routed top has 8.47% of its cell area in hold cells against 7%, and
+  ends setup at 0.0 ps in the flow (run T4).
 - The slice and top came out at 39,859 and 29,413 cells against the 37,000
   and 25,000 planned; the plan gives the corrected sizes.
 - RTL assertions can fire in a four-state simulation that runs the clock
