@@ -84,7 +84,8 @@ committed files.
   the doubled M5 straps is unchecked) and its run record.
 - Top mutants: the first draw caught 20 of 30, against 26 needed.
 - The top has not had a whole sign-off run, a flat timing run across the
-  hierarchy or a GDS merge with the slices yet.
+  hierarchy, an equivalence proof of its routed netlist or a GDS merge with
+  the slices yet.
 - The routed top has 8.47% of its cell area in hold cells against 7%, and
   ends setup at 0.0 ps in the flow (run T4).
 - The slice and top came out at 39,859 and 29,413 cells against the 37,000
