@@ -71,7 +71,7 @@
       "tests/cases/top_table"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=axil",

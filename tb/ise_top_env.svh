@@ -269,7 +269,7 @@ always @(posedge axil_clk) begin
   period = core_cycle - last_axil_edge_cycle;
   near_clear = (core_cycle - both_low_cycle < 16);
   if (!core_rst_n) axil_edges_in_core_reset++;
-  if (axil_clock_seen && judge_core && period != 2 && !(near_clear && period <= 4)) fail($sformatf("axil_clk period of %0d core cycles", period));
+  if (axil_clock_seen && judge_core && !core_on_tck && period != 2 && !(near_clear && period <= 4)) fail($sformatf("axil_clk period of %0d core cycles", period));
   last_axil_edge_cycle = core_cycle;
   axil_clock_seen = 1;
 end
@@ -283,7 +283,7 @@ always @(posedge core_clk) begin
   end else begin
     both_low = 0;
   end
-  if (judge_core && axil_clock_seen && core_cycle - last_axil_edge_cycle > 6) fail("axil_clk stopped");
+  if (judge_core && axil_clock_seen && !core_on_tck && core_cycle - last_axil_edge_cycle > 6) fail("axil_clk stopped");
 end
 
 // AXI4-LITE RESET MONITOR

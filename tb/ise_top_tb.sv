@@ -16,8 +16,14 @@ module ise_top_tb;
   longint unsigned core_cycle = 0;
 
   // CLOCKS
-  logic core_clk = 1'b0;
+  // The bench times itself on core_clk, which follows TCK once test_mode has
+  // moved the core tree onto TCK and the core_clk pin has been stopped.
+  logic core_clk_pin = 1'b0;
   logic tck = 1'b0;
+  bit   core_clock_stop = 0;
+  bit   core_on_tck = 0;
+  logic core_clk;
+  assign core_clk = core_on_tck ? tck : core_clk_pin;
   logic axil_clk;
 
   // RESETS
@@ -78,7 +84,7 @@ module ise_top_tb;
 
   // DESIGN
   ise_top dut (
-    .core_clk      (core_clk),
+    .core_clk      (core_clk_pin),
     .core_rst_n    (core_rst_n),
     .re0_valid     (re_valid[0]),
     .re0_ready     (re_ready[0]),
@@ -208,9 +214,10 @@ module ise_top_tb;
     half = core_period_ns / 2.0;
     #(half);
     forever begin
-      core_clk = 1'b1;
+      if (core_clock_stop) wait (!core_clock_stop);
+      core_clk_pin = 1'b1;
       #(half);
-      core_clk = 1'b0;
+      core_clk_pin = 1'b0;
       #(half);
     end
   end

@@ -737,6 +737,121 @@ task automatic test_report();
   top_write(TOP_CTRL, 32'h7);
   wait_dumps();
   for (int cell_index = 0; cell_index < CELLS; cell_index++) counters_settle(cell_index);
+
+  every_cell_check();
+endtask
+
+// EVERY CELL
+// one stream of one RE type on a record, with I and Q of every RE at `amplitude`
+function automatic void push_level(int cell_index, int record, int kind, int amplitude, int symbol = 0);
+  beat_t beat;
+  beat.data = '0;
+  for (int re = 0; re < 6; re++) begin
+    beat.data[32*re +: 16] = 16'(amplitude);
+    beat.data[32*re + 16 +: 16] = 16'(amplitude);
+  end
+  beat.carrier = 2'(record / PRBS);
+  beat.symbol = 4'(symbol);
+  beat.prb = 9'(record % PRBS);
+  beat.stream = 4'($urandom_range(0, 15));
+  beat.kind = 2'(kind);
+  beat.last = 1'b0;
+  re_queue[cell_index].push_back(beat);
+  beat.last = 1'b1;
+  re_queue[cell_index].push_back(beat);
+endfunction
+
+// smallest amplitude on a ladder of 1% steps whose stream code reaches `code`
+function automatic int amplitude_for_code(int code);
+  real amplitude = 4.0;
+  forever begin
+    int level = $rtoi(amplitude);
+    bit [191:0] data = '0;
+    for (int re = 0; re < 6; re++) begin
+      data[32*re +: 16] = 16'(level);
+      data[32*re + 16 +: 16] = 16'(level);
+    end
+    if (log_code(2 * beat_power(data)) >= code || level >= 32000) return level;
+    amplitude = amplitude * 1.01;
+  end
+endfunction
+
+// Records of the histogram pattern avoid the addresses of the hit records
+// (0, 63, 131, 132, 200 and 201).
+function automatic int pattern_record(int cell_index, int bank, int bin);
+  int address = (bin < 8) ? 64 + 8 * bin + cell_index : 133 + 8 * (bin - 8) + cell_index;
+  return 4 * address + bank;
+endfunction
+
+// Every cell gets a full bin in each of the 16 bins in each bank, hits in
+// each bank whose PRBs set and clear every PRB bit and take every carrier,
+// a slope, and two dumps in one reset period.
+task automatic every_cell_check();
+  int hist_base = 300;
+  int levels [16];
+  int earlier [CELLS];
+  note("Records, hits, slopes and two dumps in every cell");
+  core_reset_pulse(16);
+  wait_core_ready();
+  for (int bin = 0; bin < 16; bin++) levels[bin] = amplitude_for_code(hist_base + 32 * bin + 16);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    cell_set(cell_index, CELL_HIST, 32'hFF00_5000 | 32'(hist_base));
+    hit_setup(cell_index);
+  end
+
+  // HISTOGRAM PATTERN
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int bin = 0; bin < 16; bin++) begin
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        int record = pattern_record(cell_index, bank, bin);
+        push_level(cell_index, record, 0, levels[bin], bin % 14);
+        push_level(cell_index, record, 1, levels[(bin + 3 * cell_index + 5) % 16], bin % 14);
+      end
+    end
+  end
+  wait_idle(60);
+
+  // HITS IN EVERY BANK
+  // A bank takes records r = 4a + bank, so carrier 1 (273 = 1 mod 4) and
+  // carrier 2 move the two low PRB bits.
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+      push_hit(cell_index, 0, bank, 3 + bank);
+      push_hit(cell_index, 0, 252 + bank, 3 + bank);
+      push_hit(cell_index, 1, 252 + (bank + 3) % 4, 3 + bank);
+      push_hit(cell_index, 2, 256 + (bank + 2) % 4, 3 + bank);
+    end
+    wait_idle(60);
+  end
+
+  // SLOPES
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) push_slot(cell_index, cell_index % 3, 20 + cell_index, 4, 5 * cell_index - 10);
+  wait_idle(60);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_PROFILE, 1);
+  wait_idle(60);
+
+  // FIRST DUMP OF EVERY CELL
+  report_ready_percent = 70;
+  foreach (earlier[cell_index]) earlier[cell_index] = dumps_completed[cell_index];
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_DUMP, 1);
+  wait_dumps(60000);
+  report_ready_percent = 100;
+
+  // SECOND DUMP AFTER NEW RESIDUALS
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int bin = 0; bin < 16; bin++) begin
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        push_level(cell_index, pattern_record(cell_index, bank, bin), 1, levels[(bin + 11) % 16]);
+      end
+    end
+  end
+  wait_idle(60);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_DUMP, 1);
+  wait_dumps(60000);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (dumps_completed[cell_index] != earlier[cell_index] + 2) fail($sformatf("cell %0d: %0d dumps completed, expected two", cell_index, dumps_completed[cell_index] - earlier[cell_index]));
+    counters_settle(cell_index);
+  end
 endtask
 
 // TEST COLLECTOR
@@ -853,12 +968,32 @@ task automatic ageing_check();
   longint unsigned previous_accept;
   longint unsigned tick;
   longint unsigned start = core_cycle;
+  longint unsigned partial_first;
+  bit partial_seen;
+  int full_count;
   if (collector.valid_count() == 0) fail("ageing check needs a filled table");
+  full_count = collector.valid_count();
+  for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+    if (collector.entry_valid[entry] && collector.entry_age[entry] != 0) fail($sformatf("ageing check needs a table that has not aged, entry %0d has age %0d", entry, collector.entry_age[entry]));
+  end
   top_write(MERGE_CFG, 32'h0001_0001);
   previous_accept = core_cycle;
+  partial_seen = 0;
   do begin
     previous_accept = read_accept_cycle;
     top_read(TOP_STATUS, status);
+
+    // Entries of one age are freed by one walk of 64 cycles, so a count
+    // between full and empty can only be read while that walk runs.
+    if (status[22:16] != 0 && status[22:16] != full_count) begin
+      if (!partial_seen) begin
+        partial_seen = 1;
+        partial_first = read_accept_cycle;
+      end else if (read_accept_cycle - partial_first > 160) begin
+        fail($sformatf("MERGE_COUNT %0d read %0d cycles after the first partly freed count, so the table was not aged in one walk", status[22:16], read_accept_cycle - partial_first));
+        break;
+      end
+    end
   end while (status[22:16] != 0 && core_cycle - start < 6000);
   if (status[22:16] != 0) begin
     fail("merge table not freed within three ageing periods after AGE_LIMIT 1 and AGE_PERIOD 1");
@@ -988,6 +1123,36 @@ task automatic test_tap();
   push_random_prbs(3, 10);
   wait_idle();
   counters_settle(3);
+
+  test_clock_check();
+endtask
+
+// With test_mode set the core and configuration trees run on TCK. The
+// core_clk pin is stopped first, so any core logic left on it stands still
+// and its accesses time out.
+task automatic test_clock_check();
+  bit [31:0] value;
+  note("Core logic on TCK with test_mode set");
+  core_clock_stop = 1;
+  repeat (4) @(posedge tck);
+  @(negedge tck);
+  #1;
+  if (core_clk_pin !== 1'b0) fail("core_clk pin not stopped low");
+  test_mode = 1'b1;
+  core_on_tck = 1;
+  repeat (4) @(posedge tck);
+  core_reset_pulse(16);
+  wait_core_ready();
+  top_status_check(1);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    cell_check(cell_index, CELL_ID);
+    cell_check(cell_index, CELL_STATUS);
+  end
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_POOL, 32'($urandom_range(0, 4)));
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) push_random_prbs(cell_index, 4);
+  wait_idle(60);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) counters_settle(cell_index);
+  dump_cell($urandom_range(0, 7));
 endtask
 
 // TEST MODEL CASE
