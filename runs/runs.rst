@@ -141,3 +141,14 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      - 6,544
      - ``top_first_route.rst``
+   * - M3
+     - fde78d9
+     - top
+     - mutants, 27 of 30 (seed 1), 26 of 30 (seed 2)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_first_route.rst``

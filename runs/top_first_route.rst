@@ -70,3 +70,20 @@ hold at +1.5 ps (SS) and +1.7 ps (FF), with 8.47% of the cell area in hold
 cells, which is still over the 7% cap and listed. The setup margin of
 0.0 ps leaves nothing for sign-off's own extraction; the top has not had a
 whole sign-off run yet.
+
+Mutants on the top (M3)
+-----------------------
+
+The first draw (M2) caught 20 of 30, because the top's runs used one or two
+cells while a mutant falls on any of the eight slices. The bench now fills
+every bin and PRB bit of every bank in every cell and dumps each cell twice
+at the end of both report runs, requires the merge table to free in a
+single ageing walk, and ends the tap run with the core on TCK alone through
+a core reset, register reads and traffic. The draws then caught 27 of 30
+(seed 1, one by a hang) and 26 of 30 (seed 2), control logic 18 and 19 of
+20, and the twelve runs take about 20 s. Survivors left: the arbiters'
+first turn after reset and a four-cycle longer slope computation, which the
+specification leaves free; on seed 2, write-buffer paths of single cells
+and one slow-residual shift bit, which want the same-record spacings and
+shift sweep of the slice bench repeated in every cell. The changed bench
+was not run in the four-state simulator or on netlists.

@@ -82,7 +82,8 @@ committed files.
 
 - The slice needs a second whole sign-off run on its denser grid (DRC on
   the doubled M5 straps is unchecked) and its run record.
-- Top mutants: the first draw caught 20 of 30, against 26 needed.
+- Top mutants pass at 27 and 26 of 30 (run M3); the changed top bench has not
+  been run in the four-state simulator or on netlists yet.
 - The top has not had a whole sign-off run, a flat timing run across the
   hierarchy, an equivalence proof of its routed netlist or a GDS merge with
   the slices yet.
