@@ -152,3 +152,14 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      -
      - ``top_first_route.rst``
+   * - SO2
+     - 7ec95b8
+     - slice
+     - whole sign-off, four modes: PASS
+     - +28.4
+     -
+     - +8.5
+     - 0
+     - 0
+     - 7,312
+     - ``slice_first_route.rst``

@@ -117,3 +117,31 @@ cells, 23.5% SLVT, and a tree of 252.1 ps with 29.0 ps of skew. The 8.7 ps
 less setup margin than S3 is not shown to come from the grid. Not run on
 the new grid: a whole sign-off, so DRC with the doubled M5 straps is
 unchecked.
+
+Second whole sign-off (SO2)
+---------------------------
+
+The S4 slice had a whole sign-off run in all four modes, first with
+``--record``, which wrote ``runs/signoff.csv``, and then without it, once the
+pending row for the missing record was removed. The second run took 26
+minutes on 8 cores and passed every check that applies::
+
+    PASS  slack        72 of 72 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 52 of the die's 260 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ise_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup slack +28.4 ps (func and mbist at SS) and hold slack
++8.5 ps (every mode at FF), clock latency 236.9 ps at SS, skew 29.5 ps,
+port skew 15.1 ps, 68.0 mW, drop 0.287%, lines 99.6% and branches 97.9%
+covered, mutants 90% (27 of 30) and control logic 100%. The three
+survivors are those of M1: a clock gate's clock inverted on a dump record
+buffer, and two idle terms that only move the start of BIST.
+
+DRC ran on a sample of windows, as sign-off draws them, so the doubled M5
+straps are checked only in those windows. The slice's own flat timing
+inside the top is recorded with the top.

@@ -12,12 +12,10 @@ banks, with a least-squares power slope per carrier and slot.
 
 ![Top level after placement](runs/images/ise_top_place.png)
 
-The design is **not signed off**. Both levels are routed at full size, the
-slice to GDS with no router marker, and each level's full-size RTL passes
-its testbench. The slice's first whole sign-off run passed 26 checks in all
-four modes and failed on IR drop, mutants and the missing run record; the
-first two pass now by their own checks, but the whole run has not been
-repeated. The open items are listed in `signoff/pending` and below.
+The design is **not signed off**. The slice has passed a whole sign-off
+run in all four modes (SIGNOFF PASS, run SO2). The top is routed at full
+size, but has not yet passed its own whole run. The open items are listed
+in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -26,7 +24,7 @@ the commit of each and a record of what each run decided.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 677.9 ps, slice | met at SS and FF in all four modes | setup +35.9 ps, hold +4.0 ps (sign-off) | SO1 |
+| Core clock 677.9 ps, slice | met at SS and FF in all four modes | setup +28.4 ps, hold +8.5 ps (sign-off) | SO2 |
 | Core clock, top | met in all four modes | routed, func mode in the flow: setup 0.0 ps at SS, hold +1.5 ps; no router marker | T4 |
 | RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | S2 |
 | REs per lane per cycle | at least 0.98 | 0.9999 | S2 |
@@ -43,7 +41,7 @@ the commit of each and a record of what each run decided.
 | Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
 | IR drop, slice | at most 0.4% | 0.267% VDD, 0.287% VSS (estimate: macro power as stated) | S4 |
 | IR drop, top | at most 2.0% | not run by sign-off yet | |
-| Sign-off, slice | SIGNOFF PASS in all four modes | first run FAIL on ir, mutants and record, 26 checks pass; ir and mutants answered since, whole run not repeated | SO1 |
+| Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS, 29 checks | SO2 |
 | Sign-off, top | SIGNOFF PASS in all four modes | not run whole yet | |
 
 ## Building
@@ -80,8 +78,6 @@ committed files.
 
 ## Open items
 
-- The slice needs a second whole sign-off run on its denser grid (DRC on
-  the doubled M5 straps is unchecked) and its run record.
 - Top mutants pass at 27 and 26 of 30 (run M3); the changed top bench has not
   been run in the four-state simulator or on netlists yet.
 - The top has not had a whole sign-off run, a flat timing run across the
