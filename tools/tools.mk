@@ -34,7 +34,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 # reads its inputs from in/ below it. The reference names x values (reads
 # past the end of an array), hence golden_x: dont_care. Scan is held off,
 # and the scan outputs, which the RTL ties low, are removed (the fifth
-# argument of the reference).
+# argument of the reference). The job lists every clock of the design (its
+# third argument) and holds the active-low resets that its fourth names for
+# the ticks in its fifth. With several clocks the control rule is off, since
+# the derived and crossing clocks of the top left it without a relation
+# between the registers. Glitches and crossings are then unchecked.
 reference_command = $(GATESYN) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) \
     $(foreach port,$(5),--remove-port $(port)) -o $(3) --findings $(3).findings $(4)
 define equivalence_job
@@ -47,9 +51,9 @@ liberty_files:$(foreach lib,$(2),$(newline)  - '$(lib)')
 mode: replace
 golden_x: dont_care
 coarse_cells: true
-clock: ['$(3)']
+clock: [$(call equivalence_list,$(3))]
 constants: {scan_en: 0}
-hints: ['in/stages']
+$(if $(word 2,$(3)),control_rule: off$(newline))$(if $(4),reset: {$(call equivalence_low,$(4))}$(newline)reset_cycles: $(5)$(newline))hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: 1200
@@ -59,6 +63,11 @@ define newline
 
 
 endef
+equivalence_empty :=
+equivalence_space := $(equivalence_empty) $(equivalence_empty)
+equivalence_comma := ,
+equivalence_list = $(subst $(equivalence_space),$(equivalence_comma) ,$(foreach name,$(1),'$(name)'))
+equivalence_low = $(subst |, ,$(subst $(equivalence_space),$(equivalence_comma)|,$(foreach name,$(1),$(name):|0)))
 equivalence_command = cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
     || { tail -5 run.log; exit 1; }; grep -h "Verdict:" run.log | sed 's/.*Verdict:/Verdict:/' > $(2)
 
