@@ -4,6 +4,7 @@ design = "designs/ise_top.json"
 [files]
 synth = "build/ise_top/synth/ise_top.v"
 def = "build/ise_top/route/ise_top.def"
+gds = "build/ise_top/route/ise_top.gds"
 
 # MODES
 [[mode]]
@@ -26,6 +27,7 @@ sdc = ["constraints/ise_top/mbist.sdc"]
 [[macro]]
 name = "ise_slice"
 lef = "build/ise_slice/views/ise_slice.lef"
+gds = "build/ise_slice/route/ise_slice.gds"
 lib = { slow = "build/ise_slice/views/ise_slice_ss.lib", typical = "build/ise_slice/views/ise_slice_tt.lib", fast = "build/ise_slice/views/ise_slice_ff.lib" }
 
 [[macro]]
@@ -33,6 +35,11 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# TIMING
+[[timing.offset]]
+name = ["u_re_slice*"]
+reason = "the RE register slices at the west edge are clocked about 60 ps ahead of the slices' flops, so that their inputs meet hold at the pins with few delay cells and their outputs have that much more of the cycle on the way to the slices"
 
 # SCAN
 [[inserted]]

@@ -7,3 +7,9 @@ set_max_delay -ignore_clock_latency 677.9 -from [get_clocks tck] -to [get_clocks
 set_max_delay -ignore_clock_latency 677.9 -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# A slice's fail bits are stable once its done is set, and fail_tck takes
+# them only with the synchronized done, two TCK edges after the first
+# synchronizer stage has seen done. One TCK period therefore bounds them with
+# a period to spare.
+set_max_delay -ignore_clock_latency 20000 -from [get_pins {u_slice*/mbist_fail[*]}] -to [get_clocks tck]

@@ -27,6 +27,11 @@ source $constraints/ports_rpt.sdc
 source $constraints/ports_axil.sdc
 source $constraints/tap.sdc
 
+# In the scan modes rpt_tready is timed against TCK, whose mean arrival lies
+# a few ps after the core clock's at the report port's skid flops, so the
+# flow asks 10 ps more hold of it.
+set_input_delay {*}$core_outside -min -10 [get_ports rpt_tready]
+
 # RESETS AND SCAN
 source $constraints/resets.sdc
 source $constraints/scan.sdc

@@ -230,7 +230,10 @@ build_htree $columns $core_net $spine_y 0
 # flops. Their inputs then meet hold at the pins with fewer buffers, since
 # the input delay counts from the mean arrival, and their outputs have that
 # much more of the cycle on the way to the slices.
-set ingress_lead 45.0           ;# ps at SS, small enough to stay within 34 ps of the mean arrival
+# The lead takes these flops off the mean arrival at the RE pins by more
+# than sign-off's 5% of the period, so the sign-off configuration lists them
+# as registers clocked apart for pin timing.
+set ingress_lead 60.0           ;# ps at SS
 set zone_pins [dict create 0 {} 1 {} 2 {} 3 {}]
 set ingress_pins {}
 foreach iterm $flop_pins {
@@ -527,17 +530,26 @@ foreach phase {zones near test} {
 puts [format "clock: taps within %.1f ps of their targets" $worst]
 
 # The hand-built cells and the nets that they drive keep their size, place
-# and wiring from here on.
+# and wiring from here on. Each net takes a name apart from its driver's,
+# since a SPEF reader takes node N of a net that shares an instance's name
+# for pin N of that instance.
 foreach inst [hand_cells] {
+    set net [[$inst findITerm Y] getNet]
+    if {[$net getName] eq [$inst getName]} {
+        $net rename [$inst getName]_net
+    }
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    set_dont_touch [get_nets [$net getName]]
 }
 
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean flop arrival once the tree stands, so the
 # constraints are read again.
+# The wires are estimated first, since the budgets take their reference pin
+# from the arrivals at the time the constraints are read.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc [flow_file [flow_env FLOW_SDC]]
 estimate_parasitics -placement
 report_stage_timing $reports tree

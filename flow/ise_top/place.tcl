@@ -11,7 +11,27 @@ set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS
+# Repair during timing-driven placement and setup repair take a port buffer
+# out again where the path is short of time, so the wire between each port
+# and its buffer is held. The scan ports are rewired by the stitching, and
+# are held after it.
 buffer_ports -inputs -outputs
+
+proc hold_port_nets {with_scan} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || (!$with_scan && [string match scan_* [$bterm getName]])} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+                $net setDoNotTouch 1
+                break
+            }
+        }
+    }
+}
+hold_port_nets 0
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -106,6 +126,10 @@ set scan_band 1.62              ;# um, six rows, as in the slice
 scan_stitch_top scan_in scan_out 8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R $scan_band {sync\.stage\[0\]} \
     $slice_names {tck u_core_clk_mux.u_ao u_cfg_clk_mux.u_ao}
 global_connect
+
+# PORT NETS
+# The scan ports are held once the chains are stitched.
+hold_port_nets 1
 
 # REPAIR
 # The spine is about a tenth full, so repair may spend area freely on speed.

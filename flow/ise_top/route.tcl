@@ -8,9 +8,15 @@ file mkdir $reports
 # DESIGN
 read_top_corners {ss ff}
 read_db [flow_file [flow_env FLOW_CLOCK_DB]]
+
+# CONSTRAINTS
+# The port budgets take their reference pin from the clock arrivals when the
+# constraints are read, so the wires are estimated first, as sign-off reads
+# the constraints on extracted wires.
+set_flow_rc
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc [flow_file [flow_env FLOW_SDC]]
-set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
