@@ -312,9 +312,15 @@ ci-flow: route-slice gds-slice clock-report-slice equivalence-route-slice
 
 # TOP LEVEL RULES
 -include flow/ise_top/rules.mk
+-include flow/ise_top/equivalence.mk
+-include flow/ise_top/flat.mk
+-include flow/ise_top/gds.mk
 
 # SCAN RULES
 include flow/scan/scan.mk
 
 # OWN CHECKS
 include scripts/checks.mk
+
+# SIGN-OFF OF EVERY LEVEL
+include flow/signoff.mk

@@ -235,5 +235,6 @@ $(TOP)/route/clock_unbuilt.txt: $(TOP_CLOCK_REPORTS) $(TOP)/place/ise_top.odb
 clock-report-top: $(TOP)/route/clock_unbuilt.txt
 
 # The clock report is a check of its own, which CI runs as a step apart, so
-# that a listed miss there does not stop the rest of the flow.
-ci-flow-top: route-top
+# that a listed miss there does not stop the rest of the flow. The routed
+# netlist is proved against the RTL.
+ci-flow-top: route-top equivalence-route-top
