@@ -87,3 +87,102 @@ specification leaves free; on seed 2, write-buffer paths of single cells
 and one slow-residual shift bit, which want the same-record spacings and
 shift sweep of the slice bench repeated in every cell. The changed bench
 was not run in the four-state simulator or on netlists.
+
+Top timing against sign-off (T5 to T7)
+--------------------------------------
+
+With the slice signed off, the routed top was judged by sign-off's timing
+checks (``--only timing``). Each run is the CI flow of the top from the
+placed database on, about ten minutes on 4 threads.
+
+T5 clocked the RE ingress flops 60 ps ahead of the slices' flops, and lists
+them under ``[[timing.offset]]``. Hold cells fell from 8.47% to 3.01% of
+the cell area. Sign-off then found four faults that the flow could not see:
+
+- 70 clock nets had no parasitics. The hand-built tree named each net after
+  the buffer that drives it, and a SPEF reader takes node N of such a net
+  for pin N of the buffer. The nets now carry a ``_net`` suffix.
+- Five RE valid inputs met logic without a port buffer. Repair had taken
+  the buffers out again. The wire between each port and its buffer is now
+  held from the moment the buffers are placed, the scan ports after
+  stitching.
+- ``mbist_fail`` reached the TAP 57 ps late against a bound of one core
+  period. The flow times TCK apart from the core clock and never saw the
+  path. The fail bits are stable once done is set and are sampled two TCK
+  edges after done reaches the synchronizer, so they are now bounded by one
+  TCK period, which the crossing's structure supports with a period to
+  spare.
+- Hold missed by 18.5 ps at ``scan_in[4]`` in the scan modes. The flow read
+  its constraints before any wire was estimated, so the port budgets took a
+  different reference register than sign-off's (a configuration flop at
+  488.6 ps, against a zone 0 lockup latch at 415.0 ps). The clock and route
+  stages now estimate the wires before reading the constraints.
+
+T6 had these fixes. Asking the flow to repair the core ports' hold against
+TCK as well took hold cells to 12.99% and was dropped. Without it, one
+report input (``rpt_tready``) missed hold in the scan modes by 3.3 ps at
+TT, a corner the flow does not repair, and two port buffers were still
+lost, in timing-driven placement this time. T7 holds the port wires before
+placement and asks 10 ps more hold of ``rpt_tready`` in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow setup SS (ps)
+     - Flow hold FF (ps)
+     - Hold cells
+     - Sign-off timing
+   * - T5
+     - +9.2
+     - +5.6
+     - 3.01%
+     - parasitics, electrical and slack fail
+   * - T6
+     - +6.9
+     - +5.4
+     - 6.87%
+     - electrical (2 ports) and slack (3.3 ps at TT) fail
+   * - T7
+     - +7.8
+     - +4.2
+     - 3.95%
+     - every timing check passes
+
+T7 routed with no overflow and no router marker, 19.4% SLVT. Its clock
+report reads a core insertion of 501.3 ps with 72.6 ps of skew across the
+top's and the slices' flops at SS (293.7 and 47.1 ps at FF), and 530.9 ps
+for the divided clock, against 646, 120 and 765 ps. Lines from sign-off::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  corners      17 of 17 items passed
+
+The top's routed netlist is now proved equal to its RTL in CI, with each
+slice a box compared at its pins, both clocks listed and the resets held at
+the start; glitches and crossings are left to sign-off's other checks.
+
+Flat timing (T7)
+----------------
+
+The flat check reads the routed top and the routed slice netlist in all
+eight copies, each with the slice's parasitics, one session for each mode
+and corner (about 30 s and 2.8 GB each). It measures the core clock over
+all 82,383 flops: 500.3 ps of insertion and 72.5 ps of skew at SS, 287.1
+and 41.4 ps at FF, with the macros 44 to 60 ps ahead of their slice's flops
+at SS and 24 to 29 ps at FF. func passes at both corners. Two misses are
+listed:
+
+- mbist, SS: setup -8.0 ps on 45 endpoints inside the slices, on the bank
+  histogram reads behind the read clock gate. The slice alone, timed the
+  same way, reads -7.1 ps, while the slice's whole sign-off on the same
+  layout gives +28.4 ps with its own extraction. The cause of the gap is
+  not found.
+- shift and capture, FF: hold -10.6 ps on 525 RE inputs, which the top's
+  sign-off passes. The flat sessions run in the layout tool, whose form of
+  sign-off's budget procedure picks the reference register by another rule
+  than the timing tool's. That is a likely cause, not a shown one.
+
+It fails, as it must, with one slice's parasitics left out and with one
+slice's clock made 200 ps late.
