@@ -255,7 +255,7 @@ gds-slice: $(SLICE)/route/ise_slice.gds
 SLICE_MAX_INSERTION_PS := 380
 SLICE_MAX_SKEW_PS := 60
 SLICE_MAX_HOLD_AREA_PCT := 7
-SLICE_REPORT_CORNERS := ss ff
+SLICE_REPORT_CORNERS := ss ff tt
 SLICE_CLOCK_REPORTS := $(foreach corner,$(SLICE_REPORT_CORNERS),$(SLICE)/route/clock_$(corner).json)
 
 clock_report = FLOW_THREADS=$(THREADS) FLOW_CORNER=$(1) FLOW_ROUTED_DB=$(3) FLOW_REPORT=$(4) \

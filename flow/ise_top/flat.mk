@@ -8,7 +8,7 @@
 .PHONY: flat-timing-top
 
 FLAT := $(TOP)/flat
-FLAT_CORNERS := ss ff
+FLAT_CORNERS := ss tt ff
 FLAT_MODES := func shift capture mbist
 FLAT_INPUTS := $(TOP)/route/ise_top.v $(TOP)/route/ise_top.spef $(SLICE)/route/ise_slice.v $(SLICE)/route/ise_slice.spef
 FLAT_SCRIPTS := flow/ise_top/flat_timing.tcl flow/ise_top/timing.tcl flow/lib/clock.tcl $(FLOW_LIB) tools/tools.mk \

@@ -163,13 +163,17 @@ clean-top:
 SLICE_LIB_VIEW_FF := $(SLICE)/views/ise_slice_ff.lib
 TOP_SLICE_VIEWS = $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEW_SS) $(SLICE_LIB_VIEW_FF)
 TOP_CLOCK_LIB := flow/lib/clock.tcl flow/lib/vt.tcl flow/ise_top/timing.tcl
-TOP_REPORT_CORNERS := ss ff
+TOP_REPORT_CORNERS := ss ff tt
 top_slice_clock = SLICE_LIB_FF=$(SLICE_LIB_VIEW_FF) FLOW_SLICE_CLOCK_SS=$(SLICE)/route/clock_ss.json \
-    FLOW_SLICE_CLOCK_FF=$(SLICE)/route/clock_ff.json
+    FLOW_SLICE_CLOCK_FF=$(SLICE)/route/clock_ff.json FLOW_SLICE_CLOCK_TT=$(SLICE)/route/clock_tt.json
+
+# The tree is built and repaired at SS and FF, so it reads the slice's
+# reports of those two corners only.
+SLICE_TREE_REPORTS := $(SLICE)/route/clock_ss.json $(SLICE)/route/clock_ff.json
 
 $(TOP)/clock/inputs.sha: $(TOP)/place/ise_top.odb $(SLICE_CLOCK_REPORTS) FORCE
 	$(call stamp,$(TOP)/place/ise_top.odb $(TOP_SDC_FILES) $(TOP_SETUP) $(TOP_CLOCK_LIB) $(TOP_SLICE_VIEWS) \
-	    $(SLICE_CLOCK_REPORTS) flow/ise_top/clock.tcl,$(TOOL_VERSIONS) $(FLOW_DONT_USE))
+	    $(SLICE_TREE_REPORTS) flow/ise_top/clock.tcl,$(TOOL_VERSIONS) $(FLOW_DONT_USE))
 
 $(TOP)/clock/ise_top.odb $(TOP)/clock/ise_top.def $(TOP)/clock/clock.json &: $(TOP)/clock/inputs.sha
 	@echo "clock: ise_top"
@@ -218,7 +222,7 @@ define top_clock_report_corner
 
 endef
 
-$(TOP_CLOCK_REPORTS) &: $(TOP_ROUTED) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) \
+$(TOP_CLOCK_REPORTS) &: $(TOP_ROUTED) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS) $(SLICE_LIB_VIEW_TT) $(TOP_SDC_FILES) $(TOP_SETUP) \
         $(TOP_CLOCK_LIB) flow/ise_top/clock_report.tcl
 	@echo "clock report: ise_top"
 	@rm -f $(TOP_CLOCK_REPORTS)
