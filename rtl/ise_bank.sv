@@ -634,14 +634,29 @@ module ise_bank
   assign idle = ~sweep_active & ~u1_valid & ~u2s_valid & ~u2_pending & ~wbuf_valid;
 
   // ASSERTIONS
-  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({pick_u2[0], pick_wbuf[0], pick_last[0], pick_ram[0]}));
-  a_source_when_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) u2s_valid == (pick_u2[0] | pick_wbuf[0] | pick_last[0] | pick_ram[0]));
-  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && write));
-  a_wbuf_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wbuf_load && wbuf_valid && !write_wbuf));
-  a_result_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) u2_pending |-> (write_u2 || wbuf_load));
-  a_no_request_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sweep_active |-> !(u1_valid || u2s_valid || u2_valid || wbuf_valid));
-  a_bist_quiet : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bist_select |-> !(ram_ce || u1_valid || u2s_valid || u2_pending || wbuf_valid));
-  a_read_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_result_valid == $past(rd_accept, 3));
-  a_update_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(upd_accept && rd_accept));
+`ifndef SYNTHESIS
+  // The checks start at the first reset. The state before it is arbitrary,
+  // and the reset synchronizer that drives rst_n may start released.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0({pick_u2[0], pick_wbuf[0], pick_last[0], pick_ram[0]}));
+  a_source_when_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) u2s_valid == (pick_u2[0] | pick_wbuf[0] | pick_last[0] | pick_ram[0]));
+  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(read && write));
+  a_wbuf_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(wbuf_load && wbuf_valid && !write_wbuf));
+  a_result_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) u2_pending |-> (write_u2 || wbuf_load));
+  a_no_request_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) sweep_active |-> !(u1_valid || u2s_valid || u2_valid || wbuf_valid));
+  a_bist_quiet : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) bist_select |-> !(ram_ce || u1_valid || u2s_valid || u2_pending || wbuf_valid));
+  // The read latency is judged only once the three cycles looked back on lie
+  // after the reset.
+  a_read_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    {$past(rst_n, 1), $past(rst_n, 2), $past(rst_n, 3)} === 3'b111 |-> rd_result_valid == $past(rd_accept, 3));
+  a_update_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(upd_accept && rd_accept));
+`endif
 
 endmodule

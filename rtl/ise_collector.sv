@@ -499,9 +499,21 @@ module ise_collector (
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // The checks start at the first reset. The state before it is arbitrary,
+  // and the reset synchronizer that drives rst_n may start released.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A check skips the cycles before the first reset, in which its signals
   // are still unknown.
-  a_single_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(entry_valid)) state == LOOKUP |-> $onehot0(match));
-  a_queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(fifo_count)) fifo_count <= 3'(FIFO_DEPTH));
+  a_single_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || $isunknown(entry_valid)) state == LOOKUP |-> $onehot0(match));
+  a_queue_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || $isunknown(fifo_count)) fifo_count <= 3'(FIFO_DEPTH));
+`endif
 
 endmodule

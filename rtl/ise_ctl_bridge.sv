@@ -87,8 +87,20 @@ module ise_ctl_bridge (
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // The checks start at the first reset. The state before it is arbitrary,
+  // and the reset synchronizer that drives rst_n may start released.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A check skips the cycles before the first reset, in which its signals
   // are still unknown.
-  a_single_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(ctl_valid)) ctl_valid |=> !ctl_valid);
+  a_single_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || $isunknown(ctl_valid)) ctl_valid |=> !ctl_valid);
+`endif
 
 endmodule

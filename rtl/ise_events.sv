@@ -136,6 +136,18 @@ module ise_events #(
   assign lost_inc = push_request && !room;
 
   // CHECKS
-  hit_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(hit_valid));
+`ifndef SYNTHESIS
+  // The checks start at the first reset. The state before it is arbitrary,
+  // and the reset synchronizer that drives rst_n may start released.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  hit_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(hit_valid));
+`endif
 
 endmodule

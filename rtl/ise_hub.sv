@@ -293,9 +293,21 @@ module ise_hub #(
   end
 
   // ASSERTIONS
+`ifndef SYNTHESIS
+  // The checks start at the first reset. The state before it is arbitrary,
+  // and the reset synchronizer that drives rst_n may start released.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A check skips the cycles before the first reset, in which its signals
   // are still unknown.
-  a_dump_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(dump_grant)) $onehot0(dump_grant));
-  a_evt_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(evt_grant)) $onehot0(evt_grant));
+  a_dump_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || $isunknown(dump_grant)) $onehot0(dump_grant));
+  a_evt_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen || $isunknown(evt_grant)) $onehot0(evt_grant));
+`endif
 
 endmodule

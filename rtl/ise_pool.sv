@@ -172,9 +172,21 @@ module ise_pool
   assign prof_code = upd_code;
 
   // ASSERTIONS
-  a_one_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(code_valid));
-  a_one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(upd_valid));
-  a_record_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> record < 10'(RECORDS));
-  a_room_for_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> !(spare_valid && !head_free));
+`ifndef SYNTHESIS
+  // The checks start at the first reset. The state before it is arbitrary,
+  // and the reset synchronizer that drives rst_n may start released.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(code_valid));
+  a_one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(upd_valid));
+  a_record_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) issue |-> record < 10'(RECORDS));
+  a_room_for_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) issue |-> !(spare_valid && !head_free));
+`endif
 
 endmodule
