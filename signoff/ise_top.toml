@@ -43,10 +43,10 @@ reason = "the RE register slices at the west edge are clocked about 60 ps ahead 
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added in the layout, and the RTL ties the scan outputs low"
+reason = "scan flops, chains and lockup latches are added in the layout, and the RTL ties the scan outputs low; each slice's scan inputs are rewired from the top's scan inputs to the chain, and are held in the comparison, since no slice reads them with scan_en at 0 (the slice's own equivalence proofs leave them free)"
 
 # CROSSINGS
 [[crossing]]

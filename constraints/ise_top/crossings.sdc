@@ -12,4 +12,4 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # them only with the synchronized done, two TCK edges after the first
 # synchronizer stage has seen done. One TCK period therefore bounds them with
 # a period to spare.
-set_max_delay -ignore_clock_latency 20000 -from [get_pins {u_slice*/mbist_fail[*]}] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency 20000 -from [get_clocks core_clk] -to [get_cells {u_tap.fail_tck*}]
