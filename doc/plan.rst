@@ -594,8 +594,8 @@ The slice is a rectangle of about 1:1.6 at 63% starting utilization, with
 all ports on the short edge (drawn at the north) that faces the spine. The
 outline is computed by the floorplan script from the synthesized area. With
 the first estimate of 4,700 um2 of cells and 8,427 um2 of macros it was
-about 114 x 182 um. With 3 lanes the scan netlist has 6,645 um2 of cells,
-so the die is 124.146 x 198.720 um (1:1.601) at 62.95% (run S2), the
+about 114 x 182 um. With 3 lanes the scan netlist has 6,656 um2 of cells,
+so the die is 124.200 x 198.720 um (1:1.600) at 63.02% (run S4), the
 channels are 28.1 um wide and the north band is 68 um deep. The core sits
 0.54 um inside the die in x and 2.16 um in y, so that only the M6 straps
 become supply pins.
@@ -680,3 +680,34 @@ Budgets
    * - IR drop
      - 0.4% slice, 2.0% top, at full-load power
      - 3% at 1.25 times full load is 2.4% at full load
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that records this section on. Both
+levels' RTL passes its testbench, the slice has passed a whole sign-off
+run, and the top's first whole run found nothing in the RTL's function;
+it led only to the RTL's assertions waiting for the first reset. Later
+changes to the design are made as ECOs on the frozen databases, each with
+its own sign-off configuration, so that make still rebuilds the frozen
+design from these sources.
+
+The outlines that the limits take at the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Basis
+   * - ``ise_slice``
+     - 124.200 x 198.720
+     - 24,681
+     - 63% starting utilization, 1:1.6, ports on the north edge
+   * - ``ise_top``
+     - 540.864 x 494.910
+     - 267,679
+     - two rows of four slices, channels of 8.6 to 8.9 um, an 80.19 um spine
+
+From the freeze on, CI also runs sign-off's coverage check at both levels.

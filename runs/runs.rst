@@ -163,3 +163,36 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      - 7,312
      - ``slice_first_route.rst``
+   * - T5
+     - 7ec95b8 with the 60 ps ingress lead
+     - top
+     - detailed route; sign-off timing
+     - +9.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,223
+     - ``top_first_route.rst``
+   * - T7
+     - d1757b5
+     - top
+     - detailed route; sign-off timing: PASS
+     - +7.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 6,303
+     - ``top_first_route.rst``
+   * - FT1
+     - 3460da6
+     - top and slices, flat
+     - flat timing, four modes
+     - +9.3 (func), -8.0 (mbist)
+     -
+     - -10.6 (shift, FF)
+     -
+     -
+     -
+     - ``top_first_route.rst``

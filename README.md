@@ -25,20 +25,21 @@ the commit of each and a record of what each run decided.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock 677.9 ps, slice | met at SS and FF in all four modes | setup +28.4 ps, hold +8.5 ps (sign-off) | SO2 |
-| Core clock, top | met in all four modes | routed, func mode in the flow: setup 0.0 ps at SS, hold +1.5 ps; no router marker | T4 |
+| Core clock, top | met in all four modes | sign-off's slack check passes in all four modes at SS, TT and FF; flow setup +7.8 ps, hold +4.2 ps; no router marker | T7 |
 | RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | S2 |
 | REs per lane per cycle | at least 0.98 | 0.9999 | S2 |
 | Slice cells | 37,000 planned | 39,859 synthesized (LANES = 3; 44,155 at 4) | S3, S1 |
 | Top cells | 25,000 planned | 29,413 synthesized, slices as macros | T2 |
 | Slice utilization at floorplan | 63% | 63.02% | S3 |
-| Slice outline | about 1:1.6 | 124.146 x 198.720 um (1:1.601) | S3 |
+| Slice outline | about 1:1.6 | 124.200 x 198.720 um (1:1.600) | S4 |
 | Top outline, channels | two rows of four, channels at most 12 um | 540.864 x 494.910 um, channels 8.6 to 8.9 um, spine 80.19 um | T2 |
 | Insertion delay, slice | at most 380 ps | 252.1 ps at SS | S4 |
 | Skew, slice | at most 60 ps | 29.0 ps at SS | S4 |
-| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | not measured yet: the report stops at the hold-cell miss | T4 |
-| SLVT share | at most 32% of cells | slice 23.5%; top 17.4% | S4, T4 |
-| Hold buffers | under 7% of cell area | slice 3.13%; top 8.47% | S4, T4 |
+| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | 501.3 ps and 72.6 ps at SS with the slices' views, 500.3 ps and 72.5 ps flat over all 82,383 flops; divided clock 530.9 ps | T7, FT1 |
+| SLVT share | at most 32% of cells | slice 23.5%; top 19.4% | S4, T7 |
+| Hold buffers | under 7% of cell area | slice 3.13%; top 3.95% | S4, T7 |
 | Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
+| Flat timing, top with slices | no negative slack in any mode or corner | passes at TT; func passes at SS and FF; mbist -8.0 ps at SS and shift and capture -10.6 ps at FF (listed) | FT1 |
 | IR drop, slice | at most 0.4% | 0.267% VDD, 0.287% VSS (estimate: macro power as stated) | S4 |
 | IR drop, top | at most 2.0% | not run by sign-off yet | |
 | Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS, 29 checks | SO2 |
@@ -58,6 +59,7 @@ make ci-flow ci-flow-top      # both levels at full size, as far as the flow rea
 make check-floorplan check-scan own-checks
 signoff run signoff/ise_slice.toml --only lock,design,bench --out build/signoff/slice_bench
 bash .ci/run                  # what CI runs
+make signoff                  # both levels to GDS, a whole sign-off at each and every own check
 ```
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
