@@ -196,3 +196,25 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      -
      - ``top_first_route.rst``
+   * - SOT1
+     - d1757b5
+     - top
+     - whole sign-off, four modes: FAIL on gatesim, equiv, rtl and ir; timing audits not reached
+     -
+     -
+     -
+     - 0
+     - 0
+     - 6,303
+     - ``top_first_route.rst``
+   * - SOT2
+     - b43bc9b
+     - top
+     - whole sign-off, four modes: 21 checks pass; audits, ir, levels and record had not reported
+     - +7.8 (flow)
+     -
+     - +4.2 (flow)
+     - 0
+     - 0
+     - 6,303
+     - ``top_first_route.rst``

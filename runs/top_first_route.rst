@@ -186,3 +186,58 @@ listed:
 
 It fails, as it must, with one slice's parasitics left out and with one
 slice's clock made 200 ps late.
+
+First whole sign-off of the top (SOT1, SOT2)
+--------------------------------------------
+
+The top ran whole in all four modes with the slice as a hardened block,
+read through its LEF, its GDS and its Liberty view of each corner, and the
+slice's own passing run on the same GDS and RTL. The first run (SOT1, on
+the T7 layout) failed four checks:
+
+- ``gatesim``, 0 of 24: the slices' RTL assertions fired at the first clock
+  edge. From a random power-up state the top's reset synchronizers may
+  start released. The assertions now wait for the first reset, and the
+  bank's read-latency check waits until its three cycles of history lie
+  after it.
+- ``equiv`` and ``rtl``: 64 slice scan inputs differ from the synthesized
+  netlist, since stitching rewires them. They are now held in the
+  comparison. No slice reads them with ``scan_en`` at 0, and the slice's own
+  proofs leave them free.
+- ``ir``: 3.13% on VDD and 3.17% on VSS against 2.0%.
+
+The second run (SOT2) was made on the same layout, rebuilt from commit
+b43bc9b with an identical DEF and netlist, on 10 cores. After 117 minutes
+its report held these verdicts::
+
+    PASS  lock         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    12 of 12 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 550 of the die's 2750 windows; --seed draws others
+
+The run had not ended when this record was written. Its timing audits
+(``clocks``, ``sdc``, ``constrained`` and ``exceptions``), each about 40
+minutes a mode on one core, and ``ir``, ``levels`` and ``record`` were
+still to report, so the top has no verdict and no row in
+``runs/signoff.csv`` yet. On the same layout SOT1 had measured the drop
+above. The placed top passes ``constrained``, ``exceptions`` and ``sdc``
+with the final constraints in CI's early run, and T5 passed ``clocks``.
+
+The drop is worst at the slices' supply terminals, 17 to 22 mV with each
+slice's 67.99 mW, while the top's own cells drop at most 11 mV. The grid
+from the bumps down to the slices' M6 pins needs more straps or more bumps.
+That is the next work, and the miss is listed. DRC ran on sign-off's sample
+of 550 of the die's 2,750 windows. The three mutant survivors are a
+constant bit of the profiler's step count, the reset value of a hub's turn
+bit, and a report arbitration condition.

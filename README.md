@@ -13,9 +13,10 @@ banks, with a least-squares power slope per carrier and slot.
 ![Top level after placement](runs/images/ise_top_place.png)
 
 The design is **not signed off**. The slice has passed a whole sign-off
-run in all four modes (SIGNOFF PASS, run SO2). The top is routed at full
-size, but has not yet passed its own whole run. The open items are listed
-in `signoff/pending` and below.
+run in all four modes (SIGNOFF PASS, run SO2). The top is routed to GDS at
+full size with the slices merged, and its whole sign-off runs pass every
+check that has reported except the top's IR drop (3.13% against 2.0%). The
+RTL is frozen. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -41,9 +42,9 @@ the commit of each and a record of what each run decided.
 | Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
 | Flat timing, top with slices | no negative slack in any mode or corner | passes at TT; func passes at SS and FF; mbist -8.0 ps at SS and shift and capture -10.6 ps at FF (listed) | FT1 |
 | IR drop, slice | at most 0.4% | 0.267% VDD, 0.287% VSS (estimate: macro power as stated) | S4 |
-| IR drop, top | at most 2.0% | not run by sign-off yet | |
+| IR drop, top | at most 2.0% | 3.13% VDD, 3.17% VSS, worst at the slices' supply terminals (listed) | SOT1 |
 | Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS, 29 checks | SO2 |
-| Sign-off, top | SIGNOFF PASS in all four modes | not run whole yet | |
+| Sign-off, top | SIGNOFF PASS in all four modes | first run FAIL on gatesim, equiv, rtl and ir; second run: 21 checks pass (drc, lvs, slack, mutants among them), ir listed, timing audits and record not reported yet | SOT1, SOT2 |
 
 ## Building
 
@@ -80,15 +81,24 @@ committed files.
 
 ## Open items
 
-- Top mutants pass at 27 and 26 of 30 (run M3); the changed top bench has not
-  been run in the four-state simulator or on netlists yet.
-- The top has not had a whole sign-off run, a flat timing run across the
-  hierarchy, an equivalence proof of its routed netlist or a GDS merge with
-  the slices yet.
-- The routed top has 8.47% of its cell area in hold cells against 7%, and
-  ends setup at 0.0 ps in the flow (run T4).
+- The top's static IR drop is 3.13% (VDD) and 3.17% (VSS) against 2.0%,
+  worst at the slices' supply terminals. The top grid into the slices' M6
+  pins needs more straps or bumps.
+- The top's second whole sign-off run had not reported its timing audits,
+  ir, levels and record when it was written down, so the top has no verdict
+  and no record row yet.
+- Flat timing across the hierarchy misses mbist setup by 8.0 ps at SS
+  inside the slices, where the slice's own sign-off passes by 28.4 ps, and
+  shift and capture hold by 10.6 ps at FF on the RE inputs, which the top's
+  sign-off passes. The causes are not shown.
+- DRC is judged on sign-off's sample of windows (550 of 2,750 at the top, 52
+  of 260 in the slice).
+- The top's equivalence proof runs with the control rule off, so glitches
+  on clocks and resets and the crossings are left to sign-off's crossings
+  check.
 - The slice and top came out at 39,859 and 29,413 cells against the 37,000
   and 25,000 planned; the plan gives the corrected sizes.
-- RTL assertions can fire in a four-state simulation that runs the clock
-  before the first reset with inputs moving. Sign-off's testbench runs start
-  from zeros and are not affected.
+- The block of RTL that makes each module's assertions wait for the first
+  reset is repeated in nine files.
+- The top testbench has not been run in the four-state simulator since its
+  last change; sign-off's gate-level runs of the top pass.
