@@ -210,10 +210,10 @@ the worst hold slack at FF, and area is standard-cell area without macros.
    * - SOT2
      - b43bc9b
      - top
-     - whole sign-off, four modes: 21 checks pass; audits, ir, levels and record had not reported
-     - +7.8 (flow)
+     - whole sign-off, four modes: OPEN, 28 checks pass, ir listed
+     - +3.4
      -
-     - +4.2 (flow)
+     - +0.9
      - 0
      - 0
      - 6,303

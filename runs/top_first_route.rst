@@ -207,32 +207,28 @@ the T7 layout) failed four checks:
 - ``ir``: 3.13% on VDD and 3.17% on VSS against 2.0%.
 
 The second run (SOT2) was made on the same layout, rebuilt from commit
-b43bc9b with an identical DEF and netlist, on 10 cores. After 117 minutes
-its report held these verdicts::
+b43bc9b with an identical DEF and netlist, with ``--record``. It took 130
+minutes on 10 cores, most of it in the timing audits (about 40 minutes a
+mode on one core) and the drop analysis::
 
-    PASS  lock         2 of 2 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  crossings    12 of 12 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  coverage     3 of 3 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  rtl          7 of 7 items passed
-    PASS  lvs          7 of 7 items passed
     PASS  mutants      2 of 2 items passed
-    PASS  electrical   25 of 25 items passed
     PASS  slack        72 of 72 items passed
-    PASS  power        4 of 4 items passed
     PASS  drc          3 of 3 items passed
             note: the deck ran on 550 of the die's 2750 windows; --seed draws others
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.129 % (at most 2), 21.9 mV at u_slice5 (203.796, 388.713)
+            fail drop/VSS: 3.1736 % (at most 2), 22.2 mV at u_slice3 (469.908, 105.813)
+    PASS  clocks       32 of 32 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN ise_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run had not ended when this record was written. Its timing audits
-(``clocks``, ``sdc``, ``constrained`` and ``exceptions``), each about 40
-minutes a mode on one core, and ``ir``, ``levels`` and ``record`` were
-still to report, so the top has no verdict and no row in
-``runs/signoff.csv`` yet. On the same layout SOT1 had measured the drop
-above. The placed top passes ``constrained``, ``exceptions`` and ``sdc``
-with the final constraints in CI's early run, and T5 passed ``clocks``.
+Its figures: setup slack +3.4 ps and hold slack +0.9 ps over all modes and
+corners, 575.5 mW at full load with each slice at its own 67.99 mW, and
+29,167 synthesized cells. The top's row in ``runs/signoff.csv`` comes from
+this run.
 
 The drop is worst at the slices' supply terminals, 17 to 22 mV with each
 slice's 67.99 mW, while the top's own cells drop at most 11 mV. The grid

@@ -14,9 +14,10 @@ banks, with a least-squares power slope per carrier and slot.
 
 The design is **not signed off**. The slice has passed a whole sign-off
 run in all four modes (SIGNOFF PASS, run SO2). The top is routed to GDS at
-full size with the slices merged, and its whole sign-off runs pass every
-check that has reported except the top's IR drop (3.13% against 2.0%). The
-RTL is frozen. The open items are listed in `signoff/pending` and below.
+full size with the slices merged, and its whole sign-off run gives SIGNOFF
+OPEN: every check passes but the top's IR drop (3.13% against 2.0%), which
+is listed (run SOT2). The RTL is frozen. The open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -42,9 +43,9 @@ the commit of each and a record of what each run decided.
 | Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
 | Flat timing, top with slices | no negative slack in any mode or corner | passes at TT; func passes at SS and FF; mbist -8.0 ps at SS and shift and capture -10.6 ps at FF (listed) | FT1 |
 | IR drop, slice | at most 0.4% | 0.267% VDD, 0.287% VSS (estimate: macro power as stated) | S4 |
-| IR drop, top | at most 2.0% | 3.13% VDD, 3.17% VSS, worst at the slices' supply terminals (listed) | SOT1 |
+| IR drop, top | at most 2.0% | 3.13% VDD, 3.17% VSS, worst at the slices' supply terminals (listed) | SOT2 |
 | Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS, 29 checks | SO2 |
-| Sign-off, top | SIGNOFF PASS in all four modes | first run FAIL on gatesim, equiv, rtl and ir; second run: 21 checks pass (drc, lvs, slack, mutants among them), ir listed, timing audits and record not reported yet | SOT1, SOT2 |
+| Sign-off, top | SIGNOFF PASS in all four modes | SIGNOFF OPEN: 28 checks pass (setup +3.4 ps, hold +0.9 ps), ir listed | SOT2 |
 
 ## Building
 
@@ -84,9 +85,6 @@ committed files.
 - The top's static IR drop is 3.13% (VDD) and 3.17% (VSS) against 2.0%,
   worst at the slices' supply terminals. The top grid into the slices' M6
   pins needs more straps or bumps.
-- The top's second whole sign-off run had not reported its timing audits,
-  ir, levels and record when it was written down, so the top has no verdict
-  and no record row yet.
 - Flat timing across the hierarchy misses mbist setup by 8.0 ps at SS
   inside the slices, where the slice's own sign-off passes by 28.4 ps, and
   shift and capture hold by 10.6 ps at FF on the RE inputs, which the top's
