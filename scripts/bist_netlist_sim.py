@@ -5,8 +5,10 @@ import argparse
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
+import time
 
 
 class InputError(Exception):
@@ -18,12 +20,15 @@ IDCODE = 0x015E5001
 CELLS = 8
 MACROS_PER_CELL = 8
 STATUS_BITS = 2 + CELLS * MACROS_PER_CELL
+WORDS = 256
+MARCH_OPERATIONS = 10 * WORDS
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)", re.M)
 CLOCK_GATE = re.compile(r"^ICGx")
 MACRO = re.compile(r"^fakeram_256x(64|128)$")
-STUCK = re.compile(r"^u_slice([0-7])\.u_bank([0-3])\.u_ram(64|128)\.u_macro:(\d+)$")
+MACRO_PATH = re.compile(r"\.u_slice([0-7])\.u_bank([0-3])\.u_ram(64|128)\.u_macro\.memory_model$")
+STUCK = re.compile(r"^(u_slice([0-7])\.u_bank([0-3])\.u_ram(64|128)\.u_macro):(\d+):(\d+):([01])$")
 KEYWORDS = {"input", "output", "inout", "wire", "assign", "module", "reg", "supply0", "supply1"}
 
 
@@ -92,60 +97,124 @@ def run(command, log_path, timeout):
 
 
 def read_run(log_path):
-    """The IDCODE, the status reads and the injected faults that a run printed."""
-    found = {"idcode": None, "start": None, "end": None, "status": [], "faults": []}
+    """What one run printed: the TAP reads, the slice pin times and each macro's March record."""
+    found = {"idcode": None, "bypass": None, "controls": [], "starts": [], "status": [], "slices": {},
+             "macros": {}, "faults": [], "end": None}
     for line in open(log_path):
         words = line.split()
-        if not words:
+        if not words or words[0] not in ("BIST", "MACRO"):
             continue
-        if words[0] == "BIST":
-            if len(words) >= 2 and words[1] == "ERROR:":
+        try:
+            if words[:2] == ["BIST", "ERROR:"]:
                 raise InputError(line.strip())
-            if len(words) == 3 and words[1] == "IDCODE":
+            if words[:2] == ["BIST", "IDCODE"] and len(words) == 3:
                 found["idcode"] = int(words[2], 16)
-            elif len(words) == 3 and words[1] in ("START", "END") and words[2].isdigit():
-                found[words[1].lower()] = int(words[2])
-            elif len(words) == 5 and words[1] == "STATUS" and words[3].isdigit():
-                found["status"].append((words[2], int(words[3]), int(words[4], 16)))
+            elif words[:2] == ["BIST", "BYPASS"] and len(words) == 4:
+                found["bypass"] = (int(words[2], 16), int(words[3], 16))
+            elif words[:2] == ["BIST", "CTRL"] and len(words) == 6:
+                found["controls"].append((words[2], words[5]))
+            elif words[:2] == ["BIST", "START"] and len(words) == 4:
+                found["starts"].append((int(words[2]), int(words[3])))
+            elif words[:2] == ["BIST", "STATUS"] and len(words) == 6 and not int(words[5], 16) >> STATUS_BITS:
+                found["status"].append((words[2], int(words[3]), int(words[4]), int(words[5], 16)))
+            elif words[:2] == ["BIST", "SLICE"] and len(words) == 5:
+                found["slices"][int(words[2])] = (int(words[3]), int(words[4]))
+            elif words[:2] == ["BIST", "END"] and len(words) == 3:
+                found["end"] = int(words[2])
+            elif words[:2] == ["MACRO", "FAULT"]:
+                found["faults"].append(line.strip())
+            elif words[:2] == ["MACRO", "MARCH"] and len(words) == 17:
+                match = MACRO_PATH.search(words[2])
+                if not match:
+                    raise InputError(f"macro path not read: {words[2]}")
+                key = (int(match[1]), macro_index(int(match[2]), match[3]))
+                if key in found["macros"]:
+                    raise InputError(f"two March records for {words[2]}")
+                found["macros"][key] = dict(zip(words[3::2], (int(value) for value in words[4::2])))
             else:
-                raise InputError(f"unparsed line in {log_path}: {line.strip()}")
-        elif words[:2] == ["MACRO", "FAULT"]:
-            found["faults"].append(line.strip())
-    for key in ("idcode", "start", "end"):
+                raise ValueError
+        except ValueError:
+            raise InputError(f"unparsed line in {log_path}: {line.strip()}")
+    for key in ("idcode", "bypass", "end"):
         if found[key] is None:
             raise InputError(f"the bench printed no {key.upper()} line, see {log_path}")
-    labels = [label for label, _cycle, _value in found["status"]]
-    if labels[:2] != ["before", "running"] or len(labels) < 3 or set(labels[2:]) != {"poll"}:
-        raise InputError(f"the bench printed the status reads {labels}, see {log_path}")
+    labels = [entry[0] for entry in found["status"]]
+    if len(found["starts"]) != 2 or labels[:2] != ["before", "final"] or "lowered" not in labels \
+            or "running" not in labels:
+        raise InputError(f"the bench printed {len(found['starts'])} starts and the status reads {labels}, "
+                         f"see {log_path}")
     return found
 
 
-def fail_bits(status):
-    """(cell, macro) of every FAIL bit that is set."""
-    return [(bit // MACROS_PER_CELL, bit % MACROS_PER_CELL)
-            for bit in range(CELLS * MACROS_PER_CELL) if (status >> (2 + bit)) & 1]
+def expected_final(flagged):
+    """The BIST_STATUS value after a run: DONE, no BUSY, and the given FAIL bits."""
+    value = 0b01
+    for cell, macro in flagged:
+        value |= 1 << (2 + MACROS_PER_CELL * cell + macro)
+    return value
 
 
-def judge(found):
-    """The misses of one run; an empty list is a pass."""
+def run_reads(found):
+    """The status reads of the first run, of the lowered START, and of the second run."""
+    reads = found["status"]
+    lowered = [index for index, read in enumerate(reads) if read[0] == "lowered"][0]
+    return reads[1:lowered], reads[lowered], reads[lowered + 1:]
+
+
+def judge(found, flagged):
+    """The misses of one run against the readout that the given FAIL bits give; an empty list is a pass."""
     misses = []
     if found["idcode"] != IDCODE:
         misses.append(f"IDCODE reads {found['idcode']:08x}, not {IDCODE:08x}")
-    before = found["status"][0][2]
-    running = found["status"][1][2]
-    final = found["status"][-1][2]
-    if before & 0b11:
-        misses.append(f"DONE or BUSY is set before the start ({before & 0b11:02b})")
-    if not running & 0b10 or running & 0b01:
-        misses.append("the status read just after the start does not show BUSY without DONE")
-    if not final & 0b01:
-        misses.append(f"DONE is not set after {len(found['status']) - 2} reads")
-    if final & 0b10:
-        misses.append("BUSY is still set at the end")
-    flagged = fail_bits(final)
-    if flagged:
-        shown = ", ".join(f"cell {cell} macro {macro}" for cell, macro in flagged[:4])
-        misses.append(f"FAIL is set for {len(flagged)} macros ({shown}{', ...' if len(flagged) > 4 else ''})")
+    pattern, shifted = found["bypass"]
+    if shifted != (pattern << 1) & 0xff:
+        misses.append(f"BYPASS gives {shifted:02x} for {pattern:02x}, not the pattern one bit late")
+    # BIST_CTRL captures its current value: 00 before each start, 01 before
+    # START is lowered.
+    written = [value for value, _captured in found["controls"]]
+    captured = [captured for _value, captured in found["controls"]]
+    if written != ["01", "00", "01"] or captured != ["00", "01", "00"]:
+        misses.append(f"BIST_CTRL took {written} and captured {captured}, not 00, 01 and 00")
+    before = found["status"][0][3]
+    if before != 0:
+        misses.append(f"BIST_STATUS reads {before:017x} before the first start, not 0")
+    first, lowered, second = run_reads(found)
+    final = expected_final(flagged)
+    if first[0][3] != final:
+        misses.append(f"the first read after the wait gives {first[0][3]:017x}, not {final:017x}")
+    if lowered[3] != 0:
+        misses.append(f"BIST_STATUS reads {lowered[3]:017x} with START low, not 0")
+    running = [read for read in second if read[0] == "running"]
+    if not running or running[0][3] != 0b10:
+        misses.append(f"the read at once after the second start gives "
+                      f"{running[0][3] if running else 0:017x}, not BUSY alone")
+    finals = [read for read in second if read[0] == "final"]
+    if not finals or finals[0][3] != final:
+        misses.append(f"the second run reads {finals[0][3] if finals else 0:017x} after the wait, "
+                      f"not {final:017x}")
+
+    # Every macro of every cell took both runs of March C- on every word.
+    records = found["macros"]
+    operations = MARCH_OPERATIONS // WORDS * len(found["starts"])
+    if sorted(records) != [(cell, macro) for cell in range(CELLS) for macro in range(MACROS_PER_CELL)]:
+        misses.append(f"{len(records)} macros reported their March operations, not {CELLS * MACROS_PER_CELL}")
+    short = [key for key, record in records.items()
+             if record["words"] != WORDS or record["fewest"] != operations or record["most"] != operations
+             or record["wrong"] or record["unknown"]]
+    if short:
+        cell, macro = short[0]
+        record = records[short[0]]
+        misses.append(f"{len(short)} macros missed March C- (cell {cell} macro {macro}: {record['fewest']} to "
+                      f"{record['most']} operations a word, {record['wrong']} words out of order, "
+                      f"{record['unknown']} unknown accesses)")
+    spans = {record["last"] - record["first"] + 1 for record in records.values()}
+    if spans != {MARCH_OPERATIONS}:
+        misses.append(f"the first run took {sorted(spans)} macro clock cycles, not {MARCH_OPERATIONS}")
+
+    # Every slice was started and finished.
+    slices = found["slices"]
+    if sorted(slices) != list(range(CELLS)) or any(done <= start or start < 0 for start, done in slices.values()):
+        misses.append(f"not every slice raised mbist_start and then mbist_done: {slices}")
     return misses
 
 
@@ -157,8 +226,8 @@ def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog="Exits 1 if BIST does not pass on every macro and 2 if the simulation cannot be built, run or "
-               "read. With --stuck one macro model holds a bit, and the exit is 0 only if BIST then flags "
-               "exactly that macro.")
+               "read. With --stuck one word of one macro model holds a bit, and the exit is 0 only if BIST "
+               "then flags exactly that macro and reads as it should in every other way.")
     parser.add_argument("--netlist", required=True, help="netlist of the top")
     parser.add_argument("--block-netlist", action="append", default=[], required=True,
                         help="netlist of a hardened block that the top instantiates")
@@ -174,9 +243,11 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--build-timeout", type=float, default=3600)
     parser.add_argument("--run-timeout", type=float, default=1800)
-    parser.add_argument("--stuck", metavar="u_sliceK.u_bankB.u_ramW.u_macro:BIT",
-                        help="hold one bit of one macro at 1, which BIST must flag")
+    parser.add_argument("--keep-build", action="store_true", help="keep the compiled model")
+    parser.add_argument("--stuck", metavar="u_sliceK.u_bankB.u_ramW.u_macro:WORD:BIT:VALUE",
+                        help="hold one bit of one word of one macro at VALUE, which BIST must flag")
     args = parser.parse_args()
+    began = time.monotonic()
 
     try:
         starts = []
@@ -185,15 +256,17 @@ def main():
             if not separator or not re.fullmatch(r"[a-z0-9_]+", name):
                 raise InputError(f"--start takes NAME=OPTIONS, not {entry}")
             starts.append((name, shlex.split(options)))
-        expected = None
+        flagged = []
+        plusargs = []
         if args.stuck:
             match = STUCK.match(args.stuck)
             if not match:
-                raise InputError(f"--stuck takes u_sliceK.u_bankB.u_ramW.u_macro:BIT, not {args.stuck}")
-            cell, bank, width, bit = int(match[1]), int(match[2]), match[3], int(match[4])
-            if bit >= int(width):
-                raise InputError(f"a 256x{width} macro has no bit {bit}")
-            expected = (cell, macro_index(bank, width))
+                raise InputError(f"--stuck takes u_sliceK.u_bankB.u_ramW.u_macro:WORD:BIT:VALUE, not {args.stuck}")
+            path, cell, bank, width, word, bit, value = match.groups()
+            if int(word) >= WORDS or int(bit) >= int(width):
+                raise InputError(f"a 256x{width} macro has no word {word} bit {bit}")
+            flagged = [(int(cell), macro_index(int(bank), width))]
+            plusargs = [f"+stuck_macro={path}", f"+stuck_word={word}", f"+stuck_bit={bit}", f"+stuck_value={value}"]
             starts = starts[:1]
         os.makedirs(args.work, exist_ok=True)
 
@@ -212,11 +285,10 @@ def main():
                 used[master] = used.get(master, False) or connected
             block_macros = sum(count for master, count in block_counts.items() if MACRO.match(master))
             macros += instances * block_macros
-            print(f"bist netlist: {instances} instances of {module}, {sum(block_counts.values())} cells "
-                  f"and {block_macros} macros in each")
+            print(f"bist netlist: {instances} instances of {module} from {path}, {block_macros} macros in each")
         if macros != CELLS * MACROS_PER_CELL:
             raise InputError(f"the netlists hold {macros} macros, not {CELLS * MACROS_PER_CELL}")
-        print(f"bist netlist: {top_module}, {sum(counts.values())} cells of its own, {macros} macros in all")
+        print(f"bist netlist: {top_module} from {args.netlist}, {macros} macros in all")
 
         # MODELS
         wrappers = os.path.join(args.work, "cell_wrappers.v")
@@ -232,6 +304,7 @@ def main():
         build = shlex.split(args.build_command.format(
             top=args.bench_top, filelist=filelist, objects=objects, binary="bist", threads=args.threads))
         run(build, os.path.join(args.work, "build.log"), args.build_timeout)
+        built = time.monotonic()
         binary = os.path.join(objects, "bist")
         if not os.access(binary, os.X_OK):
             raise InputError(f"the build wrote no {binary}")
@@ -240,43 +313,56 @@ def main():
         results = []
         for name, options in starts:
             log_path = os.path.join(args.work, f"run_{name}.log")
-            plusargs = []
-            if args.stuck:
-                path, bit = args.stuck.split(":")
-                plusargs = [f"+stuck_macro={path}", f"+stuck_bit={bit}", "+stuck_value=1"]
             run([binary] + options + plusargs, log_path, args.run_timeout)
             found = read_run(log_path)
             if args.stuck and len(found["faults"]) != 1:
                 raise InputError(f"{len(found['faults'])} macro models took the fault {args.stuck}, not one")
             results.append((name, found))
+        ran = time.monotonic()
     except InputError as error:
         print(f"ERROR bist netlist: {error}")
         return 2
+    finally:
+        # A compiled top takes about a gigabyte, so it goes once it has run.
+        if not args.keep_build:
+            shutil.rmtree(os.path.join(args.work, "obj"), ignore_errors=True)
 
     # CHECK
     failed = []
-    print(f"{'start':<8} {'idcode':>8} {'started':>8} {'done':>8} {'reads':>5}  result")
+    print(f"{'start':<8} {'idcode':>8} {'wait tck':>8} {'status after the wait':>21} {'macros':>6} "
+          f"{'march':>6} {'start to done':>13}  result")
     for name, found in results:
-        final_cycle = found["status"][-1][1]
-        misses = judge(found)
-        if args.stuck:
-            flagged = fail_bits(found["status"][-1][2])
-            misses = [miss for miss in misses if not miss.startswith("FAIL is set")]
-            if flagged != [expected]:
-                misses.append(f"FAIL flags {flagged or 'no macro'}, not macro {expected[1]} of cell {expected[0]}")
-        result = "every macro passes" if not misses else "FAIL: " + "; ".join(misses)
-        if args.stuck and not misses:
-            result = f"flags macro {expected[1]} of cell {expected[0]} alone"
-        print(f"{name:<8} {found['idcode']:08x} {found['start']:>8} {final_cycle:>8} "
-              f"{len(found['status']) - 2:>5}  {result}")
+        misses = judge(found, flagged)
+        first = run_reads(found)[0][0]
+        update_tck = found["starts"][0][0]
+        complete = sum(record["fewest"] == record["most"] == MARCH_OPERATIONS // WORDS * len(found["starts"])
+                       and not record["wrong"] for record in found["macros"].values())
+        spans = sorted({record["last"] - record["first"] + 1 for record in found["macros"].values()})
+        slice_cycles = sorted({done - start for start, done in found["slices"].values()})
+        if not misses:
+            result = "every macro passes" if not flagged else \
+                f"flags macro {flagged[0][1]} of cell {flagged[0][0]} alone"
+        else:
+            result = "FAIL: " + "; ".join(misses)
+        readout = format(first[3], "017x")
+        print(f"{name:<8} {found['idcode']:08x} {first[1] - update_tck:>8} {readout:>21} {complete:>6} "
+              f"{'/'.join(map(str, spans)):>6} {'/'.join(map(str, slice_cycles)):>13}  {result}")
         if misses:
             failed.append(name)
-    print(f"bist netlist: {len(results)} runs, {CELLS} cells of {MACROS_PER_CELL} macros, "
-          f"March C- started and read through the TAP")
+    print(f"bist netlist: {CELLS} cells of {MACROS_PER_CELL} macros, March C- started twice a run and read through "
+          f"the TAP; march and start to done in core cycles, at the macros and at the slice pins")
+    print(f"bist netlist: {built - began:.0f} s to read and build, {ran - built:.0f} s to run from "
+          f"{len(results)} start {'state' if len(results) == 1 else 'states'}")
 
     if args.stuck:
-        caught = not failed
-        print(f"bist netlist: bit {args.stuck} held at 1, {'caught' if caught else 'not caught'}")
+        path, word, bit, value = args.stuck.split(":")
+        plain = [judge(found, []) for _name, found in results]
+        for misses in plain:
+            print(f"bist netlist: the check without the expected flag finds: "
+                  f"{'; '.join(misses) if misses else 'nothing, so the fault is not seen'}")
+        caught = not failed and all(plain)
+        print(f"bist netlist: word {word} bit {bit} of {path} held at {value}, "
+              f"{'caught' if caught else 'not caught'}")
         return 0 if caught else 1
     print(f"bist netlist: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0

@@ -1,7 +1,8 @@
 # OWN CHECKS
 # Checks of the targets that sign-off does not measure. Each runs once more
-# on a spoilt input and must fail there: an output held unknown, a macro
-# with a stuck bit, a design with too many SLVT or hold cells.
+# on a spoilt input and must fail there: an output held unknown, a design
+# with too many SLVT or hold cells. The netlist simulations have self-test
+# targets of their own, below.
 .PHONY: check-reset-xsim check-bist-netlist check-vt-share-slice check-vt-share-top check-vt-share own-checks
 
 OWN := build/owncheck
@@ -41,34 +42,79 @@ check-reset-xsim: $(OWN)/xsim/result.txt
 
 # BIST ON THE NETLISTS
 # The top's netlist with the slice's netlist in every slice, from three
-# random starts and from all ones. By default the slice comes from routing
-# and the top from placement, where its flow ends for now.
+# random starts and from all ones. START is raised twice through the TAP,
+# and every word of all 64 macros must take March C- both times.
 BIST_SLICE_STAGE ?= route
-BIST_TOP_STAGE ?= place
-BIST_STUCK := u_slice5.u_bank2.u_ram128.u_macro:77
+BIST_TOP_STAGE ?= route
 BIST_SEEDS := 1 2 3
-BIST_BENCH := tests/bist/ise_top_bist_tb.sv
+BIST_BENCH := tests/cases/netlist/ise_top_bist_tb.sv
+BIST_MODELS := tests/cases/netlist/fakeram_march_model.sv tests/bist/clock_gate_model.sv
 BIST = $(OWN)/bist/$(BIST_TOP_STAGE)_$(BIST_SLICE_STAGE)
 BIST_TOP_NETLIST = $(TOP)/$(BIST_TOP_STAGE)/ise_top.v
 BIST_SLICE_NETLIST = $(SLICE)/$(BIST_SLICE_STAGE)/ise_slice.v
+BIST_INPUTS = $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BENCH) $(BIST_MODELS) $(OWN)/cell_models.v \
+    scripts/bist_netlist_sim.py
 
 bist_netlist = $(PYTHON) scripts/bist_netlist_sim.py --netlist $(BIST_TOP_NETLIST) \
     --block-netlist $(BIST_SLICE_NETLIST) --cell-models $(OWN)/cell_models.v \
-    $(foreach model,$(OWN_MODELS),--model $(model)) --testbench $(BIST_BENCH) --bench-top ise_top_bist_tb \
+    $(foreach model,$(BIST_MODELS),--model $(model)) --testbench $(BIST_BENCH) --bench-top ise_top_bist_tb \
     --build-command '$(NETLIST_SIM_BUILD)' --threads $(OWN_SIM_THREADS) \
     $(foreach seed,$(BIST_SEEDS),--start 'random$(seed)=$(call netlist_sim_random_start,$(seed))') \
     --start 'ones=$(NETLIST_SIM_ONES_START)'
 
-$(BIST)/result.txt: $(BIST_TOP_NETLIST) $(BIST_SLICE_NETLIST) $(BIST_BENCH) $(OWN_MODELS) $(OWN)/cell_models.v \
-        scripts/bist_netlist_sim.py
+$(BIST)/result.txt: $(BIST_INPUTS)
 	@echo "bist netlist: ise_top $(BIST_TOP_STAGE), ise_slice $(BIST_SLICE_STAGE)"
 	@mkdir -p $(@D)
 	@$(bist_netlist) --work $(@D)/run > $@ || { cat $@; exit 1; }
-	@$(bist_netlist) --stuck $(BIST_STUCK) --work $(@D)/stuck > $(@D)/stuck.txt || { cat $(@D)/stuck.txt; exit 1; }
 	@cat $@
-	@tail -1 $(@D)/stuck.txt
 
 check-bist-netlist: $(BIST)/result.txt
+
+# SELF-TESTS OF THE NETLIST SIMULATIONS
+# Each run simulates a spoilt copy of one input and passes only when the
+# simulation then fails on exactly the chains or the macro that the spoilt
+# part serves: one scan input tied low in a level's own part of a chain,
+# one tied low between two slices, two swapped, and one bit of one macro
+# word held. The macro is one whose cell and macro numbers differ, so that
+# the status read shows the order of the FAIL bits.
+.PHONY: selftest-scan-shift-slice selftest-scan-shift-top selftest-bist-netlist selftest-netlist-sims
+
+SELFTEST_SLICE_SPOILS := break-link:3 swap-links:5
+SELFTEST_TOP_SPOILS := break-link:3 break-block-link:4 swap-links:6
+BIST_STUCK := u_slice6.u_bank1.u_ram64.u_macro:173:41:0
+
+selftest_name = $(firstword $(subst :, ,$(1)))
+
+# Each spoilt run writes its own report, and the last lines of all of them
+# make the target's file.
+define selftest_scan_shift
+	@$(foreach spoil,$(2),$(1) --work $(3)/selftest_$(call selftest_name,$(spoil)) --$(subst :, ,$(spoil)) \
+	    > $(3)/selftest_$(call selftest_name,$(spoil)).txt \
+	    || { cat $(3)/selftest_$(call selftest_name,$(spoil)).txt; exit 1; };)
+	@tail -q -n 2 $(foreach spoil,$(2),$(3)/selftest_$(call selftest_name,$(spoil)).txt) > $@
+	@cat $@
+endef
+
+$(SCAN_SLICE)/selftest.txt: $(SCAN_SLICE)/chains.json $(SCAN)/cell_models.v scripts/scan_shift_sim.py $(SCAN_BENCH)
+	@echo "scan shift self-test: ise_slice, $(SCAN_SLICE_STAGE)"
+	$(call selftest_scan_shift,$(scan_shift_slice),$(SELFTEST_SLICE_SPOILS),$(SCAN_SLICE))
+
+$(SCAN_TOP)/selftest.txt: $(SCAN_TOP)/chains.json $(SCAN_SLICE_NETLIST) $(SCAN)/cell_models.v \
+        scripts/scan_shift_sim.py $(SCAN_TOP_BENCH)
+	@echo "scan shift self-test: ise_top, $(SCAN_TOP_STAGE)"
+	$(call selftest_scan_shift,$(scan_shift_top),$(SELFTEST_TOP_SPOILS),$(SCAN_TOP))
+
+$(BIST)/selftest.txt: $(BIST_INPUTS)
+	@echo "bist netlist self-test: ise_top $(BIST_TOP_STAGE), ise_slice $(BIST_SLICE_STAGE)"
+	@mkdir -p $(@D)
+	@$(bist_netlist) --stuck $(BIST_STUCK) --work $(@D)/stuck > $(@D)/stuck.txt || { cat $(@D)/stuck.txt; exit 1; }
+	@tail -n 5 $(@D)/stuck.txt > $@
+	@cat $@
+
+selftest-scan-shift-slice: $(SCAN_SLICE)/selftest.txt
+selftest-scan-shift-top: $(SCAN_TOP)/selftest.txt
+selftest-bist-netlist: $(BIST)/selftest.txt
+selftest-netlist-sims: selftest-scan-shift-slice selftest-scan-shift-top selftest-bist-netlist
 
 # THRESHOLD VOLTAGE AND HOLD CELLS
 # The specification's caps, on the DEF of the last stage of each level.

@@ -609,7 +609,9 @@ def main():
     parser.add_argument("--input", default="scan_in")
     parser.add_argument("--output", default="scan_out")
     parser.add_argument("--enable", default="scan_en")
-    parser.add_argument("--lockup", default="DLLx1_ASAP7_75t_*", help="cells a chain may end in")
+    # Repair sizes up a lockup latch that drives a long wire, as at the
+    # top, so every drive of the latch that opens on the low phase is taken.
+    parser.add_argument("--lockup", default="DLLx*_ASAP7_75t_*", help="cells a chain may end in")
     parser.add_argument("--balance-pct", type=float, default=1.0)
     parser.add_argument("--segment-balance-pct", type=float, default=1.0,
                         help="balance of the netlist's own segments, where there are blocks")

@@ -11,8 +11,10 @@ import os
 import random
 import re
 import shlex
+import shutil
 import subprocess
 import sys
+import time
 
 
 class InputError(Exception):
@@ -84,20 +86,125 @@ def write_wrappers(path, used, modelled):
         out.write("\n".join(lines) + "\n")
 
 
-# BROKEN LINK
-def break_link(text, chains, index):
-    """Ties the scan input of the middle flop of a chain low."""
-    flops = [element["name"] for element in chains[index]["elements"] if SCAN_FLOP.match(element["master"])]
-    victim = flops[len(flops) // 2]
-    escaped = re.escape("\\" + victim + " ") if re.search(r"[^A-Za-z0-9_]", victim) else re.escape(victim) + r"\s"
-    match = re.search(r"^\s*\S+\s+" + escaped + r"\s*\((.*?)\);", text, re.S | re.M)
+# SPOILT LINKS
+# Each spoils one link of a chain in a copy of the netlist text, so that the
+# simulation can be seen to fail on exactly the chains that the link serves.
+def escaped(name):
+    return "\\" + name + " " if re.search(r"[^A-Za-z0-9_]", name) else name
+
+
+def instance_span(text, name):
+    """Start and end of the statement that instantiates name."""
+    match = re.search(r"^\s*[A-Za-z_][A-Za-z0-9_]*\s+" + re.escape(escaped(name)) + r"\s*\(", text, re.M)
     if not match:
-        raise InputError(f"{victim} is not in the netlist")
-    statement = match.group(0)
-    spoilt, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", statement)
-    if count != 1:
-        raise InputError(f"{victim} has no scan input")
-    return text[:match.start()] + spoilt + text[match.end():], victim
+        raise InputError(f"{name} is not in the netlist")
+    end = text.find(");", match.end())
+    if end < 0:
+        raise InputError(f"the statement of {name} has no end")
+    return match.start(), end + 2
+
+
+def connection_items(text, name, pin):
+    """Spans of the nets on a pin of an instance, most significant bit first."""
+    start, end = instance_span(text, name)
+    match = re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(").search(text, start, end)
+    if not match:
+        raise InputError(f"{name} has no connection on {pin}")
+    spans = []
+    position = item_start = match.end()
+    depth = 0
+    while True:
+        if position >= end:
+            raise InputError(f"the connection of {name}/{pin} has no end")
+        character = text[position]
+        if character == "\\":
+            position = re.compile(r"\s").search(text, position).start()
+            continue
+        if character == "{":
+            if depth:
+                raise InputError(f"nested concatenation on {name}/{pin} is not read")
+            depth = 1
+            item_start = position + 1
+        elif character == "," and depth:
+            spans.append((item_start, position))
+            item_start = position + 1
+        elif character == "}":
+            spans.append((item_start, position))
+            depth = 0
+        elif character == ")" and not depth:
+            if not spans:
+                spans.append((item_start, position))
+            break
+        position += 1
+    items = []
+    for left, right in spans:
+        net = text[left:right]
+        if not net.strip():
+            raise InputError(f"{name}/{pin} has an empty connection")
+        left += len(net) - len(net.lstrip())
+        right -= len(net) - len(net.rstrip())
+        items.append((left, right))
+    return items
+
+
+def pin_span(text, name, pin, bit=None):
+    items = connection_items(text, name, pin)
+    if bit is None:
+        if len(items) != 1:
+            raise InputError(f"{name}/{pin} has {len(items)} bits")
+        return items[0]
+    if bit >= len(items):
+        raise InputError(f"{name}/{pin} has no bit {bit}")
+    return items[len(items) - 1 - bit]
+
+
+def replace_spans(text, changes):
+    """Replaces spans of the text, given as (start, end, new text)."""
+    for start, end, new in sorted(changes, reverse=True):
+        text = text[:start] + new + text[end:]
+    return text
+
+
+def middle(elements, blocks):
+    """The middle element of a chain that is a scan flop of the netlist, or a block."""
+    if blocks:
+        chosen = [element for element in elements if "flops" in element]
+    else:
+        chosen = [element for element in elements if SCAN_FLOP.match(element["master"])]
+    if not chosen:
+        raise InputError("the chain has no element to spoil")
+    return chosen[len(chosen) // 2]["name"]
+
+
+def break_link(text, chains, index):
+    """Ties the scan input of the middle flop of the netlist's own part of a chain low."""
+    victim = middle(chains[index]["elements"], False)
+    start, end = pin_span(text, victim, "SI")
+    return replace_spans(text, [(start, end, "1'b0")]), f"scan input of {victim} tied low", {index}
+
+
+def break_block_link(text, chains, index, block_input):
+    """Ties low the scan input of the middle block of a chain, the link from the block before it."""
+    victim = middle(chains[index]["elements"], True)
+    start, end = pin_span(text, victim, block_input, index)
+    return (replace_spans(text, [(start, end, "1'b0")]), f"{victim}/{block_input}[{index}] tied low",
+            {index})
+
+
+def swap_links(text, chains, index, block_input):
+    """Swaps the scan inputs of the middle element of a chain and of the next chain."""
+    other = (index + 1) % len(chains)
+    if block_input:
+        victim = middle(chains[index]["elements"], True)
+        spans = [pin_span(text, victim, block_input, index), pin_span(text, victim, block_input, other)]
+        shown = f"{victim}/{block_input}[{index}] and [{other}] swapped"
+    else:
+        victims = [middle(chains[index]["elements"], False), middle(chains[other]["elements"], False)]
+        spans = [pin_span(text, victim, "SI") for victim in victims]
+        shown = f"scan inputs of {victims[0]} and {victims[1]} swapped"
+    nets = [text[start:end] for start, end in spans]
+    changes = [(spans[0][0], spans[0][1], nets[1]), (spans[1][0], spans[1][1], nets[0])]
+    return replace_spans(text, changes), shown, {index, other}
 
 
 # RUN
@@ -114,13 +221,45 @@ def run(command, log_path, timeout, cwd=None):
         raise InputError(f"{' '.join(command[:2])} exited with {result.returncode}:\n    " + "\n    ".join(tail))
 
 
-def shift_lag(inputs, outputs, start):
-    """The delay and polarity at which a chain's outputs repeat its inputs, or None."""
+MIN_COMPARED = 32
+
+
+def shift_lag(inputs, outputs):
+    """The delay and polarity at which outputs repeat inputs over at least MIN_COMPARED cycles, or None."""
     cycles = len(outputs)
-    for lag in range(1, cycles - start):
+    for lag in range(1, cycles - MIN_COMPARED + 1):
         for polarity in (0, 1):
-            if all(outputs[cycle] == inputs[cycle - lag] ^ polarity for cycle in range(max(lag, start), cycles)):
+            if all(outputs[cycle] == inputs[cycle - lag] ^ polarity for cycle in range(lag, cycles)):
                 return lag, polarity
+    return None
+
+
+def read_trace(path):
+    try:
+        trace = json.load(open(path))
+        chains = trace["chains"]
+    except (OSError, ValueError, KeyError) as error:
+        raise InputError(f"cannot read the chains from {path}: {error}")
+    if trace.get("misses"):
+        raise InputError(f"the trace in {path} has misses: {trace['misses'][0]}")
+    if not chains or any(chain["chain"] != index for index, chain in enumerate(chains)):
+        raise InputError(f"the trace in {path} does not number its chains from 0")
+    return trace
+
+
+def same_file(first, second):
+    try:
+        return os.path.samefile(first, second)
+    except OSError:
+        return False
+
+
+def follows(inputs, outputs):
+    """The first chain whose input the output repeats, with the delay."""
+    for index, other in enumerate(inputs):
+        found = shift_lag(other, outputs)
+        if found:
+            return index, found
     return None
 
 
@@ -128,7 +267,8 @@ def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog="Exits 1 if a chain does not shift and 2 if the simulation cannot be built or run. With "
-               "--break-link the netlist is spoilt first, and the exit is 0 only if that chain then fails.")
+               "--break-link, --break-block-link or --swap-links a copy of the netlist is spoilt first, and "
+               "the exit is 0 only if exactly the chains that the spoilt link serves then fail.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="the trace of scan_chains.py, as JSON")
     parser.add_argument("--cell-models", required=True, help="models of the kit's cells")
@@ -144,47 +284,77 @@ def main():
     parser.add_argument("--extra-cycles", type=int, default=256, help="bits compared on each chain")
     parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--run-timeout", type=int, default=1200)
-    parser.add_argument("--break-link", type=int, metavar="CHAIN")
+    parser.add_argument("--keep-build", action="store_true", help="keep the compiled model and the spoilt copy")
+    spoils = parser.add_mutually_exclusive_group()
+    spoils.add_argument("--break-link", type=int, metavar="CHAIN",
+                        help="tie low the scan input of the middle flop of the netlist's own part of CHAIN")
+    spoils.add_argument("--break-block-link", type=int, metavar="CHAIN",
+                        help="tie low the scan input of the middle block of CHAIN")
+    spoils.add_argument("--swap-links", type=int, metavar="CHAIN",
+                        help="swap the scan inputs of the middle element of CHAIN and of the next chain")
     args = parser.parse_args()
+    if args.extra_cycles < MIN_COMPARED:
+        parser.error(f"--extra-cycles must be at least {MIN_COMPARED}")
+    began = time.monotonic()
 
     try:
-        try:
-            trace = json.load(open(args.chains))
-            chains = trace["chains"]
-        except (OSError, ValueError, KeyError) as error:
-            raise InputError(f"cannot read the chains from {args.chains}: {error}")
-        if trace.get("misses"):
-            raise InputError(f"the trace in {args.chains} has misses: {trace['misses'][0]}")
-        if not chains or any(chain["chain"] != index for index, chain in enumerate(chains)):
-            raise InputError("the trace does not number its chains from 0")
+        trace = read_trace(args.chains)
+        chains = trace["chains"]
+        if not same_file(trace.get("netlist", ""), args.netlist):
+            raise InputError(f"{args.chains} traces {trace.get('netlist')}, not {args.netlist}")
         os.makedirs(args.work, exist_ok=True)
 
         # NETLIST
-        # Every scan flop lies on a chain, those of each block instance too.
+        # Every scan flop lies on a chain, those of each block instance too,
+        # and each block is simulated from the netlist that its trace read.
         text = read_text(args.netlist)
         used, counts = netlist_cells(text)
         scan_flops = scan_flop_count(counts)
+        block_traces = trace.get("blocks", {})
+        block_input = None
+        simulated = set()
         for path in args.block_netlist:
             block_text = read_text(path)
             module = module_name(block_text, path)
+            simulated.add(module)
             if not counts.get(module):
                 raise InputError(f"{args.netlist} has no instance of {module}, the module of {path}")
+            if module not in block_traces:
+                raise InputError(f"{args.chains} holds no trace of {module}")
+            block_trace = read_trace(block_traces[module]["trace"])
+            if not same_file(block_trace.get("netlist", ""), path):
+                raise InputError(f"the chains of {module} were traced in {block_trace.get('netlist')}, not {path}")
+            block_input = block_trace["chains"][0]["input"].split("[")[0]
             block_used, block_counts = netlist_cells(block_text)
             for master, connected in block_used.items():
                 used[master] = used.get(master, False) or connected
             scan_flops += counts[module] * scan_flop_count(block_counts)
             print(f"scan shift: {counts[module]} instances of {module}, "
                   f"{scan_flop_count(block_counts)} scan flops in each")
+        missing = sorted(set(block_traces) - simulated)
+        if missing:
+            raise InputError(f"no --block-netlist for {', '.join(missing)}")
         lengths = [chain["flops"] for chain in chains]
         if scan_flops == 0 or sum(lengths) != scan_flops:
             raise InputError(f"the netlists hold {scan_flops} scan flops and the chains {sum(lengths)}")
+
+        # SPOILT COPY
         netlist_path = args.netlist
-        victim = None
+        spoilt = None
         if args.break_link is not None:
-            text, victim = break_link(text, chains, args.break_link)
+            spoilt = break_link(text, chains, args.break_link)
+        elif args.break_block_link is not None:
+            if not block_input:
+                raise InputError("--break-block-link needs a netlist with blocks")
+            spoilt = break_block_link(text, chains, args.break_block_link, block_input)
+        elif args.swap_links is not None:
+            spoilt = swap_links(text, chains, args.swap_links, block_input)
+        if spoilt:
+            text, shown, expected = spoilt
             netlist_path = os.path.join(args.work, "spoilt_netlist.v")
             with open(netlist_path, "w") as out:
                 out.write(text)
+        del text
 
         # MODELS
         wrappers = os.path.join(args.work, "cell_wrappers.v")
@@ -208,9 +378,11 @@ def main():
             "--Mdir", objects, "-o", "shift",
             args.testbench, netlist_path] + args.block_netlist + [args.cell_models, wrappers] + args.model
         run(build, os.path.join(args.work, "build.log"), args.build_timeout)
+        built = time.monotonic()
         log_path = os.path.join(args.work, "run.log")
         run([os.path.join(objects, "shift"), f"+cycles={cycles}", f"+pattern={os.path.abspath(pattern_path)}"],
             log_path, args.run_timeout)
+        ran = time.monotonic()
         samples = {}
         ended = False
         for line in open(log_path):
@@ -226,12 +398,18 @@ def main():
     except InputError as error:
         print(f"ERROR scan shift: {error}")
         return 2
+    finally:
+        # A compiled top takes about a gigabyte, so it goes once it has run.
+        if not args.keep_build:
+            shutil.rmtree(os.path.join(args.work, "obj"), ignore_errors=True)
+            if os.path.exists(os.path.join(args.work, "spoilt_netlist.v")):
+                os.remove(os.path.join(args.work, "spoilt_netlist.v"))
 
     # CHECK
     # Every flop passes the complement of its scan input, so a chain of n
     # flops with i inverters in all gives back its input after n cycles,
     # inverted when i is odd.
-    failed = []
+    failed = set()
     print(f"{'chain':>5} {'flops':>6} {'inverted':>8} {'bits':>5} {'wrong':>6}  result")
     for index, chain in enumerate(chains):
         length = chain["flops"]
@@ -241,18 +419,23 @@ def main():
         if wrong == 0:
             result = "shifts end to end"
         else:
-            failed.append(index)
-            found = shift_lag(inputs[index], outputs, cycles - args.extra_cycles)
+            failed.add(index)
+            found = follows(inputs, outputs)
             if found:
-                result = f"FAIL: shifts in {found[0]} cycles, {'inverted' if found[1] else 'not inverted'}"
+                other, (lag, inverted) = found
+                source = "its input" if other == index else f"the input of chain {other}"
+                result = f"FAIL: repeats {source} after {lag} cycles, {'inverted' if inverted else 'not inverted'}"
             else:
-                result = "FAIL: the output does not follow the input"
+                result = "FAIL: the output follows no input"
         print(f"{index:>5} {length:>6} {'yes' if polarity else 'no':>8} {cycles - length:>5} {wrong:>6}  {result}")
-    print(f"scan shift: {len(chains)} chains, {scan_flops} scan flops, {cycles} cycles of TCK at 50 MHz")
+    netlists = " with ".join([args.netlist] + args.block_netlist)
+    print(f"scan shift: {len(chains)} chains, {scan_flops} scan flops, {cycles} cycles of TCK at 50 MHz, {netlists}")
+    print(f"scan shift: {built - began:.0f} s to read and build, {ran - built:.0f} s to run")
 
-    if args.break_link is not None:
-        caught = failed == [args.break_link]
-        print(f"scan shift: scan input of {victim} tied low, {'caught' if caught else 'not caught'}")
+    if spoilt:
+        caught = failed == expected
+        shown_failed = ", ".join(str(index) for index in sorted(failed)) or "none"
+        print(f"scan shift: {shown}, chains failing {shown_failed}, {'caught' if caught else 'not caught'}")
         return 0 if caught else 1
     print(f"scan shift: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
