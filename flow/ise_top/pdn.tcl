@@ -83,16 +83,19 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch 
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $spine_pitch \
     -offset $m6_offset
 
-# M7 straps run over the whole die and take the slices' M6 pins. M8 and M9
-# form the mesh under the bumps. Both mesh layers repeat every 10 um with VDD
-# and VSS half a pitch apart, and the first VDD strap is centred on a VDD bump
-# line, so that both bump lattices lie on straps of their own net.
+# M7 straps at the spine's pitch run over the spine and the channels. M8 and
+# M9 form the mesh under the bumps, each at the kit's widest strap (2 um less
+# a margin) and its wide-metal spacing of 1 um, with VDD and VSS alternating
+# every 2.5 um. The mesh is shifted by a quarter pitch from the bump centres,
+# so that every 16 um pad lies over three straps of its own net on either
+# lattice.
 set m7_width 0.544
-set mesh_pitch 10.0
-set mesh_width 1.6
+set mesh_pitch 5.0
+set mesh_width 1.5
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set mesh_offset_x [format %.3f [expr {fmod($bump_x0 - [um [$core xMin]], $mesh_pitch)}]]
-set mesh_offset_y [format %.3f [expr {fmod($bump_y0 - [um [$core yMin]], $mesh_pitch)}]]
+set mesh_shift [expr {-$mesh_pitch / 4}]
+set mesh_offset_x [format %.3f [expr {fmod($bump_x0 + $mesh_shift - [um [$core xMin]] + $bump_pitch, $mesh_pitch)}]]
+set mesh_offset_y [format %.3f [expr {fmod($bump_y0 + $mesh_shift - [um [$core yMin]] + $bump_pitch, $mesh_pitch)}]]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$spine_pitch / 2 - $m7_width}] \
     -pitch $spine_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -110,10 +113,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-# The slices' M6 supply pins take a via from every M7 strap that crosses
-# them.
+# No top signal crosses a slice on M7, so the M7 straps over the slices stand
+# at a quarter of the spine's pitch. Sign-off's drop analysis draws each
+# slice's current from the middle of every M6 supply pin, and with straps at
+# the spine's pitch the run along the pins to the nearest strap set most of
+# the drop (see the run record of the top's grid). The slice grid takes the
+# core straps' place over each slice.
+set slice_m7_pitch [expr {$spine_pitch / 4}]
 define_pdn_grid -name slices -macro -cells ise_slice -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing [expr {$slice_m7_pitch / 2 - $m7_width}] \
+    -pitch $slice_m7_pitch -offset [expr {$slice_m7_pitch / 4}]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # BUILD
 # The M5 and M6 straps must stay in the spine and in the central channel's
@@ -144,10 +155,10 @@ foreach net {VDD VSS} {
 }
 
 # POWER SOURCES
-# Each bump feeds the M9 strap of its net under its pad. The feed points lie
-# on that strap's centre line within the pad, and every one must land there
-# on M9 wiring of the net, or the list would describe a grid that was not
-# built.
+# Each bump feeds the M9 straps of its net that lie wholly under its pad. The
+# feed points stand on each such strap's centre line within the pad, and a
+# bump with no strap under it stops the stage, since the list would then
+# describe a grid that was not built.
 set source_offsets {-6.0 -2.0 2.0 6.0}
 
 proc layer_boxes {net_name layer_name} {
@@ -164,27 +175,29 @@ proc layer_boxes {net_name layer_name} {
 }
 
 set sources {}
+set straps_per_bump {}
 foreach net {VDD VSS} {
     set boxes [layer_boxes $net M9]
     set points {}
     foreach bump [dict get $bumps $net] {
         lassign $bump x y
-        foreach offset $source_offsets {
-            set point_y [expr {$y + $offset}]
-            set on_strap 0
-            foreach box $boxes {
-                lassign $box x0 y0 x1 y1
-                if {abs($x - ($x0 + $x1) / 2) < 0.0015 && $point_y >= $y0 && $point_y <= $y1} {
-                    set on_strap 1
-                    break
-                }
+        set straps 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set strap_x [expr {($x0 + $x1) / 2}]
+            if {abs($strap_x - $x) + ($x1 - $x0) / 2 > $bump_pad / 2 + 0.001
+                || $y0 > $y - $bump_pad / 2 || $y1 < $y + $bump_pad / 2} {
+                continue
             }
-            if {!$on_strap} {
-                error [format "pdn: %s feed point %.3f %.3f is on the centre of no M9 strap of the net" \
-                           $net $x $point_y]
+            incr straps
+            foreach offset $source_offsets {
+                lappend points [list $strap_x [expr {$y + $offset}]]
             }
-            lappend points [list $x $point_y]
         }
+        if {$straps == 0} {
+            error [format "pdn: no %s strap on M9 lies under the bump at %.3f %.3f" $net $x $y]
+        }
+        lappend straps_per_bump $straps
     }
     dict set sources $net $points
 }
@@ -210,10 +223,12 @@ write_figures $out/pdn.json [dict create \
     bump_origin_y_um $bump_y0 \
     vdd_bumps [llength [dict get $bumps VDD]] \
     vss_bumps [llength [dict get $bumps VSS]] \
-    feed_points_per_bump [llength $source_offsets] \
+    feed_points_per_strap [llength $source_offsets] \
+    min_straps_per_bump [tcl::mathfunc::min {*}$straps_per_bump] \
     mesh_pitch_um $mesh_pitch \
     mesh_width_um $mesh_width \
     m7_width_um $m7_width \
-    spine_strap_pitch_um $spine_pitch]
+    spine_strap_pitch_um $spine_pitch \
+    slice_m7_pitch_um $slice_m7_pitch]
 write_db $out/ise_top.odb
 write_def $out/ise_top.def

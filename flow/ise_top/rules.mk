@@ -1,7 +1,7 @@
 # TOP LEVEL
 # Included by the Makefile. The slices enter as hard macros through the views
 # that the slice flow writes from its placed database.
-.PHONY: synth-top floorplan-top pdn-top place-top tracks-top image-top ir-top \
+.PHONY: synth-top floorplan-top pdn-top place-top tracks-top image-top ir-top ir-split-top \
         check-floorplan-top ci-flow-top clean-top
 
 TOP := build/ise_top
@@ -13,11 +13,6 @@ TOP_POWER_SOURCES := $(TOP)/power_sources.toml
 SLICE_LEF_VIEW := $(SLICE)/views/ise_slice.lef
 SLICE_LIB_VIEW_SS := $(SLICE)/views/ise_slice_ss.lib
 SLICE_LIB_VIEW_TT := $(SLICE)/views/ise_slice_tt.lib
-
-# Power that each slice draws in the flow's own drop estimate: its eight
-# macros at the statement of work's 1.5 and 2.5 mW. The slice's logic is left
-# out until its own power run gives a figure, so the estimate is low.
-TOP_SLICE_POWER_MW := 16
 
 # TOP SYNTHESIS
 # The whole RTL is read, and the slice's Liberty view takes the place of the
@@ -114,16 +109,45 @@ $(TOP)/place/ise_top.png: $(TOP)/place/ise_top.odb flow/ise_top/image.tcl flow/l
 image-top: $(TOP)/place/ise_top.png
 
 # DROP ESTIMATE
-# The flow's own static drop on the placed top, fed at the sign-off feed
-# points, with every slice at TOP_SLICE_POWER_MW. Sign-off's ir check, with
-# each slice's own power, is the measure; this one is outside CI.
-$(TOP)/ir/ir.json: $(TOP)/place/ise_top.odb $(TOP_POWER_SOURCES) flow/ise_top/ir.tcl $(TOP_SETUP)
+# The flow's own static drop on the routed top, with sign-off's model: the
+# platform's sheet resistances, the sign-off feed points, the top's cells at
+# their vectorless power and each slice at the power of its own sign-off run
+# (67.99 mW, run SO2). It runs in OpenROAD (see tools/README.rst). The split
+# scales one layer's resistance by 1/1000 at a time, and the table gives how
+# far the worst drop falls each time.
+TOP_SLICE_POWER_MW := 68
+TOP_IR_SPLIT_LAYERS := M6 V6 M7 V7 M8 V8 M9
+TOP_IR_INPUTS := $(TOP)/route/ise_top.def $(TOP_POWER_SOURCES) $(TOP)/pdn/ise_top.odb flow/ise_top/ir.tcl \
+    $(FLOW_LIB) $(SLICE_VIEWS)
+
+drop_session = @mkdir -p $(1)/reports && FLOW_OUT=$(1) FLOW_REPORTS=$(1)/reports FLOW_DEF=$(TOP)/route/ise_top.def \
+    FLOW_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF_VIEW) SLICE_LIB_TT=$(SLICE_LIB_VIEW_TT) \
+    FLOW_POWER_SOURCES=$(TOP_POWER_SOURCES) FLOW_PDN_FIGURES=$(TOP)/pdn/pdn.json \
+    FLOW_SLICE_POWER_MW=$(TOP_SLICE_POWER_MW) $(2) \
+    openroad -no_splash -threads 1 -exit flow/ise_top/ir.tcl > $(1)/ir.log 2>&1 \
+    || { tail -20 $(1)/ir.log; exit 1; }
+
+$(TOP)/ir/ir.json: $(TOP_IR_INPUTS)
 	@echo "ir: ise_top"
-	@rm -rf $(TOP)/ir
-	@mkdir -p $(TOP)/ir/reports
-	$(call top_stage,ir,ir,FLOW_PLACED_DB=$(TOP)/place/ise_top.odb FLOW_POWER_SOURCES=$(TOP_POWER_SOURCES) \
-	    FLOW_SLICE_POWER_MW=$(TOP_SLICE_POWER_MW))
+	@rm -rf $(TOP)/ir/reports $@
+	$(call drop_session,$(TOP)/ir)
 	@cat $@
+
+define top_ir_split
+$(TOP)/ir/split_$(1)/ir.json: $(TOP_IR_INPUTS)
+	@rm -rf $(TOP)/ir/split_$(1)
+	$$(call drop_session,$(TOP)/ir/split_$(1),FLOW_IR_SCALE_LAYER=$(1) FLOW_IR_SCALE=0.001)
+
+endef
+$(foreach layer,$(TOP_IR_SPLIT_LAYERS),$(eval $(call top_ir_split,$(layer))))
+
+$(TOP)/ir/split.txt: $(TOP)/ir/ir.json $(foreach layer,$(TOP_IR_SPLIT_LAYERS),$(TOP)/ir/split_$(layer)/ir.json) \
+        scripts/ir_split.py
+	@$(PYTHON) scripts/ir_split.py --base $(TOP)/ir/ir.json \
+	    $(foreach layer,$(TOP_IR_SPLIT_LAYERS),--scaled $(TOP)/ir/split_$(layer)/ir.json) > $@
+	@cat $@
+
+ir-split-top: $(TOP)/ir/split.txt
 
 ir-top: $(TOP)/ir/ir.json
 
