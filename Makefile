@@ -312,6 +312,7 @@ ci-flow: route-slice gds-slice clock-report-slice equivalence-route-slice
 
 # TOP LEVEL RULES
 -include flow/ise_top/rules.mk
+include flow/images.mk
 -include flow/ise_top/equivalence.mk
 -include flow/ise_top/flat.mk
 -include flow/ise_top/gds.mk
