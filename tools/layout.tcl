@@ -30,3 +30,11 @@ proc global_route_overflow {congestion_report} {
     }
     return $overflow
 }
+
+# TIMING AS SIGN-OFF TIMES IT
+# The delay calculation takes the inputs of a gate that carry one signal as
+# switching together and adds to their arcs. Sign-off's timer does not, so
+# sessions that stand in for sign-off's timing turn this off.
+proc time_gate_inputs_apart {} {
+    set_joint_inputs 0
+}
