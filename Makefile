@@ -47,6 +47,7 @@ SLICE_SDC_FILES := $(sort $(wildcard constraints/ise_slice/*.sdc))
 FLOW_LIB := flow/lib/platform.tcl flow/lib/rc.tcl flow/lib/report.tcl flow/lib/vt.tcl
 SLICE_SETUP := flow/ise_slice/setup.tcl $(FLOW_LIB) tools/tools.mk
 SLICE_NETLIST := $(SLICE)/synth/ise_slice.v
+SLICE_SPEF := $(SLICE)/extract/ise_slice.spef
 
 # SLICE SYNTHESIS
 $(SLICE)/synth/inputs.sha: FORCE
@@ -110,13 +111,13 @@ SLICE_VIEWS := $(SLICE)/views/ise_slice.lef $(foreach corner,$(SLICE_CORNERS),$(
 
 # The views come from the routed slice and its extracted parasitics, with
 # the clock tree propagated.
-$(SLICE)/views/inputs.sha: $(SLICE)/route/ise_slice.odb FORCE
-	$(call stamp,$(SLICE)/route/ise_slice.odb $(SLICE)/route/ise_slice.spef $(SLICE_SDC_FILES) $(SLICE_SETUP) \
-	    flow/ise_slice/views.tcl,$(TOOL_VERSIONS))
+$(SLICE)/views/inputs.sha: $(SLICE)/route/ise_slice.odb $(SLICE_SPEF) FORCE
+	$(call stamp,$(SLICE)/route/ise_slice.odb $(SLICE_SPEF) $(SLICE_SDC_FILES) $(SLICE_SETUP) \
+	    flow/ise_slice/views.tcl tools/layout.tcl,$(TOOL_VERSIONS))
 
 define slice_view
 	$(call slice_stage,views,views_$(1),FLOW_CORNER=$(1) FLOW_VIEWS_SDC=$(SLICE_VIEWS_SDC) \
-	    FLOW_PLACED_DB=$(SLICE)/route/ise_slice.odb FLOW_ROUTED_SPEF=$(SLICE)/route/ise_slice.spef)
+	    FLOW_PLACED_DB=$(SLICE)/route/ise_slice.odb FLOW_ROUTED_SPEF=$(SLICE_SPEF))
 
 endef
 
@@ -189,7 +190,7 @@ clean-slice:
 # insertion, skew, the hold cells' share of the cell area or a clock path
 # slew limit of the constraints is missed. It runs once more on the placed
 # slice, which has no tree, and must fail there.
-.PHONY: clock-slice groute-slice route-slice gds-slice clock-report-slice equivalence-route-slice
+.PHONY: clock-slice groute-slice route-slice extract-slice gds-slice clock-report-slice equivalence-route-slice
 
 SLICE_CLOCK_LIB := flow/lib/corners.tcl flow/lib/clock.tcl tools/layout.tcl
 
@@ -235,6 +236,22 @@ $(SLICE_ROUTED) $(SLICE)/route/route.json &: $(SLICE)/route/inputs.sha
 
 route-slice: $(SLICE_ROUTED)
 
+# SLICE EXTRACTION
+# OpenROAD's extraction of the routed DEF, with the platform's rules and via
+# resistances, gives sign-off's SPEF. The layout tool's own reads about 9%
+# more capacitance (see tools/README.rst), so the views, the clock reports,
+# flat timing and the ECO read this one.
+EXTRACT_SCRIPTS := flow/lib/extract.tcl flow/lib/platform.tcl
+extract_command = @mkdir -p $(@D) && FLOW_ROUTED_DEF=$(1) FLOW_SPEF=$(2) $(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+    openroad -threads $(THREADS) -no_splash -exit flow/lib/extract.tcl > $(2:.spef=.log) 2>&1 \
+    || { tail -20 $(2:.spef=.log); exit 1; }
+
+$(SLICE_SPEF): $(SLICE)/route/ise_slice.def $(EXTRACT_SCRIPTS)
+	@echo "extract: ise_slice"
+	$(call extract_command,$<,$@)
+
+extract-slice: $(SLICE_SPEF)
+
 # GDS
 # The standard cells' layouts replace their LEF views. The fakeram macros
 # have no layout in the kit and stay empty.
@@ -259,7 +276,7 @@ SLICE_REPORT_CORNERS := ss ff tt
 SLICE_CLOCK_REPORTS := $(foreach corner,$(SLICE_REPORT_CORNERS),$(SLICE)/route/clock_$(corner).json)
 
 clock_report = FLOW_THREADS=$(THREADS) FLOW_CORNER=$(1) FLOW_ROUTED_DB=$(3) FLOW_REPORT=$(4) \
-    FLOW_ROUTED_SPEF=$(SLICE)/route/ise_slice.spef FLOW_MODE_SDC=constraints/ise_slice/func.sdc \
+    FLOW_ROUTED_SPEF=$(SLICE_SPEF) FLOW_MODE_SDC=constraints/ise_slice/func.sdc \
     FLOW_MAX_INSERTION_PS=$(SLICE_MAX_INSERTION_PS) FLOW_MAX_SKEW_PS=$(SLICE_MAX_SKEW_PS) \
     FLOW_MAX_HOLD_AREA_PCT=$(SLICE_MAX_HOLD_AREA_PCT) \
     $(call layout_command,$(SLICE)/route,$(2),flow/ise_slice/clock_report.tcl) > /dev/null
@@ -271,7 +288,7 @@ define slice_clock_report
 
 endef
 
-$(SLICE_CLOCK_REPORTS) &: $(SLICE_ROUTED) $(SLICE_SDC_FILES) $(SLICE_SETUP) $(SLICE_CLOCK_LIB) \
+$(SLICE_CLOCK_REPORTS) &: $(SLICE_ROUTED) $(SLICE_SPEF) $(SLICE_SDC_FILES) $(SLICE_SETUP) $(SLICE_CLOCK_LIB) \
         flow/ise_slice/clock_report.tcl
 	@echo "clock report: ise_slice"
 	@rm -f $(SLICE_CLOCK_REPORTS)

@@ -43,6 +43,15 @@ def read_session(folder, mode, clock_mode):
         number(figures, key, path)
     if figures.get("mode") != mode:
         raise CheckError(f"{path} holds mode {figures.get('mode')!r}, not {mode}")
+    references = sorted(key[:-len("_reference_pin")] for key in figures if key.endswith("_reference_pin"))
+    if not references:
+        raise CheckError(f"{path} names no register that the port budgets count from")
+    for clock in references:
+        if not isinstance(figures[f"{clock}_reference_pin"], str) or not figures[f"{clock}_reference_pin"]:
+            raise CheckError(f"{path}: {clock}_reference_pin is no pin name")
+        for side in ("early", "late"):
+            number(figures, f"{clock}_reference_{side}_ps", path)
+    figures["references"] = references
     figures.update(read_usage(folder / f"{mode}.time"))
     return figures
 
@@ -92,6 +101,9 @@ def summary(corner, mode, figures, misses, clock_mode):
                  f"{figures['core_macro_latest_ps']} ps ({figures['core_macro_lead_min_ps']} to "
                  f"{figures['core_macro_lead_max_ps']} ps ahead of their slice's flops), cfg_clk insertion {figures['cfg_insertion_ps']} ps "
                  f"and skew {figures['cfg_skew_ps']} ps")
+    for clock in figures["references"]:
+        text += (f", {clock} budgets from {figures[f'{clock}_reference_pin']} "
+                 f"({figures[f'{clock}_reference_early_ps']} to {figures[f'{clock}_reference_late_ps']} ps)")
     text += f", {figures['run_time_s']} s, {figures['peak_memory_mb']} MB"
     return text + (f": FAIL ({'; '.join(misses)})" if misses else ": pass")
 

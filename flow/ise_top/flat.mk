@@ -1,8 +1,9 @@
 # FLAT TIMING
 # The routed top with the routed slice netlist in all eight copies, each
-# copy with the slice's parasitics. One layout session for each mode and
-# corner times it and measures the trees, and the check fails on negative
-# slack, an unannotated net or an insertion or skew over the top's targets.
+# copy with the slice's parasitics, both extracted as sign-off extracts
+# them. One layout session for each mode and corner times it and measures
+# the trees, and the check fails on negative slack, an unannotated net or
+# an insertion or skew over the top's targets.
 # It runs once more with one slice's parasitics left out and once with one
 # slice's clock made late, and must fail there.
 .PHONY: flat-timing-top
@@ -10,16 +11,18 @@
 FLAT := $(TOP)/flat
 FLAT_CORNERS := ss tt ff
 FLAT_MODES := func shift capture mbist
-FLAT_INPUTS := $(TOP)/route/ise_top.v $(TOP)/route/ise_top.spef $(SLICE)/route/ise_slice.v $(SLICE)/route/ise_slice.spef
+FLAT_TOP_SPEF := $(TOP_SPEF)
+FLAT_SLICE_SPEF := $(SLICE_SPEF)
+FLAT_INPUTS := $(TOP)/route/ise_top.v $(FLAT_TOP_SPEF) $(SLICE)/route/ise_slice.v $(FLAT_SLICE_SPEF)
 FLAT_SCRIPTS := flow/ise_top/flat_timing.tcl flow/ise_top/timing.tcl flow/lib/clock.tcl $(FLOW_LIB) tools/tools.mk \
-    $(TOP_SDC_FILES) $(SLICE_SDC_FILES)
+    tools/layout.tcl $(TOP_SDC_FILES) $(SLICE_SDC_FILES)
 FLAT_SESSION_LIMIT_S := 1800
 FLAT_SPOILT_SPEF := u_slice5
 FLAT_SPOILT_LATENCY := u_slice2 200
 
 flat_session = FLOW_THREADS=$(THREADS) FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_OUT=$(3) \
-    FLOW_TOP_NETLIST=$(TOP)/route/ise_top.v FLOW_TOP_SPEF=$(TOP)/route/ise_top.spef \
-    FLOW_SLICE_NETLIST=$(SLICE)/route/ise_slice.v FLOW_SLICE_SPEF=$(SLICE)/route/ise_slice.spef \
+    FLOW_TOP_NETLIST=$(TOP)/route/ise_top.v FLOW_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLOW_SLICE_NETLIST=$(SLICE)/route/ise_slice.v FLOW_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
     FLOW_TOP_SDC_DIR=constraints/ise_top FLOW_SLICE_SDC_DIR=constraints/ise_slice $(4) \
     timeout $(FLAT_SESSION_LIMIT_S) /usr/bin/time -v -o $(3)/$(2).time $(call layout_command,$(3),$(2),flow/ise_top/flat_timing.tcl) > /dev/null \
     || { tail -20 $(3)/$(2).log; exit 1; }

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib clock.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] .. .. tools layout.tcl]
 
 set_thread_count [flow_env FLOW_THREADS]
 set corner [flow_env FLOW_CORNER]
@@ -27,6 +28,13 @@ set slices [lsort [lmap cell [get_cells -filter "ref_name == ise_slice" *] {get_
 if {[llength $slices] != 8} {
     error "flat timing: the top holds [llength $slices] copies of ise_slice, not 8"
 }
+
+# DELAY CALCULATION
+# The layout tool takes the inputs of a gate that carry one signal as
+# switching together and adds to their arcs. Sign-off's timer has no such
+# term, so it is turned off here. Under the mbist case analysis it had put
+# 7 to 12 ps on each adder of the histogram update.
+time_gate_inputs_apart
 
 # PARASITICS
 # One SPEF of the slice serves every copy.
@@ -62,6 +70,20 @@ proc all_registers {args} {
     return $kept
 }
 read_sdc $top_sdc
+
+# The register that each budget counts from is kept with the figures, so
+# that it can be held against sign-off's choice.
+set references {}
+foreach clock {core_clk tck} {
+    if {[get_clocks -quiet $clock] eq ""} {
+        continue
+    }
+    set words [at_mean_arrival $clock]
+    if {![dict exists $words -reference_pin]} {
+        error "flat timing: the port budgets on $clock count from no register ($words)"
+    }
+    dict set references $clock [dict get $words -reference_pin]
+}
 rename all_registers {}
 rename sta_all_registers all_registers
 set_propagated_clock [all_clocks]
@@ -151,6 +173,14 @@ if {[lindex $spoil 0] eq "latency"} {
 read_parasitics $slices $spoil
 set figures [dict create corner $corner mode $mode slices [llength $slices] \
                  top_sdc $top_sdc slice_cases [expr {[llength $slice_cases] / 2 * [llength $slices]}]]
+
+# PORT BUDGET REFERENCE
+dict for {clock pin} $references {
+    lassign [clock_pin_arrival $pin $clock ""] early late
+    dict set figures ${clock}_reference_pin [get_full_name $pin]
+    dict set figures ${clock}_reference_early_ps [format %.1f $early]
+    dict set figures ${clock}_reference_late_ps [format %.1f $late]
+}
 
 # ANNOTATION
 # A driver without parasitics whose net has a load fails the run. Outputs

@@ -182,7 +182,7 @@ clean-top:
 # insertion, skew or the hold cells' share of the cell area misses its
 # target. It runs once more on the placed top, which has no tree, and must
 # fail there.
-.PHONY: clock-top route-top clock-report-top
+.PHONY: clock-top route-top extract-top clock-report-top
 
 SLICE_LIB_VIEW_FF := $(SLICE)/views/ise_slice_ff.lib
 TOP_SLICE_VIEWS = $(SLICE_LEF_VIEW) $(SLICE_LIB_VIEW_SS) $(SLICE_LIB_VIEW_FF)
@@ -223,6 +223,16 @@ $(TOP_ROUTED) $(TOP)/route/route.json &: $(TOP)/route/inputs.sha
 	@cat $(TOP)/route/route.json
 
 route-top: $(TOP_ROUTED)
+
+# TOP EXTRACTION
+# As the slice's, with the slice read through its abstract.
+TOP_SPEF := $(TOP)/extract/ise_top.spef
+
+$(TOP_SPEF): $(TOP)/route/ise_top.def $(SLICE_LEF_VIEW) $(EXTRACT_SCRIPTS)
+	@echo "extract: ise_top"
+	$(call extract_command,$<,$@,FLOW_BLOCK_LEFS=$(SLICE_LEF_VIEW))
+
+extract-top: $(TOP_SPEF)
 
 # The specification's targets for the top's trees and hold cells. Insertion
 # and skew of the core clock include the slices' own trees.
