@@ -72,20 +72,23 @@ equivalence_command = cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
     || { tail -5 run.log; exit 1; }; grep -h "Verdict:" run.log | sed 's/.*Verdict:/Verdict:/' > $(2)
 
 # SIMULATION
+# Outside tools/ the simulator is named only by SIM_VERILATE and the
+# command templates below.
 POPPY_SIM := $(POPPY) sim
-POPPY_VERILATE := $(POPPY) verilate
+SIM_VERILATE := $(POPPY) verilate
 
 # Delay-free Verilog models of the kit's cells, for netlist simulation.
 # Clock gates get none.
 cell_models_command = $(GATESYN) models $(foreach lib,$(1),--lib $(lib)) -o $(2)
 
 # OWN SIMULATIONS
-# Command templates for scripts/reset_xsim.py and scripts/bist_netlist_sim.py,
-# which fill in the fields in braces. The reset simulation runs in four
+# Command templates for scripts/reset_xsim.py, scripts/bist_netlist_sim.py and
+# tests/xsim/bench_xsim.py, which fill in the fields in braces. The reset simulation runs in four
 # states. The netlist simulation is two-state, from a random start or from
 # all ones, and gives each x of the macro model a random value.
 XSIM_COMMAND := $(POPPY_SIM) -f {filelist} -v {cell_models} --top {top} --seed {seed}
-NETLIST_SIM_BUILD := $(POPPY_VERILATE) --binary --timing -j {threads} --x-assign unique --x-initial unique \
+BENCH_XSIM_COMMAND := $(POPPY_SIM) --threads 1 --build-threads 1 -f {filelist} -v {cell_models} --top {top} --seed {seed}
+NETLIST_SIM_BUILD := $(SIM_VERILATE) --binary --timing -j {threads} --x-assign unique --x-initial unique \
     -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module {top} -f {filelist} --Mdir {objects} -o {binary}
 netlist_sim_random_start = +verilator+rand+reset+2 +verilator+seed+$(1)
 NETLIST_SIM_ONES_START := +verilator+rand+reset+1
