@@ -40,6 +40,8 @@ endef
 
 # SLICE INPUTS
 SLICE := build/ise_slice
+SLICE_ECO := $(SLICE)/eco
+SLICE_ECO_OUT := $(foreach kind,odb def v spef,$(SLICE_ECO)/ise_slice.$(kind))
 RTL_FILES := rtl/ise_pkg.sv $(filter-out rtl/ise_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC := constraints/ise_slice/flow.sdc
 SLICE_VIEWS_SDC := constraints/ise_slice/views.sdc
@@ -109,15 +111,15 @@ place-slice: $(SLICE)/place/ise_slice.odb
 SLICE_CORNERS := ss ff tt
 SLICE_VIEWS := $(SLICE)/views/ise_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/views/ise_slice_$(corner).lib)
 
-# The views come from the routed slice and its extracted parasitics, with
-# the clock tree propagated.
-$(SLICE)/views/inputs.sha: $(SLICE)/route/ise_slice.odb $(SLICE_SPEF) FORCE
-	$(call stamp,$(SLICE)/route/ise_slice.odb $(SLICE_SPEF) $(SLICE_SDC_FILES) $(SLICE_SETUP) \
+# The views come from the slice after its ECO and that layout's extracted
+# parasitics, with the clock tree propagated.
+$(SLICE)/views/inputs.sha: $(SLICE_ECO)/ise_slice.odb $(SLICE_ECO)/ise_slice.spef FORCE
+	$(call stamp,$(SLICE_ECO)/ise_slice.odb $(SLICE_ECO)/ise_slice.spef $(SLICE_SDC_FILES) $(SLICE_SETUP) \
 	    flow/ise_slice/views.tcl tools/layout.tcl,$(TOOL_VERSIONS))
 
 define slice_view
 	$(call slice_stage,views,views_$(1),FLOW_CORNER=$(1) FLOW_VIEWS_SDC=$(SLICE_VIEWS_SDC) \
-	    FLOW_PLACED_DB=$(SLICE)/route/ise_slice.odb FLOW_ROUTED_SPEF=$(SLICE_SPEF))
+	    FLOW_PLACED_DB=$(SLICE_ECO)/ise_slice.odb FLOW_ROUTED_SPEF=$(SLICE_ECO)/ise_slice.spef)
 
 endef
 
@@ -265,7 +267,7 @@ $(SLICE)/route/ise_slice.gds: $(SLICE)/route/ise_slice.def scripts/merge_gds.py
 	@$(call merge_gds,$<,ise_slice,$@) > $(SLICE)/route/gds.log 2>&1 || { cat $(SLICE)/route/gds.log; exit 1; }
 	@grep -h "^merge_gds:" $(SLICE)/route/gds.log
 
-gds-slice: $(SLICE)/route/ise_slice.gds
+gds-slice: $(SLICE_ECO)/ise_slice.gds
 
 # CLOCK REPORT
 # The specification's targets for the slice's own tree and hold cells.
@@ -276,19 +278,19 @@ SLICE_REPORT_CORNERS := ss ff tt
 SLICE_CLOCK_REPORTS := $(foreach corner,$(SLICE_REPORT_CORNERS),$(SLICE)/route/clock_$(corner).json)
 
 clock_report = FLOW_THREADS=$(THREADS) FLOW_CORNER=$(1) FLOW_ROUTED_DB=$(3) FLOW_REPORT=$(4) \
-    FLOW_ROUTED_SPEF=$(SLICE_SPEF) FLOW_MODE_SDC=constraints/ise_slice/func.sdc \
+    FLOW_ROUTED_SPEF=$(SLICE_ECO)/ise_slice.spef FLOW_MODE_SDC=constraints/ise_slice/func.sdc \
     FLOW_MAX_INSERTION_PS=$(SLICE_MAX_INSERTION_PS) FLOW_MAX_SKEW_PS=$(SLICE_MAX_SKEW_PS) \
     FLOW_MAX_HOLD_AREA_PCT=$(SLICE_MAX_HOLD_AREA_PCT) \
     $(call layout_command,$(SLICE)/route,$(2),flow/ise_slice/clock_report.tcl) > /dev/null
 
 define slice_clock_report
-	@$(call clock_report,$(1),clock_report_$(1),$(SLICE)/route/ise_slice.odb,$(SLICE)/route/clock_$(1).json) \
+	@$(call clock_report,$(1),clock_report_$(1),$(SLICE_ECO)/ise_slice.odb,$(SLICE)/route/clock_$(1).json) \
 	    || { tail -30 $(SLICE)/route/clock_report_$(1).log; exit 1; }
 	@grep -h "^clock report:" $(SLICE)/route/clock_report_$(1).log
 
 endef
 
-$(SLICE_CLOCK_REPORTS) &: $(SLICE_ROUTED) $(SLICE_SPEF) $(SLICE_SDC_FILES) $(SLICE_SETUP) $(SLICE_CLOCK_LIB) \
+$(SLICE_CLOCK_REPORTS) &: $(SLICE_ECO_OUT) $(SLICE_SDC_FILES) $(SLICE_SETUP) $(SLICE_CLOCK_LIB) \
         flow/ise_slice/clock_report.tcl
 	@echo "clock report: ise_slice"
 	@rm -f $(SLICE_CLOCK_REPORTS)
@@ -312,10 +314,10 @@ SLICE_ROUTE_PROOF := $(SLICE_PROOF)_route
 $(SLICE_ROUTE_PROOF)/in:
 	@mkdir -p $@
 
-$(SLICE)/equivalence_route/verdict.txt: $(SLICE)/route/ise_slice.v $(SLICE)/synth/inputs.sha | $(SLICE_ROUTE_PROOF)/in
+$(SLICE)/equivalence_route/verdict.txt: $(SLICE_ECO)/ise_slice.v $(SLICE)/synth/inputs.sha | $(SLICE_ROUTE_PROOF)/in
 	@echo "equivalence: routed ise_slice"
 	@rm -rf $(SLICE_ROUTE_PROOF)/in/* $@
-	@$(call without_scan_outputs,$(SLICE)/route/ise_slice.v,$(SLICE_ROUTE_PROOF)/in/netlist.v)
+	@$(call without_scan_outputs,$(SLICE_ECO)/ise_slice.v,$(SLICE_ROUTE_PROOF)/in/netlist.v)
 	@cp -r $(SLICE)/synth/stages $(SLICE_ROUTE_PROOF)/in/stages
 	@$(call reference_command,ise_slice,$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS),$(SLICE_ROUTE_PROOF)/in/ref.v,\
 	    $(RTL_FILES),scan_out) > $(SLICE_ROUTE_PROOF)/reference.log 2>&1 || { tail -20 $(SLICE_ROUTE_PROOF)/reference.log; exit 1; }
@@ -333,6 +335,9 @@ include flow/images.mk
 -include flow/ise_top/equivalence.mk
 -include flow/ise_top/flat.mk
 -include flow/ise_top/gds.mk
+
+# ECO STAGE OF EVERY LEVEL
+include flow/eco.mk
 
 # SCAN RULES
 include flow/scan/scan.mk

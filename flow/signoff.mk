@@ -10,9 +10,9 @@
 
 SIGNOFF_RUN := build/signoff_run
 
-# The own checks read the last layout stage of each level.
-SIGNOFF_STAGES := SCAN_SLICE_STAGE=route SCAN_TOP_STAGE=route BIST_SLICE_STAGE=route BIST_TOP_STAGE=route \
-    VT_SLICE_STAGE=route VT_TOP_STAGE=route
+# The own checks read the last layout stage of each level, its ECO.
+SIGNOFF_STAGES := SCAN_SLICE_STAGE=eco SCAN_TOP_STAGE=eco BIST_SLICE_STAGE=eco BIST_TOP_STAGE=eco \
+    VT_SLICE_STAGE=eco VT_TOP_STAGE=eco
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS) $(SIGNOFF_STAGES)
 
 # STEPS
@@ -21,9 +21,9 @@ SIGNOFF_STEPS := ise_slice_build ise_slice_signoff ise_top_build ise_top_signoff
     ise_slice_equivalence ise_top_equivalence ise_top_flat_timing
 
 signoff_step_ise_slice_build = $(signoff_make) gds-slice views-slice
-signoff_step_ise_slice_signoff = signoff run signoff/ise_slice.toml -j $(THREADS)
+signoff_step_ise_slice_signoff = signoff run signoff/ise_slice.toml -j $(THREADS) --record
 signoff_step_ise_top_build = $(signoff_make) gds-top
-signoff_step_ise_top_signoff = signoff run signoff/ise_top.toml -j $(THREADS)
+signoff_step_ise_top_signoff = signoff run signoff/ise_top.toml -j $(THREADS) --record
 signoff_step_floorplan = $(signoff_make) check-floorplan
 signoff_step_scan = $(signoff_make) check-scan
 signoff_step_netlist_selftest = $(signoff_make) selftest-netlist-sims

@@ -3,8 +3,8 @@ design = "designs/ise_slice.json"
 
 [files]
 synth = "build/ise_slice/synth/ise_slice.v"
-def = "build/ise_slice/route/ise_slice.def"
-gds = "build/ise_slice/route/ise_slice.gds"
+def = "build/ise_slice/eco/ise_slice.def"
+gds = "build/ise_slice/eco/ise_slice.gds"
 
 # MODES
 [[mode]]

@@ -3,8 +3,8 @@ design = "designs/ise_top.json"
 
 [files]
 synth = "build/ise_top/synth/ise_top.v"
-def = "build/ise_top/route/ise_top.def"
-gds = "build/ise_top/route/ise_top.gds"
+def = "build/ise_top/eco/ise_top.def"
+gds = "build/ise_top/eco/ise_top.gds"
 
 # MODES
 [[mode]]
@@ -27,7 +27,7 @@ sdc = ["constraints/ise_top/mbist.sdc"]
 [[macro]]
 name = "ise_slice"
 lef = "build/ise_slice/views/ise_slice.lef"
-gds = "build/ise_slice/route/ise_slice.gds"
+gds = "build/ise_slice/eco/ise_slice.gds"
 lib = { slow = "build/ise_slice/views/ise_slice_ss.lib", typical = "build/ise_slice/views/ise_slice_tt.lib", fast = "build/ise_slice/views/ise_slice_ff.lib" }
 
 [[macro]]

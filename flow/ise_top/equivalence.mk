@@ -7,7 +7,7 @@
 
 TOP_PROOF_OUT ?= $(TOP)
 TOP_PROOF_PLACED ?= $(TOP)/place/ise_top.v
-TOP_PROOF_ROUTED ?= $(TOP)/route/ise_top.v
+TOP_PROOF_ROUTED ?= $(TOP_ECO)/ise_top.v
 # The job reads its libraries from its own folder and refuses links, so the
 # slice's view is named by its real path.
 TOP_PROOF_LIBS = $(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS) $(shell realpath -m $(SLICE_LIB_VIEW_SS))

@@ -14,6 +14,6 @@ $(TOP)/route/ise_top.gds: $(TOP)/route/ise_top.def $(SLICE_GDS) $(SLICE_LEF_VIEW
 	    > $(TOP)/route/gds.log 2>&1 || { cat $(TOP)/route/gds.log; exit 1; }
 	@grep -h "^merge_gds:" $(TOP)/route/gds.log
 
-gds-top: $(TOP)/route/ise_top.gds
+gds-top: $(TOP_ECO)/ise_top.gds
 
 ci-flow-top: gds-top

@@ -214,6 +214,8 @@ $(TOP)/route/inputs.sha: $(TOP)/clock/ise_top.odb FORCE
 	    flow/ise_top/route.tcl,$(TOOL_VERSIONS) $(FLOW_DONT_USE))
 
 TOP_ROUTED := $(foreach kind,odb def v spef,$(TOP)/route/ise_top.$(kind))
+TOP_ECO := $(TOP)/eco
+TOP_ECO_OUT := $(foreach kind,odb def v spef,$(TOP_ECO)/ise_top.$(kind))
 
 $(TOP_ROUTED) $(TOP)/route/route.json &: $(TOP)/route/inputs.sha
 	@echo "route: ise_top"
@@ -250,13 +252,13 @@ top_clock_report = FLOW_THREADS=$(THREADS) FLOW_OUT=$(TOP)/route FLOW_CORNER=$(1
     $(call layout_command,$(TOP)/route,$(2),flow/ise_top/clock_report.tcl) > /dev/null
 
 define top_clock_report_corner
-	@$(call top_clock_report,$(1),clock_report_$(1),$(TOP)/route/ise_top.odb,$(TOP)/route/clock_$(1).json) \
+	@$(call top_clock_report,$(1),clock_report_$(1),$(TOP_ECO)/ise_top.odb,$(TOP)/route/clock_$(1).json) \
 	    || { tail -30 $(TOP)/route/clock_report_$(1).log; exit 1; }
 	@grep -h "^clock report:" $(TOP)/route/clock_report_$(1).log
 
 endef
 
-$(TOP_CLOCK_REPORTS) &: $(TOP_ROUTED) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS) $(SLICE_LIB_VIEW_TT) $(TOP_SDC_FILES) $(TOP_SETUP) \
+$(TOP_CLOCK_REPORTS) &: $(TOP_ECO_OUT) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS) $(SLICE_LIB_VIEW_TT) $(TOP_SDC_FILES) $(TOP_SETUP) \
         $(TOP_CLOCK_LIB) flow/ise_top/clock_report.tcl
 	@echo "clock report: ise_top"
 	@rm -f $(TOP_CLOCK_REPORTS)

@@ -47,7 +47,7 @@ scan_shift_slice = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_SLICE_NE
     --chains $(SCAN_SLICE)/chains.json --cell-models $(SCAN)/cell_models.v \
     $(foreach macro,$(PLATFORM_MACROS),--model $(PLATFORM_DIR)/verilog/$(macro).v) \
     --model tests/scan/clock_gate_model.sv --testbench tests/scan/ise_slice_scan_tb.sv \
-    --bench-top ise_slice_scan_tb --simulator "$(POPPY_VERILATE)" --threads $(SCAN_SIM_THREADS)
+    --bench-top ise_slice_scan_tb --simulator "$(SIM_VERILATE)" --threads $(SCAN_SIM_THREADS)
 
 $(SCAN_SLICE)/shift.txt: $(SCAN_SLICE)/chains.json $(SCAN)/cell_models.v scripts/scan_shift_sim.py $(SCAN_BENCH)
 	@echo "scan shift: ise_slice, $(SCAN_SLICE_STAGE)"
@@ -109,7 +109,7 @@ scan_shift_top = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_TOP_NETLIS
     --block-netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_TOP)/chains.json --cell-models $(SCAN)/cell_models.v \
     $(foreach macro,$(PLATFORM_MACROS),--model $(PLATFORM_DIR)/verilog/$(macro).v) \
     --model tests/scan/clock_gate_model.sv --testbench tests/scan/ise_top_scan_tb.sv \
-    --bench-top ise_top_scan_tb --simulator "$(POPPY_VERILATE)" --threads $(SCAN_SIM_THREADS)
+    --bench-top ise_top_scan_tb --simulator "$(SIM_VERILATE)" --threads $(SCAN_SIM_THREADS)
 
 $(SCAN_TOP)/shift.txt: $(SCAN_TOP)/chains.json $(SCAN_SLICE_NETLIST) $(SCAN)/cell_models.v scripts/scan_shift_sim.py \
         $(SCAN_TOP_BENCH)

@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib clock.tcl]
+source [file join [file dirname [info script]] .. lib vt.tcl]
+source [file join [file dirname [info script]] .. .. tools layout.tcl]
+set slvt_cap_pct 31.0           ;# the specification's 32 %, less a point for later stages
+
+proc read_eco_libs {corner} {
+    read_platform_libs $corner
+    read_liberty [flow_file [flow_env SLICE_LIB_[string toupper $corner]]]
+}
+
+source [file join [file dirname [info script]] .. lib eco.tcl]
