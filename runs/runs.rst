@@ -196,6 +196,17 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      -
      - ``top_first_route.rst``
+   * - FT2
+     - 8f9179f on the T7 layout
+     - top and slices, flat
+     - flat timing, four modes, sign-off's extraction
+     - +3.2
+     -
+     - +1.0 (shift, FF)
+     -
+     -
+     -
+     - ``top_first_route.rst``
    * - SOT1
      - d1757b5
      - top
@@ -218,3 +229,25 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      - 6,303
      - ``top_first_route.rst``
+   * - G1
+     - d0dc3c1 on the T7 layout
+     - top
+     - drop split, seven runs of the drop estimate
+     -
+     -
+     -
+     -
+     -
+     - 6,303
+     - ``top_grid.rst``
+   * - T8
+     - d0dc3c1
+     - top
+     - detailed route, new grid
+     - +10.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 6,385
+     - ``top_grid.rst``

@@ -237,3 +237,217 @@ That is the next work, and the miss is listed. DRC ran on sign-off's sample
 of 550 of the die's 2,750 windows. The three mutant survivors are a
 constant bit of the profiler's step count, the reset value of a hub's turn
 bit, and a report arbitration condition.
+
+Flat timing against sign-off (FT2)
+----------------------------------
+
+FT1 left two misses that sign-off does not show: mbist setup at SS inside
+the slices, and RE input hold in shift and capture at FF. Both came from
+the flat sessions rather than from the design.
+
+The mbist miss was timed on its worst path, ``u_slice0/u_bank1.ram_hist[98]``
+to ``u2_hist[103]``, in the layout tool and in OpenSTA, which sign-off uses,
+with the same netlist, constraints and parasitics. The two agree within
+0.5 ps on every arc up to the full adder ``_53014_``, where the layout tool
+reads 40.7 ps from CI to CON against 31.8 ps. From there on every adder and
+majority gate of the histogram increment is 7 to 12 ps slower, 69 ps over
+the path. The delay calculation shows why::
+
+    Cell: FAx1_ASAP7_75t_SL
+    CI v -> CON ^
+    Delay = 30.32
+    Inputs that switch together: delay 8.46, slew 14.93
+
+The layout tool adds this term where it takes several inputs of a gate to
+carry one signal, and sign-off's timer has no such term. It appears only
+with the BIST select held at 1: without that case, or with the term off,
+the slice alone reads +24.3 ps in the layout tool and +24.35 ps in OpenSTA
+on the same parasitics. The term is inferred from the BIST background
+register, which then drives every data input of every macro; during BIST
+the read clock gate is closed in any case, since no request enters a bank
+while the BIST select is set. The flat sessions now turn the term off.
+
+.. list-table:: Worst mbist path at SS, slice clock pin to endpoint
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Sign-off
+     - Flat, FT1
+     - Flat, FT2
+   * - Launch clock, slice pin to ``ram_hist[98]``
+     - 229.8
+     - 233.5
+     - 232.1
+   * - Capture clock, slice pin to ``u2_hist[103]``
+     - 204.4
+     - 206.5
+     - 206.3
+   * - Data, clock pin to D
+     - 559.7
+     - 629.1
+     - 559.7
+   * - ``_53014_`` CI to CON
+     - 31.8
+     - 40.7
+     - 31.8
+   * - Common clock credit
+     - 8.8
+     - 42.6
+     - 44.8
+   * - Setup time
+     - 22.4
+     - 15.6
+     - 22.4
+   * - Slack
+     - +55.8
+     - -8.0
+     - +55.8
+
+Sign-off times the slice alone from its own clock pin, so its common clock
+credit covers the slice's tree only, and the flat sessions' covers the
+top's trunk as well. The case analysis is the same in both: ``test_mode``
+and ``scan_en`` at 0 (in the flat sessions from the top's pins, checked at
+every slice load), the QN of the BIST select flop at 0 in every copy, the
+read clock gate's enable free, with 5% derates and 10% on the macros.
+
+The hold miss ran from ``re6_prb[4]`` to ``u_re_slice6.skid_data[202]``.
+Both sessions count the port budgets from the register nearest the mean
+clock arrival over the top's own registers, and both take the same set.
+They chose different registers because their parasitics differ:
+
+.. list-table:: RE input hold at FF in shift
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Sign-off
+     - Flat, FT1
+     - Flat, FT2
+   * - Reference register
+     - ``u_hub0.south_ctl_valid``
+     - ``u_reset.u_cfg_sync.stage[0]``
+     - ``u_hub0.south_ctl_valid``
+   * - Its early arrival
+     - 302.2
+     - 275.6
+     - 301.3
+   * - Port to D
+     - 37.1
+     - 35.4
+     - 37.1
+   * - Late arrival at the capture flop
+     - 323.2
+     - 305.9
+     - 322.1
+   * - Slack
+     - +0.9
+     - -10.6
+     - +1.0
+
+The layout tool's extraction reads 9.2% more capacitance than sign-off's
+over the slice's nets (15% at the median net) and 6.7% over the top's.
+On the eleven nets of the top's clock trunk, which run 0.160 um wide on M6
+and M7 while the rules hold one width for each layer, it reads 0.28 to 0.37
+times sign-off's resistance and 1.7 times its capacitance, so the top's
+tree arrives about 14 ps sooner at FF and the register nearest the mean
+changes. Extraction with ``-for_timing`` (top) and without it (slice) gives
+the same values. No setting of the layout tool's extraction closes the gap
+(engine version, context depth, coupling reach and threshold, LEF
+resistance, from DEF or from the database). OpenROAD's extraction on the
+routed DEF, with the platform's rules and via resistances, writes a SPEF
+equal to sign-off's but for its date, so the flat check now extracts both
+layouts that way.
+
+.. list-table:: Against sign-off, same constraints and timer
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Sign-off
+     - Layout tool, own extraction
+     - Layout tool, OpenROAD extraction
+   * - Slice, mbist setup at SS
+     - +28.4
+     - +24.3
+     - +28.4
+   * - Slice, ``ram_hist[98]`` to ``u2_hist[103]``
+     - +55.8
+     - +50.3
+     - +55.8
+   * - Slice, hold at FF
+     - +8.5
+     - +9.0
+     - +8.5
+   * - Top with the slices' views, func setup at SS
+     - +3.4
+     - -11.9
+     - +4.7
+   * - Top with the slices' views, shift hold at FF
+     - +0.9
+     - -1.2
+     - +1.1
+
+All with the joint input term off. The flat slices' hold at FF equals the
+slice alone (8.5 ps), so the few picoseconds that flat timing lost inside
+a block elsewhere were not seen here.
+
+.. list-table:: Flat check, setup and hold WNS (ps)
+   :header-rows: 1
+
+   * - Corner, mode
+     - FT1
+     - Term off only
+     - FT2
+   * - SS func
+     - +9.3, +19.6
+     - +9.6, +19.6
+     - +3.2, +19.8
+   * - SS shift, capture
+     - +418.3, +11.5
+     - +418.3, +18.2
+     - +431.6, +16.9
+   * - SS mbist
+     - -8.0, +9.3
+     - +9.6, +19.6
+     - +3.2, +19.8
+   * - TT func
+     - +102.1, +11.8
+     - +102.4, +11.8
+     - +100.8, +11.5
+   * - TT shift, capture
+     - +490.4, +4.0
+     - +490.4, +4.7
+     - +499.1, +4.0
+   * - TT mbist
+     - +102.1, +7.3
+     - +102.4, +11.8
+     - +100.8, +11.5
+   * - FF func
+     - +148.7, +5.1
+     - +150.4, +5.1
+     - +148.4, +4.6
+   * - FF shift, capture
+     - +528.0, -10.6
+     - +528.0, -10.4
+     - +531.6, +1.0
+   * - FF mbist
+     - +148.7, +3.1
+     - +150.4, +5.1
+     - +148.4, +4.6
+
+FT2 passes in every mode and corner, and still fails with one slice's
+parasitics left out and with one slice's clock made 200 ps late. Its worst
+setup at SS (+3.2 ps, ``u_regs.request_toggle`` to
+``u_bridge.ctl_wdata[14]``) and its RE input hold at FF (+1.0 ps) lie within
+0.2 ps of the top's sign-off. With sign-off's extraction the flat clock
+figures move: core insertion 495.3, 376.4 and 309.7 ps and skew 68.3, 55.0
+and 48.2 ps at SS, TT and FF, and 541.8 ps for the divided clock at SS.
+
+The slice's views, the clock reports and the ECO now read the same
+extraction (``make extract-slice``, ``extract-top``), and the views are
+written with the term off. The route stages' own figures stay on the layout
+tool's extraction, which reads setup about 15 ps worse than sign-off at the
+top. In the layout tool's sessions an
+output budget can still count from another register than sign-off's, and
+the tool then credits common clock between that register and the launching
+one, which sign-off does not: ``re_ready`` of the slice alone at FF reads
++89.9 ps against sign-off's +106.3 ps. The RE inputs keep about 1 ps of hold
+at FF in the scan modes, in sign-off and flat alike.
