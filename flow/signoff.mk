@@ -17,7 +17,7 @@ signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS) $(SIGNOFF_STAGES)
 
 # STEPS
 SIGNOFF_STEPS := ise_slice_build ise_slice_signoff ise_top_build ise_top_signoff \
-    floorplan scan netlist_selftest own_checks ise_slice_clock_report ise_top_clock_report \
+    floorplan scan netlist_selftest own_checks bench_netlist ise_slice_clock_report ise_top_clock_report \
     ise_slice_equivalence ise_top_equivalence ise_top_flat_timing
 
 signoff_step_ise_slice_build = $(signoff_make) gds-slice views-slice
@@ -28,6 +28,7 @@ signoff_step_floorplan = $(signoff_make) check-floorplan
 signoff_step_scan = $(signoff_make) check-scan
 signoff_step_netlist_selftest = $(signoff_make) selftest-netlist-sims
 signoff_step_own_checks = $(signoff_make) own-checks
+signoff_step_bench_netlist = $(signoff_make) check-bench-xsim-netlist
 signoff_step_ise_slice_clock_report = $(signoff_make) clock-report-slice
 signoff_step_ise_top_clock_report = $(signoff_make) clock-report-top
 signoff_step_ise_slice_equivalence = $(signoff_make) equivalence-route-slice

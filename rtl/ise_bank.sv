@@ -635,15 +635,7 @@ module ise_bank
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  // The checks start at the first reset. The state before it is arbitrary,
-  // and the reset synchronizer that drives rst_n may start released.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`include "ise_reset_seen.svh"
 
   a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0({pick_u2[0], pick_wbuf[0], pick_last[0], pick_ram[0]}));
   a_source_when_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) u2s_valid == (pick_u2[0] | pick_wbuf[0] | pick_last[0] | pick_ram[0]));

@@ -200,15 +200,7 @@ module ise_dump (
 
   // CHECKS
 `ifndef SYNTHESIS
-  // The checks start at the first reset. The state before it is arbitrary,
-  // and the reset synchronizer that drives rst_n may start released.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`include "ise_reset_seen.svh"
 
   result_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(rd_result_valid));
   result_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !result_valid || (rd_result_valid == result_bank));

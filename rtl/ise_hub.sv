@@ -294,15 +294,7 @@ module ise_hub #(
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  // The checks start at the first reset. The state before it is arbitrary,
-  // and the reset synchronizer that drives rst_n may start released.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`include "ise_reset_seen.svh"
 
   // A check skips the cycles before the first reset, in which its signals
   // are still unknown.

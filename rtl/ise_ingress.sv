@@ -147,15 +147,7 @@ module ise_ingress
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  // The checks start at the first reset. The state before it is arbitrary,
-  // and the reset synchronizer that drives rst_n may start released.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`include "ise_reset_seen.svh"
 
   a_one_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(lane_valid));
   a_no_fire_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) port_fire |-> !skid_valid);

@@ -173,15 +173,7 @@ module ise_pool
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  // The checks start at the first reset. The state before it is arbitrary,
-  // and the reset synchronizer that drives rst_n may start released.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`include "ise_reset_seen.svh"
 
   a_one_code : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(code_valid));
   a_one_bank : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(upd_valid));

@@ -279,15 +279,7 @@ module ise_power_lane
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  // The checks start at the first reset. The state before it is arbitrary,
-  // and the reset synchronizer that drives rst_n may start released.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
+`include "ise_reset_seen.svh"
 
   a_second_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (step && active && second_half && !padding) |-> !head_first);
   a_single_is_last : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push && in_single |-> in_first && in_last);

@@ -28,7 +28,7 @@ reset_xsim = $(PYTHON) scripts/reset_xsim.py $(foreach file,$(RTL_FILES),--rtl $
     --testbench $(XSIM_BENCH) --bench-top ise_top_xsim_tb $(foreach model,$(OWN_MODELS),--model $(model)) \
     --cell-models $(OWN)/cell_models.v --simulator '$(XSIM_COMMAND)'
 
-$(OWN)/xsim/result.txt: $(RTL_FILES) $(XSIM_BENCH) $(OWN_MODELS) $(OWN)/cell_models.v scripts/reset_xsim.py
+$(OWN)/xsim/result.txt: $(RTL_FILES) $(wildcard rtl/*.svh) $(XSIM_BENCH) $(OWN_MODELS) $(OWN)/cell_models.v scripts/reset_xsim.py
 	@echo "reset xsim: ise_top"
 	@mkdir -p $(@D)
 	@$(reset_xsim) $(foreach order,$(XSIM_ORDERS),--order $(order)) --work $(@D)/run > $@ || { cat $@; exit 1; }
@@ -148,4 +148,44 @@ check-vt-share-slice: $(OWN)/vt/ise_slice_$(VT_SLICE_STAGE).txt
 check-vt-share-top: $(OWN)/vt/ise_top_$(VT_TOP_STAGE).txt
 check-vt-share: check-vt-share-slice check-vt-share-top
 
-own-checks: check-reset-xsim check-bist-netlist check-vt-share
+# TESTBENCH IN FOUR STATES
+# Every run of the top's testbench in the four-state simulator, on the RTL and
+# on the routed netlists with the slice's netlist in every slice. The RTL runs
+# once more with re0_ready held unknown, where the run must fail.
+.PHONY: check-bench-xsim-rtl check-bench-xsim-netlist check-bench-xsim
+
+BENCH_XSIM := $(OWN)/bench_xsim
+BENCH_XSIM_JOBS := 1
+BENCH_XSIM_TOP_STAGE ?= eco
+BENCH_XSIM_SLICE_STAGE ?= eco
+BENCH_XSIM_INPUTS := designs/ise_top.json $(wildcard tb/ise_top*) $(RTL_FILES) $(wildcard rtl/*.svh) \
+    $(OWN_MODELS) $(OWN)/cell_models.v tests/xsim/bench_xsim.py
+
+bench_xsim = $(PYTHON) tests/xsim/bench_xsim.py --design designs/ise_top.json --cell-models $(OWN)/cell_models.v \
+    $(foreach model,$(OWN_MODELS),--model $(model)) --simulator '$(BENCH_XSIM_COMMAND)' --jobs $(BENCH_XSIM_JOBS)
+
+$(BENCH_XSIM)/rtl.txt: $(BENCH_XSIM_INPUTS)
+	@echo "bench xsim: ise_top RTL"
+	@mkdir -p $(@D)
+	@$(bench_xsim) --rtl --work $(@D)/rtl > $@ || { cat $@; exit 1; }
+	@$(bench_xsim) --rtl --run test=workload --force-x re0_ready --work $(@D)/forced > $(@D)/forced.txt \
+	    || { cat $(@D)/forced.txt; exit 1; }
+	@cat $@
+	@tail -1 $(@D)/forced.txt
+
+BENCH_XSIM_NETLIST = $(BENCH_XSIM)/$(BENCH_XSIM_TOP_STAGE)_$(BENCH_XSIM_SLICE_STAGE).txt
+
+$(BENCH_XSIM_NETLIST): $(BENCH_XSIM_INPUTS) $(TOP)/$(BENCH_XSIM_TOP_STAGE)/ise_top.v \
+        $(SLICE)/$(BENCH_XSIM_SLICE_STAGE)/ise_slice.v
+	@echo "bench xsim: ise_top $(BENCH_XSIM_TOP_STAGE), ise_slice $(BENCH_XSIM_SLICE_STAGE)"
+	@mkdir -p $(@D)
+	@$(bench_xsim) --netlist $(TOP)/$(BENCH_XSIM_TOP_STAGE)/ise_top.v \
+	    --block-netlist $(SLICE)/$(BENCH_XSIM_SLICE_STAGE)/ise_slice.v --package rtl/ise_pkg.sv \
+	    --work $(basename $@) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+check-bench-xsim-rtl: $(BENCH_XSIM)/rtl.txt
+check-bench-xsim-netlist: $(BENCH_XSIM_NETLIST)
+check-bench-xsim: check-bench-xsim-rtl check-bench-xsim-netlist
+
+own-checks: check-reset-xsim check-bench-xsim-rtl check-bist-netlist check-vt-share

@@ -154,7 +154,13 @@ always @(negedge core_clk) begin
       re_valid[cell_index] <= 1'b0;
     end else if (!re_valid[cell_index] || re_taken[cell_index]) begin
       re_taken[cell_index] = 0;
-      if (re_queue[cell_index].size() > 0 && $urandom_range(99) >= re_gap_percent[cell_index]) begin
+      if (re_queue[cell_index].size() > 0 && re_queue[cell_index][0].gap > 0) begin
+        beat_t waiting;
+        waiting = re_queue[cell_index][0];
+        waiting.gap--;
+        re_queue[cell_index][0] = waiting;
+        re_valid[cell_index] <= 1'b0;
+      end else if (re_queue[cell_index].size() > 0 && $urandom_range(99) >= re_gap_percent[cell_index]) begin
         beat_t beat;
         beat = re_queue[cell_index][0];
         re_valid[cell_index] <= 1'b1;
@@ -185,6 +191,27 @@ always @(posedge core_clk) begin
         beats_accepted[cell_index]++;
         if (model_live) cell_model[cell_index].accept_beat(beat);
         if (judge_core && core_low_cycles >= 5) fail($sformatf("cell %0d: re_ready high in core reset", cell_index));
+      end
+    end
+  end
+end
+
+// LOCKSTEP
+// The slices are copies of one design and share nothing on the RE path, so
+// cells that get the same beats in the same cycles from the same state must
+// take them in the same cycles. A slice whose pool, profiler or banks run a
+// cycle apart from the others shows here, while its records alone would not.
+bit lockstep_on = 0;
+int lockstep_misses = 0;
+int lockstep_held = 0;
+
+always @(posedge core_clk) begin
+  if (lockstep_on) begin
+    if (re_valid[0] === 1'b1 && re_ready[0] === 1'b0) lockstep_held++;
+    for (int cell_index = 1; cell_index < CELLS; cell_index++) begin
+      if (re_valid[cell_index] !== re_valid[0] || re_ready[cell_index] !== re_ready[0]) begin
+        lockstep_misses++;
+        if (lockstep_misses <= 4) fail($sformatf("cell %0d: re_valid %b and re_ready %b, where cell 0 has %b and %b with the same beats", cell_index, re_valid[cell_index], re_ready[cell_index], re_valid[0], re_ready[0]));
       end
     end
   end
@@ -746,6 +773,46 @@ function automatic void record_word(bit [127:0] data, bit last);
   dump_next[cell_index] = record + 1;
   expected = cell_model[cell_index].record_word0(record);
   if (data !== expected) fail($sformatf("cell %0d record %0d word 0: %h, expected %h", cell_index, record, data, expected));
+  hub_order_check(cell_index);
+endfunction
+
+// HUB ORDER
+// Hub h takes records from the west bus (cells of columns below h), from
+// u_slice{h} and from u_slice{h+4}, in that rotation. Buses keep their order
+// on the way east, so the records of columns 0 to h reach the port in the
+// order that hub h chose. While every cell of those columns is partway
+// through a dump behind a slow port, no input of the hub is ever empty and
+// the rotation must be exact. Eight records before the end of a dump the
+// check stops, since a record that has left a hub may still be on its way.
+bit hub_order_on = 0;
+int hub_last_source [4] = '{default: -1};
+int hub_records_judged = 0;
+
+function automatic bit hub_backlogged(int hub);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (cell_index % 4 > hub) continue;
+    if (dump_state[cell_index] != 2 || dump_next[cell_index] > RECORDS - 8) return 0;
+  end
+  return 1;
+endfunction
+
+function automatic void hub_order_check(int cell_index);
+  int column = cell_index % 4;
+  string names [3] = '{"west", "south", "north"};
+  for (int hub = column; hub < 4; hub++) begin
+    int source = (column < hub) ? 0 : (cell_index < 4) ? 1 : 2;
+    int expected;
+    if (!hub_order_on || !hub_backlogged(hub)) begin
+      hub_last_source[hub] = -1;
+      continue;
+    end
+    if (hub_last_source[hub] >= 0) begin
+      expected = (hub == 0) ? 3 - hub_last_source[hub] : (hub_last_source[hub] + 1) % 3;
+      hub_records_judged++;
+      if (source != expected) fail($sformatf("hub %0d served its %s input after its %s input, expected its %s input (cell %0d record %0d)", hub, names[source], names[hub_last_source[hub]], names[expected], cell_index, dump_next[cell_index] - 1));
+    end
+    hub_last_source[hub] = source;
+  end
 endfunction
 
 function automatic void hit_word(bit [127:0] data, bit last);
@@ -1025,6 +1092,18 @@ endtask
 // synchronizer, so it needs axil_clk edges while both core and configuration
 // resets are held.
 task automatic power_on(input int core_cycles = 32, input int axil_cycles = 12, input int tck_cycles = 5);
+  // In four-state simulation cfg_clk stays unknown until the divider is
+  // cleared, which needs both reset synchronizers known and then asserted
+  // together. The core side also takes an unknown BIST start from a TAP
+  // that no reset has reached yet, and on the netlist that leaves the BIST
+  // engines unknown. At power-up both resets are therefore held released
+  // for three core cycles and until trst_n has reached the TAP.
+  if (core_cycle == 0) begin
+    fork
+      repeat (3) @(posedge core_clk);
+      repeat (4) @(posedge tck);
+    join
+  end
   core_rst_n = 1'b0;
   axil_reset_request = 1'b1;
   trst_n = 1'b0;

@@ -14,6 +14,7 @@ typedef struct {
   bit [3:0]   stream;
   bit [1:0]   kind;
   bit         last;
+  int         gap;         // idle cycles of the source before this beat
 } beat_t;
 
 typedef struct {

@@ -27,9 +27,11 @@ module ise_top_tb;
   logic axil_clk;
 
   // RESETS
-  logic core_rst_n = 1'b0;
-  logic axil_reset_request = 1'b1;
-  logic [1:0] axil_reset_sync = 2'b00;
+  // The core and configuration resets start released until power_on asserts
+  // them together.
+  logic core_rst_n = 1'b1;
+  logic axil_reset_request = 1'b0;
+  logic [1:0] axil_reset_sync = 2'b11;
   logic axil_aresetn;
   logic trst_n = 1'b0;
 

@@ -36,9 +36,12 @@ endfunction
 
 // Three type 0 updates of one record, low, high and high again. With
 // NB_PERSIST 1, NB_MARGIN 4, K_FAST 1 and K_SLOW 8 the third raises a hit.
-function automatic void push_hit(int cell_index, int carrier, int prb, int symbol);
+// A decoy record, when given, takes a type 1 update just before the third,
+// so that the update ahead of the hit is on another carrier.
+function automatic void push_hit(int cell_index, int carrier, int prb, int symbol, int decoy_record = -1);
   push_prb(cell_index, carrier, symbol, prb, 0, 1, 64, 0);
   push_prb(cell_index, carrier, symbol, prb, 0, 1, 640, 0);
+  if (decoy_record >= 0) push_prb(cell_index, decoy_record / PRBS, symbol, decoy_record % PRBS, 1, 1, 100, 0);
   push_prb(cell_index, carrier, symbol, prb, 0, 1, 640, 0);
 endfunction
 
@@ -741,6 +744,39 @@ task automatic test_report();
   every_cell_check();
 endtask
 
+// TRAFFIC BESIDE THE DUMPS
+// Three one-beat PRBs on one bank, one and three cycles apart, on records
+// that the cell's dump has already sent. A dump read of that bank in the
+// cycle before the third update leaves the write buffer full and u2 busy, so
+// the third must wait at the bank. The third is of type 1 and no code
+// follows it, so a waiting update that lost its type would show. The records
+// are judged in the next dump.
+bit beside_dumps_stop = 0;
+
+task automatic traffic_beside_dumps();
+  while (!beside_dumps_stop) begin
+    for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+      if (dump_state[cell_index] == 2 && dump_next[cell_index] > 64 && re_queue[cell_index].size() < 3) begin
+        int bank = $urandom_range(0, 3);
+        for (int n = 0; n < 3; n++) begin
+          int record = 4 * $urandom_range(0, dump_next[cell_index] / 4 - 8) + bank;
+          beat_t beat;
+          beat.data = noise_data($urandom_range(60, 3000));
+          beat.carrier = 2'(record / PRBS);
+          beat.symbol = 4'd13;
+          beat.prb = 9'(record % PRBS);
+          beat.stream = 4'($urandom_range(0, 15));
+          beat.kind = (n == 2) ? 2'd1 : 2'($urandom_range(0, 1));
+          beat.last = 1'b1;
+          beat.gap = (n == 0) ? 14 : 2 * (n - 1);
+          re_queue[cell_index].push_back(beat);
+        end
+      end
+    end
+    @(posedge core_clk);
+  end
+endtask
+
 // EVERY CELL
 // one stream of one RE type on a record, with I and Q of every RE at `amplitude`
 function automatic void push_level(int cell_index, int record, int kind, int amplitude, int symbol = 0);
@@ -783,9 +819,9 @@ function automatic int pattern_record(int cell_index, int bank, int bin);
   return 4 * address + bank;
 endfunction
 
-// Every cell gets a full bin in each of the 16 bins in each bank, hits in
-// each bank whose PRBs set and clear every PRB bit and take every carrier,
-// a slope, and two dumps in one reset period.
+// After the same beats in every cell, every cell gets a full bin in each of
+// the 16 bins in each bank, hits in each bank whose PRBs set and clear every
+// PRB bit and take every carrier, a slope, and two dumps in one reset period.
 task automatic every_cell_check();
   int hist_base = 300;
   int levels [16];
@@ -793,6 +829,7 @@ task automatic every_cell_check();
   note("Records, hits, slopes and two dumps in every cell");
   core_reset_pulse(16);
   wait_core_ready();
+  same_beats_check();
   for (int bin = 0; bin < 16; bin++) levels[bin] = amplitude_for_code(hist_base + 32 * bin + 16);
   for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
     cell_set(cell_index, CELL_HIST, 32'hFF00_5000 | 32'(hist_base));
@@ -813,13 +850,15 @@ task automatic every_cell_check();
 
   // HITS IN EVERY BANK
   // A bank takes records r = 4a + bank, so carrier 1 (273 = 1 mod 4) and
-  // carrier 2 move the two low PRB bits.
+  // carrier 2 move the two low PRB bits. Each decoy is on another carrier
+  // and in the next bank, at addresses that no other phase uses.
   for (int bank = 0; bank < 4; bank++) begin
+    int next_bank = (bank + 1) % 4;
     for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-      push_hit(cell_index, 0, bank, 3 + bank);
-      push_hit(cell_index, 0, 252 + bank, 3 + bank);
-      push_hit(cell_index, 1, 252 + (bank + 3) % 4, 3 + bank);
-      push_hit(cell_index, 2, 256 + (bank + 2) % 4, 3 + bank);
+      push_hit(cell_index, 0, bank, 3 + bank, 512 + next_bank);
+      push_hit(cell_index, 0, 252 + bank, 3 + bank, 788 + next_bank);
+      push_hit(cell_index, 1, 252 + (bank + 3) % 4, 3 + bank, 4 + next_bank);
+      push_hit(cell_index, 2, 256 + (bank + 2) % 4, 3 + bank, 248 + next_bank);
     end
     wait_idle(60);
   end
@@ -831,10 +870,20 @@ task automatic every_cell_check();
   wait_idle(60);
 
   // FIRST DUMP OF EVERY CELL
+  // NB_PERSIST 0 keeps the traffic beside the dumps from raising hits.
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_NB, 32'h0000_0004);
   report_ready_percent = 70;
   foreach (earlier[cell_index]) earlier[cell_index] = dumps_completed[cell_index];
+  hub_order_on = 1;
   for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_DUMP, 1);
-  wait_dumps(60000);
+  beside_dumps_stop = 0;
+  fork
+    begin
+      wait_dumps(60000);
+      beside_dumps_stop = 1;
+    end
+    traffic_beside_dumps();
+  join
   report_ready_percent = 100;
 
   // SECOND DUMP AFTER NEW RESIDUALS
@@ -848,10 +897,101 @@ task automatic every_cell_check();
   wait_idle(60);
   for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_DUMP, 1);
   wait_dumps(60000);
+  hub_order_on = 0;
+  if (hub_records_judged < 1000) fail($sformatf("the hubs' order was judged on %0d records, expected at least 1000", hub_records_judged));
+  note($sformatf("hubs' order judged on %0d records", hub_records_judged));
   for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
     if (dumps_completed[cell_index] != earlier[cell_index] + 2) fail($sformatf("cell %0d: %0d dumps completed, expected two", cell_index, dumps_completed[cell_index] - earlier[cell_index]));
     counters_settle(cell_index);
   end
+endtask
+
+// SAME BEATS IN EVERY CELL
+// one stream, or its first half alone, with the same beats in every cell
+function automatic void push_every_cell(int record, int symbol, int kind, int amplitude, int beats, int gap);
+  beat_t beat;
+  beat.carrier = 2'(record / PRBS);
+  beat.symbol = 4'(symbol);
+  beat.prb = 9'(record % PRBS);
+  beat.stream = 4'($urandom_range(0, 15));
+  beat.kind = 2'(kind);
+  for (int index = 0; index < beats; index++) begin
+    beat.data = noise_data(amplitude);
+    beat.last = (index == beats - 1);
+    beat.gap = (index == 0) ? gap : 0;
+    for (int cell_index = 0; cell_index < CELLS; cell_index++) re_queue[cell_index].push_back(beat);
+  end
+endfunction
+
+// Records 8 to 243 (bank addresses 2 to 60) are the only ones used here, away
+// from the histogram pattern and the hit records.
+function automatic int spare_record(int bank, int index);
+  return 4 * (2 + index % 59) + bank;
+endfunction
+
+// From a core reset, every cell gets the same beats in the same cycles, so
+// the lockstep monitor compares the cells throughout. The profiler closes a
+// symbol on every type 0 update and a slot on every fourth, which fills its
+// queue and lets it pace the RE ports. Bursts of one-beat PRBs on one bank,
+// with every pair of spacings from one to four cycles, pass each result
+// through the write buffer and forwarding. Every shift of the averages is
+// then applied in every bank, in rising order, so that an error made under
+// one shift stays in the records until the dumps.
+task automatic same_beats_check();
+  longint unsigned accepted [CELLS];
+  note("The same beats in every cell");
+  foreach (accepted[cell_index]) accepted[cell_index] = beats_accepted[cell_index];
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    re_gap_percent[cell_index] = 0;
+    cell_set(cell_index, CELL_NB, 32'h0000_0004);
+    cell_set(cell_index, CELL_AVG, 32'h0000_0803);
+    cell_set(cell_index, CELL_POOL, 32'h0000_0000);
+  end
+  lockstep_misses = 0;
+  lockstep_held = 0;
+  lockstep_on = 1;
+
+  // PROFILER PACING
+  for (int step = 0; step < 64; step++) begin
+    int bank = (step / 16) % 4;
+    push_every_cell(spare_record(bank, step), step % 4, 0, 200 + 60 * (step % 13), 2, 0);
+    push_every_cell(spare_record(bank, step + 1), step % 4, 1, 300 + 45 * (step % 7), 1, 0);
+    push_every_cell(spare_record(bank, step + 2), step % 4, 1, 150 + 70 * (step % 5), 1, 0);
+  end
+  wait_idle(60);
+  if (lockstep_held < 200) fail($sformatf("the profiler held the RE ports in %0d cycles, expected at least 200", lockstep_held));
+  note($sformatf("profiler held the RE ports in %0d cycles", lockstep_held));
+
+  // WRITE BUFFER AND FORWARDING
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int spacing = 0; spacing < 16; spacing++) begin
+      for (int choice = 0; choice < 4; choice++) begin
+        for (int n = 0; n < 3; n++) begin
+          int gap = (n == 0) ? 24 : (n == 1) ? spacing % 4 : spacing / 4;
+          int record = spare_record(bank, 20 + ((choice >> n) & 1));
+          push_every_cell(record, n, $urandom_range(0, 1), $urandom_range(60, 3000), 1, gap);
+        end
+      end
+    end
+  end
+  wait_idle(60);
+
+  // EVERY SHIFT IN EVERY BANK
+  for (int setting = 0; setting < 16; setting++) begin
+    for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_set(cell_index, CELL_AVG, {20'd0, 4'(setting), 5'd0, 3'(setting + setting / 8)});
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 2; index++) begin
+        push_every_cell(spare_record(bank, 30 + index), 1, 0, $urandom_range(60, 20000), 2, 0);
+        push_every_cell(spare_record(bank, 30 + index), 1, 1, $urandom_range(60, 20000), 2, 0);
+      end
+    end
+    wait_idle(40);
+  end
+  lockstep_on = 0;
+  for (int cell_index = 1; cell_index < CELLS; cell_index++) begin
+    if (beats_accepted[cell_index] - accepted[cell_index] != beats_accepted[0] - accepted[0]) fail($sformatf("cell %0d took %0d of the same beats, cell 0 took %0d", cell_index, beats_accepted[cell_index] - accepted[cell_index], beats_accepted[0] - accepted[0]));
+  end
+  if (lockstep_misses != 0) fail($sformatf("cells out of step in %0d cell-cycles", lockstep_misses));
 endtask
 
 // TEST COLLECTOR
