@@ -339,6 +339,9 @@ include flow/images.mk
 # ECO STAGE OF EVERY LEVEL
 include flow/eco.mk
 
+# HAND-OFF VIEWS
+include flow/handoff.mk
+
 # SCAN RULES
 include flow/scan/scan.mk
 

@@ -18,7 +18,7 @@ signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS) $(SIGNOFF_STAGES)
 # STEPS
 SIGNOFF_STEPS := ise_slice_build ise_slice_signoff ise_top_build ise_top_signoff \
     floorplan scan netlist_selftest own_checks bench_netlist ise_slice_clock_report ise_top_clock_report \
-    ise_slice_equivalence ise_top_equivalence ise_top_flat_timing
+    ise_slice_equivalence ise_top_equivalence ise_top_flat_timing handoff
 
 signoff_step_ise_slice_build = $(signoff_make) gds-slice views-slice
 signoff_step_ise_slice_signoff = signoff run signoff/ise_slice.toml -j $(THREADS) --record
@@ -34,6 +34,7 @@ signoff_step_ise_top_clock_report = $(signoff_make) clock-report-top
 signoff_step_ise_slice_equivalence = $(signoff_make) equivalence-route-slice
 signoff_step_ise_top_equivalence = $(signoff_make) equivalence-route-top
 signoff_step_ise_top_flat_timing = $(signoff_make) flat-timing-top
+signoff_step_handoff = $(signoff_make) handoff handoff-selftest
 
 # One step, as part of the single shell command of the recipe below. A step
 # is passed only on exit 0 with no verdict or with SIGNOFF PASS.
