@@ -21,6 +21,26 @@ def pending_keys(path):
     return keys
 
 
+def eco_figures(figures):
+    """The worst slack and the markers over every scene of an ECO's last sweep."""
+    suffix = "_setup_wns_ps"
+    scenes = sorted(key[len("after_"):-len(suffix)] for key in figures
+                    if key.startswith("after_") and key.endswith(suffix))
+    if not scenes or len(scenes) != int(figures["scenes"]):
+        raise ValueError(f"the ECO's figures give {len(scenes)} scenes, not {figures['scenes']}")
+    worst = {}
+    for name, kind in (("setup_wns_ps", "setup_wns_ps"), ("hold_wns_ps", "hold_wns_ps"),
+                       ("route_violations", "router_markers")):
+        values = []
+        for scene in scenes:
+            key = f"after_{scene}_{kind}"
+            if key not in figures:
+                raise ValueError(f"the ECO's figures have no {key}")
+            values.append(float(figures[key]))
+        worst[name] = sum(values) if name == "route_violations" else min(values)
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -32,6 +52,8 @@ def main():
 
     try:
         figures = json.loads(pathlib.Path(args.figures).read_text())
+        if "scenes" in figures:
+            figures = eco_figures(figures)
         listed = pending_keys(args.pending)
     except (OSError, ValueError) as error:
         print(f"flow_slack {args.level}: cannot read {error}")
