@@ -701,7 +701,10 @@ function automatic void report_state_reset();
 endfunction
 
 always @(posedge core_clk) begin
-  if (report_pending && core_rst_n && core_low_cycles == 0) begin
+  // The stream rules hold from the first core reset on. The resets start
+  // released, and before that reset the report port holds whatever state
+  // the flops powered up in.
+  if (report_pending && judge_core && core_rst_n && core_low_cycles == 0) begin
     if (rpt_tvalid !== 1'b1 || rpt_tdata !== report_held_data || rpt_tuser !== report_held_user || rpt_tlast !== report_held_last) fail("report word changed or withdrawn before rpt_tready");
   end
   report_pending = 0;
