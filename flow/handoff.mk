@@ -141,7 +141,7 @@ HANDOFF_MODEL_TOLERANCE_PS := 5
 # clock path from core_clk through the divider that axil_clk shares with the
 # register file's tree, which no Liberty model carries. A listed check that
 # is not short fails too, so the list follows the stage.
-HANDOFF_MODEL_SHORT := axil_out:hold:tt axil_in:hold:ff axil_out:hold:ff
+HANDOFF_MODEL_SHORT := axil_out:hold:tt axil_out:hold:ff
 
 # One timer session: the hand-off folder, the session's name and its
 # environment.
