@@ -1,78 +1,838 @@
 Integration notes
 =================
 
-Hibonite-ISE is delivered as the top level ``ise_top`` with eight placed
-copies of the hardened slice ``ise_slice``. This note is for the chip
-integrator. Ports, registers and word formats are in the interface note;
-function, clocks and floorplan are in the plan.
+Hibonite-ISE is delivered as the top level ``ise_top``, a block of
+540.864 x 494.910 um with eight placed copies of the hardened slice
+``ise_slice`` in two rows of four. The RE buses of the eight cells enter on
+the west edge, the report stream and AXI4-Lite leave on the east edge, and
+the clock, the core reset, the TAP and the scan pins sit on the north edge.
+Signals route on M2 to M7. M8 and M9 carry only power and are fed from
+bumps. Ports, registers and word formats are in the interface note, and
+function, clocking and floorplan in the plan. These notes give what the chip
+integrator needs beyond them.
 
-Hand-off views
---------------
+Unless a run is named, the figures come from the top after its ECO (run
+E1), which run R1 rebuilt from a clean checkout with an identical DEF, and
+run R2 took through a whole sign-off. The signal pins have not moved since
+run T7. Coordinates are in um from the lower left corner of the die, and a
+pin's coordinate is the centre of its shape.
 
-``make`` builds, from a clean checkout, the views of both levels under
-``build/``. Each level has its synthesized and final netlist, its
-constraints by mode, a LEF abstract and Liberty timing views at SS, TT and
-FF (the slice's are what the top is timed with), and, once routing is in the
-flow, its GDS and SPEF. The constraints are the files under
-``constraints/ise_top/``: one entry file a mode (``func.sdc``,
-``shift.sdc``, ``capture.sdc``, ``mbist.sdc``), sourcing files that are
-arranged by clock and interface.
+Pin map
+-------
 
-Clocks and resets
------------------
+There are 2,003 signal pins. Every one lies on the west, east or north
+edge, and the south edge has none. The tables come from the pins of the
+routed DEF, as placed by the top's pin script.
 
-- ``core_clk`` enters at the midpoint of the north edge. The tree from that
-  pin to the flops is built to 646 ps of insertion (765 ps for the divided
-  clock), to match the other uplink blocks on the same root.
-- ``axil_clk`` is an output. The AXI4-Lite master must be clocked from it,
-  because the register file runs on the divided clock and its budgets count
-  from that pin.
-- ``tck`` is asynchronous and is also the scan shift clock. ``tdo`` changes
-  on the falling edge, and the SoC's TAP linker captures it on the falling
-  edge.
-- All three resets may be asserted and released at any time and in any
-  order. ``axil_clk`` runs during every reset, so ``axil_aresetn`` can be
-  released through a synchronizer on ``axil_clk``. The minimum lengths are in
-  the interface note, section Resets.
+West edge
+~~~~~~~~~
 
-Port timing
------------
+The RE buses occupy the spine edge, from y = 207.36 to 287.55 um. Each cell
+takes an eighth of it (10.02 um) with 0.5 um between bands. From south to
+north the cells run 0 to 3 and then 7 to 4, so that each bus lies on the
+side of the spine where its slice is.
 
-The budgets below are the specification's. Each is the part of the cycle
-that the outside may use, counted from the mean clock arrival at the port
-registers (for ``axil_*``, from the ``axil_clk`` pin).
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from the south
+     - Cell
+     - Lowest pin, y (um)
+     - Highest pin, y (um)
+   * - 1
+     - 0
+     - 207.632
+     - 217.104
+   * - 2
+     - 1
+     - 217.680
+     - 227.100
+   * - 3
+     - 2
+     - 227.724
+     - 237.136
+   * - 4
+     - 3
+     - 237.708
+     - 247.184
+   * - 5
+     - 7
+     - 247.740
+     - 257.196
+   * - 6
+     - 6
+     - 257.744
+     - 267.228
+   * - 7
+     - 5
+     - 267.792
+     - 277.264
+   * - 8
+     - 4
+     - 277.836
+     - 287.248
+
+Each band holds the 216 pins of one cell in this order from south to north,
+every field LSB first: ``re{k}_data[191:0]``, ``re{k}_carrier``,
+``re{k}_symbol``, ``re{k}_prb``, ``re{k}_stream``, ``re{k}_type``,
+``re{k}_last``, ``re{k}_valid``, ``re{k}_ready``. The pins are taken in
+pairs, the first of each pair on M4 and the second on M6, so even data bits
+are on M4 and odd data bits on M6. Each layer carries 108 pins of a band,
+on average 0.088 um apart, snapped to the layer's tracks (0.048 um on M4,
+0.064 um on M6). We checked that on each layer the pins follow this order
+with no exception in all eight bands.
+
+East edge
+~~~~~~~~~
+
+Both interfaces are on M4, one pin on every track (0.048 um). The report
+stream lies south of the spine centre (y = 247.455) and AXI4-Lite north of
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - y (um)
+     - Order from the south
+   * - Report stream
+     - 135
+     - 237.228 to 243.660
+     - ``rpt_tdata[0]`` to ``[127]``, ``rpt_tuser[0]`` to ``[3]``, ``rpt_tlast``, ``rpt_tvalid``, ``rpt_tready``
+   * - AXI4-Lite, clock and reset
+     - 2
+     - 249.276 to 249.324
+     - ``axil_clk``, ``axil_aresetn``
+   * - Write address
+     - 17
+     - 249.372 to 250.140
+     - ``awaddr[0]``, ``awprot[0]``, ``awready``, ``awvalid``, ``awaddr[1]``, ``awprot[1]``, ``awaddr[2]``, ``awprot[2]``, ``awaddr[3]`` to ``[11]``
+   * - Write data
+     - 38
+     - 250.188 to 251.964
+     - ``wdata[0]``, ``wready``, ``wstrb[0]``, ``wvalid``, then ``wdata[n]`` and ``wstrb[n]`` for n = 1 to 3, then ``wdata[4]`` to ``[31]``
+   * - Write response
+     - 4
+     - 252.012 to 252.156
+     - ``bready``, ``bresp[0]``, ``bvalid``, ``bresp[1]``
+   * - Read address
+     - 17
+     - 252.204 to 252.972
+     - ``arvalid``, ``arready``, ``araddr[0]`` to ``[11]``, ``arprot[0]`` to ``[2]``
+   * - Read data
+     - 36
+     - 253.020 to 254.700
+     - ``rdata[0]``, ``rready``, ``rresp[0]``, ``rvalid``, ``rdata[1]``, ``rresp[1]``, ``rdata[2]`` to ``[31]``
+   * - Interrupt
+     - 1
+     - 254.748
+     - ``irq``
+
+The AXI4-Lite names in the table drop the prefix ``axil_``. Within each
+channel the pins are sorted by bit index, and a one-bit signal stands with
+bit 0.
+
+North edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - x (um)
+     - Order from the west
+   * - TAP
+     - M5
+     - 266.412 to 266.604
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+   * - Scan
+     - M5
+     - 266.652 to 267.468
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+   * - Clock and reset
+     - M7
+     - 270.416 and 270.672
+     - ``core_clk``, ``core_rst_n``
+
+The TAP and scan pins are one group on M5 at 0.048 um, over the central
+channel, so that their wires drop straight to the TAP at the spine centre.
+``core_clk`` is on the M7 track nearest the die midpoint (x = 270.432), where
+the clock trunk starts down the same channel, and ``core_rst_n`` is four M7
+tracks east of it.
+
+.. list-table:: Pin shapes
+   :header-rows: 1
+
+   * - Layer
+     - Shape (um)
+     - Pins
+   * - M4
+     - 0.084 x 0.024
+     - 1,114
+   * - M5
+     - 0.024 x 0.084
+     - 23
+   * - M6
+     - 0.070 x 0.032
+     - 864
+   * - M7
+     - 0.032 x 0.070
+     - 2
+
+Power hookup
+------------
+
+The block has one supply pair, VDD and VSS, at 0.70 V nominal, with no
+power domains.
+
+Bumps
+~~~~~
+
+VDD and VSS bumps sit on two lattices of 50 um pitch, the VSS lattice offset
+by 25 um in x and in y from the VDD lattice. Together they are centred on
+the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - x (um)
+     - y (um)
+   * - VDD
+     - 110 (11 x 10)
+     - 20.432 + 50 i, i = 0 to 10
+     - 9.955 + 50 j, j = 0 to 9
+   * - VSS
+     - 100 (10 x 10)
+     - 45.432 + 50 i, i = 0 to 9
+     - 34.955 + 50 j, j = 0 to 9
+
+A pad of 16 um is assumed. Three M9 straps of the bump's own net lie wholly
+under every pad, and each is fed at four points on its centre line, 2 and
+6 um either side of the bump centre in y. These 1,320 VDD and 1,200 VSS
+points are the supply sources of the drop analysis. The pad itself, the
+bump and the package are not modelled.
+
+Straps
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - VDD centres (um)
+     - VSS centres (um)
+     - Extent
+   * - M9
+     - vertical
+     - 1.5
+     - 5.0
+     - x = 4.182 to 539.182 (108)
+     - x = 6.682 to 536.682 (107)
+     - whole die height
+   * - M8
+     - horizontal
+     - 1.5
+     - 5.0
+     - y = 3.705 to 493.705 (99)
+     - y = 6.205 to 491.205 (98)
+     - whole core width
+   * - M7, over the slices
+     - vertical
+     - 0.544
+     - 2.7
+     - 46 over each slice
+     - 46 over each slice
+     - each slice's outline
+   * - M7, spine and channels
+     - vertical
+     - 0.544
+     - 10.8
+     - x = 2.864 to 532.064
+     - x = 8.264 to 537.464
+     - whole core height outside the slices
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - 27 lines
+     - 27 lines
+     - spine and central channel only
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 100 lines
+     - 100 lines
+     - spine and central channel only
+
+VDD and VSS alternate every 2.5 um on M8 and M9, 1 um apart, which is the
+kit's spacing for wide straps. The mesh sits a quarter pitch off the bump
+centres, so that three straps of a bump's net lie under its pad on either
+lattice. Every M9 strap is a supply pin of the block, and the bump
+connections land on them. No top signal crosses a slice on M7, so the M7
+straps over the slices stand at a quarter of the spine's pitch, and every
+one takes a via stack onto each of the slice's M6 supply pins that it
+crosses. The spine and the central channel have M1 and M2 rails under the
+M5 and M6 straps. The run record of the top's grid derives these choices
+from the split of the drop on the first grid (run G1).
+
+Current
+~~~~~~~
+
+Power is sign-off's figure on the full-load workload (a sounding slot with
+every PRB measured), at the typical corner, with activity from a run
+without cell delays. The macros have no power model of their own beyond
+the fakeram Liberty views and the stated 1.5 mW per 256x64 and 2.5 mW per
+256x128 macro. They account for 48.8 mW of each slice's 67.99 mW (run SO2),
+so the slice figures and everything built on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power, whole block
+     - 576.8 mW
+     - R1
+   * - Power, each slice
+     - 67.99 mW (8 slices, 543.9 mW)
+     - SO2
+   * - Current per rail at full load
+     - 0.82 A (1.03 A at 1.25 times full load)
+     - R1
+   * - Static drop, top
+     - 1.04% VDD, 1.39% VSS (9.8 mV), limit 2.0%
+     - R1
+   * - Static drop, slice alone
+     - 0.287%, limit 0.4%
+     - R1
+
+The drop budget is 2.4% at full load (3% at 1.25 times full load), 0.4% of
+it inside the slices and 2.0% in the top.
+
+Clocks
+------
+
+``core_clk`` enters on M7 at the north midpoint and runs down the central
+channel to the test-clock mux at the spine centre, then along the spine to
+the clock pin of each slice. ``cfg_clk`` is divided by two beside the mux
+and forwarded on the east edge as ``axil_clk``. The AXI4-Lite master must be
+clocked from ``axil_clk``, because the register file runs on the divided
+clock and the AXI4-Lite budgets count from that pin. ``tck`` is asynchronous
+to both and is also the scan clock.
+
+Insertion delay is the latest arrival from the ``core_clk`` pin to a flop,
+and skew the latest less the earliest. Macro clock pins are left out. The
+targets are 646 ps of insertion (765 ps for the divided clock) and 120 ps of
+skew.
+
+.. list-table:: Core and divided clock, top with the slices
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+     - Run
+   * - Insertion over all 82,383 flops, flat
+     - 494.2
+     - 379.3
+     - 313.2
+     - FT3
+   * - Skew over all flops, flat
+     - 53.4
+     - 43.3
+     - 36.7
+     - FT3
+   * - Macros ahead of their slice's flops, flat
+     - 43.6 to 59.8
+     - 30.8 to 40.2
+     - 22.2 to 28.8
+     - FT3
+   * - Insertion with the slices' views
+     - 499.0
+     - 369.5
+     - 295.8
+     - E1
+   * - Skew with the slices' views
+     - 61.0
+     - 47.6
+     - 38.9
+     - E1
+   * - Arrival at the top's own flops
+     - 438.0 to 494.3
+     - 321.9 to 360.0
+     - 256.9 to 285.8
+     - E1
+   * - Arrival at the slices' clock pins
+     - 247.0 to 250.5
+     - 182.7 to 185.9
+     - 147.3 to 150.1
+     - E1
+   * - ``cfg_clk`` insertion
+     - 561.8
+     - 397.2
+     - 307.7
+     - E1
+   * - ``cfg_clk`` skew
+     - 7.1
+     - 9.2
+     - 18.0
+     - E1
+   * - ``axil_clk`` at its pin
+     - 582.6
+     - 414.9
+     - 321.4
+     - E1
+   * - Largest slew on the clock trees
+     - 67.4
+     - 55.3
+     - 49.8
+     - E1
+
+The flat figures read the routed top and all eight routed slices with
+parasitics extracted as sign-off extracts them. The figures with the
+slices' views add each slice's tree delay to the arrival at its clock pin.
+Inside a slice alone the tree is 251.8, 183.4 and 144.8 ps with 29.4, 26.9
+and 25.6 ps of skew at SS, TT and FF (run E0). The layouts of runs E0 and
+E1 are those that run R1 rebuilt from a clean checkout, with identical
+DEFs.
+
+Sign-off takes the mean clock arrival at the port registers as the
+reference of the port budgets. In ``func`` it reads 463.9, 348.8 and
+283.6 ps for ``core_clk``, 540.2, 396.2 and 315.0 ps for ``cfg_clk`` and
+556.1, 396.7 and 303.5 ps for ``tck`` at SS, TT and FF, and every port
+register lies within its allowed distance of that mean (run SOT2, and run R2 passes the same check on the final layout). The
+exception is the RE register slices at the west edge (``u_re_slice0`` to
+``u_re_slice7``), which are clocked about 60 ps ahead of the slices' flops
+on purpose, so that the RE inputs meet hold with few delay cells and the
+path along the spine gains that much of the cycle.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that the outside may use, counted from
+the mean clock arrival at the port registers (for ``axil_*``, from the
+``axil_clk`` pin). Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and
+outputs into 5 fF. In ``shift`` and ``capture`` every port runs on TCK and
+takes the 10 ns budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Budget
+     - Clock
      - Edge
    * - ``re{k}_*``
      - 270 ps
+     - ``core_clk``
      - west
    * - ``rpt_*``
      - 340 ps
+     - ``core_clk``
      - east
    * - ``axil_*``, ``irq``
      - 680 ps
+     - ``axil_clk``
      - east
-   * - TAP and scan
+   * - ``tms``, ``tdi``, ``tdo``, ``scan_*``
      - 10 ns
+     - ``tck`` (``tdo`` against the falling edge)
      - north
 
-Power
+``core_rst_n`` and ``axil_aresetn`` have no port budget. They feed only
+synchronizers and are bounded by one core period from the pin, ``trst_n``
+by 10 ns.
+
+Resets
+------
+
+All three resets are active low and asynchronous at the pins. Each is
+synchronized in the top, so its effect starts two to three cycles of its own
+clock after the pin falls and ends two to three cycles after it rises. They
+may be asserted and released at any time and in any order, alone or
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 16 core cycles (16 TCK cycles with ``test_mode`` at 1)
+     - core domain of the top and every slice, followed by the 256-cycle zero sweep
+   * - ``axil_aresetn``
+     - 8 ``axil_clk`` cycles
+     - register file, AXI4-Lite register slices, configuration side of the bridge
+   * - ``trst_n``
+     - 4 TCK cycles
+     - TAP controller and its data registers, which lowers ``START``
+
+- ``axil_clk`` runs in every reset state, also while both ``core_rst_n`` and
+  ``axil_aresetn`` are asserted, so the SoC can release ``axil_aresetn``
+  through its own synchronizer on ``axil_clk``.
+- ``TOP_STATUS.CORE_READY`` reads 1 about 270 core cycles after
+  ``core_rst_n`` rises, once every cell has finished its sweep. Until then
+  ``re{k}_ready`` is low.
+- A cell access accepted within 9 core cycles after ``core_rst_n`` rises may
+  still answer SLVERR.
+- A core reset alone keeps the top registers, and a configuration reset
+  alone keeps the core domain running and every cell register unchanged.
+
+The top testbench applies each reset at these lengths, alone and in
+combination, from a random state (run ``reset_min``, passed on the RTL and
+on both netlists in run SOT2).
+
+Modes
 -----
 
-The top has an M8 and M9 mesh to be fed from bumps: VDD on a 50 um lattice
-and VSS on a second lattice offset by 25 um in x and y. The static drop
-budget is 2.4% at full-load power, 0.4% of it inside the slices.
+The block is timed in four modes, each with its own constraint entry file
+under ``constraints/ise_top/``.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-``test_mode`` is static and selects TCK for every tree. In the shift mode
-``scan_en`` is 1. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``,
-each through the top's segment k and chain k of every slice. Memory BIST is
-started and read through the TAP instructions ``BIST_CTRL`` and
-``BIST_STATUS``.
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the pins
+     - BIST
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` at 677.9 ps, ``tck`` up to 50 MHz
+     - ``START`` at 0
+   * - ``shift``
+     - 1
+     - 1
+     - ``tck`` at 20 ns on every tree, ``core_clk`` unused
+     -
+   * - ``capture``
+     - 1
+     - live, timed as data against ``tck``
+     - ``tck`` on every tree, ``core_clk`` unused
+     -
+   * - ``mbist``
+     - 0
+     - 0
+     - ``core_clk`` at 677.9 ps, ``tck`` for the TAP
+     - ``START`` at 1, run in progress
+
+``test_mode`` is static. The test-clock muxes are AND-OR gates, not glitch
+free, so ``test_mode`` may change only while ``core_clk`` and ``tck`` are
+both held low. The testbench stops ``core_clk`` low, sets ``test_mode`` at a
+low phase of TCK and then applies a core reset before it uses the core
+logic on TCK.
+
+Scan
+~~~~
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes the
+top's own segment k, then chain k of every slice in placement order, and
+ends in a rising-edge scan flop on the top's tree. Every flop is scanned
+except the TAP's 218 and the divider's 2. Shift and capture are both clocked
+by TCK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Scan flops, top's own segments
+     - 8,148 (1,018 or 1,019 a chain)
+   * - Scan flops, each slice
+     - 9,320 (1,165 a chain)
+   * - Chain length
+     - 10,338 (chains 4 to 7) and 10,339 (chains 0 to 3)
+   * - Shift time of one load at 50 MHz
+     - 206.8 us
+
+These counts come from the project's chain trace (``scripts/scan_chains.py``)
+on the routed slice and the routed top at commit 39a855c. There the trace of
+the routed top fails on the cell type of five lockup latches (see Known
+limits and open items), which does not change the counts.
+
+Memory BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+BIST runs March C- on all 64 macros at core speed, with the block in its
+functional clocking. The TAP instructions are 4 bits and every register
+shifts LSB first.
+
+1. Reset the TAP with ``trst_n`` low for at least 4 TCK cycles, or five TCK
+   cycles with ``tms`` high. Hold ``tms`` high for three more TCK cycles,
+   which covers the ``trst_n`` synchronizer, then low to reach
+   Run-Test/Idle.
+2. Release ``core_rst_n`` and wait for ``TOP_STATUS.CORE_READY``. A start
+   given earlier is held until each slice's sweep has ended.
+3. Load ``BIST_CTRL`` (4'b1000): ``tms`` 1, 1, 0, 0 to Shift-IR, shift
+   0, 0, 0, 1 with ``tms`` high on the last bit, then ``tms`` 1, 0 to update
+   and return to Run-Test/Idle.
+4. Shift 2'b01 into ``BIST_CTRL`` (``tms`` 1, 0, 0 to Shift-DR, ``tms`` high
+   on the last bit, then 1, 0). Update-DR raises ``START`` and with it
+   ``mbist_start`` of every slice.
+5. Each slice waits for 64 quiet cycles and runs 2,560 operations. From the
+   start edge to ``mbist_done`` at the slice takes 2,631 core cycles
+   (1.78 us). While it runs, ``re{k}_ready`` is low and dumps wait.
+6. Load ``BIST_STATUS`` (4'b1001) and shift its 66 bits until bit 0
+   (``DONE``, every slice done) reads 1. Bit 1 is ``BUSY``, and bit
+   2 + 8k + m is the fail flag of macro m of cell k. One scan of the
+   register takes 71 TCK cycles (1.42 us).
+7. Shift 2'b00 into ``BIST_CTRL`` to lower ``START``. ``DONE`` then falls.
+   Every record reads zero after BIST.
+
+``START`` is acted on only after the core side has seen it low since the
+last core reset. After a core reset or at power-up with ``START`` left at 1,
+write 0 and then 1. The top testbench runs this sequence on every macro in
+run ``tap``, which passed on the RTL and on both netlists in run SOT2.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/ise_slice`` and ``build/handoff/ise_top``, all from the
+databases of one stage. That stage is the ECO stage, and
+``HANDOFF_STAGE=route`` takes the routed databases instead. Every view is
+read back once by the tool an integrator would use. ``manifest.txt`` (and
+``manifest.json`` for scripts) then gives each view's size and SHA-256, the
+database or constraint file that it was written from, the commit of the
+checkout and whether the checkout had changes, what the read-back measured
+and how long each step took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files, for each level
+     - Written from
+     - Read back by
+   * - GDS
+     - ``LEVEL.gds``
+     - the stage's GDS. The top's holds the layout of every slice
+     - KLayout: one top cell of the level's name, no empty cell but the
+       fakeram macros, and at the top eight placements of ``ise_slice``
+       with the shapes and cells of the slice's own GDS
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - the stage's database, with every layer in use blocked
+     - OpenROAD: the slice's under the top's netlist, the top's under a
+       shell that brings out every port. Each pin is held against the
+       netlist and the Liberty view
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the stage's database and SPEF, one corner a session, without input
+       drivers
+     - OpenROAD: the slice's under the top's netlist at its corner, the
+       top's in the shell at its corner
+   * - Netlist
+     - ``LEVEL.v``
+     - the stage's netlist
+     - OpenROAD, linked against the kit and at the top against the slice's
+       views
+   * - SPEF
+     - ``LEVEL.spef``
+     - the stage's extraction
+     - OpenROAD: every driver that has a load is annotated
+   * - Constraints
+     - ``LEVEL_MODE_CORNER.sdc``, four modes at three corners
+     - the committed mode file, with the files that it sources written in
+     - OpenROAD, with no warning
+   * - Budget references
+     - ``ise_top_CORNER_ports.json``
+     - the top's database in ``func``
+     - OpenROAD, with the top's Liberty
+
+On two threads the hand-off of the ECO stage took 9.5 minutes of tool
+sessions, 7 of them in reading back the netlists, and came to 589 MB, of
+which the GDS is 310 MB and the SPEF 184 MB.
+
+Constraints
+~~~~~~~~~~~
+
+Each copy stands alone. The port budgets count from a reference register
+that sign-off's ``at_mean_arrival`` picks from the clock arrivals when the
+constraints are read, and the copy names that register. The choice changes
+with the corner (the core clock's reference is
+``u_collector.fifo_word[2][10]`` at SS and TT but ``u_hub0.south_ctl_valid``
+at FF), so every mode comes once for each corner. ``at_mean_arrival`` also
+propagates the clocks, which each copy does at its end. A copy read back
+into the layout tool gives exactly the constraints that the committed files
+give. The copies keep the Tcl of the committed files, including
+``get_fanin`` and ``get_property`` in the scan outputs' bounds of ``func``
+and ``mbist``.
+
+The top as a block
+~~~~~~~~~~~~~~~~~~
+
+The top's Liberty is written from the stage's top in ``func``, with
+``test_mode`` and ``scan_en`` at 0, the slices through their own views,
+clocks propagated and extracted parasitics. Its arcs are relative to
+``core_clk`` and, for the TAP, to ``tck``. The scan modes are not modelled,
+so the 10 ns budgets of ``scan_*`` stand in the constraints alone. Check arcs
+include the 5% derates. Delay arcs do not, so the SoC applies its own.
+
+The SoC times the top with the same side of each interface as the
+constraints give:
+
+- clocks propagated, every input driven by ``BUFx4_ASAP7_75t_R`` and every
+  output loaded with 5 fF;
+- each budget counted from the reference arrival in the budget file of the
+  corner, below;
+- ``axil_clk`` defined on its pin as ``core_clk`` divided by two, with the
+  source latency of the budget file. The model has no arc to that pin;
+- the AXI4-Lite ports, which the register file times on ``cfg_clk``, related
+  in the model to its master ``core_clk``, so those paths take two core
+  cycles (a multicycle of 2 for setup and 1 for hold, both ways).
+
+.. list-table:: Budget references, ECO stage (ps from the ``core_clk`` or ``tck`` pin, early and late)
+   :header-rows: 1
+
+   * - Reference
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, reference register
+     - 444.1, 520.2
+     - 332.6, 387.3
+     - 269.8, 309.6
+   * - ``tck`` rising, reference register
+     - 515.2, 596.2
+     - 368.6, 424.3
+     - 282.9, 323.9
+   * - ``tck`` falling, for ``tdo``
+     - 562.2, 645.0
+     - 390.9, 448.3
+     - 294.4, 337.3
+   * - ``axil_clk`` pin
+     - 517.1, 611.7
+     - 380.5, 447.7
+     - 303.1, 355.5
+
+Through the model every interface gives the slack that the top's own timing
+gives once the credit for shared clock paths is left out, within 5 ps at
+every corner (4.5 ps at most, on the RE input setup at FF). That credit is
+the common path from the ``core_clk`` pin to a port register and to the
+reference register, which only the top's own timing sees. It is worth up to 60 ps on the report outputs at SS and 82 ps on the
+AXI4-Lite ports, where ``axil_clk`` and the register file share the path
+through the divider.
+
+.. list-table:: Worst port slack (ps), ECO stage, through the model and in the top
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Setup at SS, model
+     - Setup at SS, top
+     - Hold at FF, model
+     - Hold at FF, top
+   * - RE inputs
+     - 270 ps
+     - 37.9
+     - 37.9
+     - 5.7
+     - 4.7
+   * - ``re{k}_ready``
+     - 270 ps
+     - 19.9
+     - 45.0
+     - 10.0
+     - 29.8
+   * - ``rpt_tready``
+     - 340 ps
+     - 9.1
+     - 9.0
+     - 11.7
+     - 11.8
+   * - Report outputs
+     - 340 ps
+     - 23.8
+     - 84.0
+     - 19.9
+     - 34.5
+   * - AXI4-Lite inputs
+     - 680 ps
+     - 246.0
+     - 328.1
+     - -3.6
+     - 42.2
+   * - AXI4-Lite outputs, ``irq``
+     - 680 ps
+     - 397.9
+     - 472.3
+     - -9.7
+     - 36.2
+   * - ``tms``, ``tdi``
+     - 10 ns
+     - 9339.8
+     - 9340.2
+     - 48.5
+     - 48.3
+   * - ``tdo``
+     - 10 ns
+     - 9562.4
+     - 9637.2
+     - 97.8
+     - 136.1
+
+Note that the AXI4-Lite hold is short through the model at TT on the
+outputs (2.0 ps) and at FF on the inputs and outputs (3.6 and 9.7 ps), where
+the top meets it by 56.5, 42.2 and 36.2 ps with the shared path credited.
+The SoC can credit that path or time these ports with the top's own
+constraints. The read-back lists these shortfalls by name, and fails on any
+other and on a listed one that is gone.
+
+The model leaves out the constraints' exceptions that name ``-through`` or
+``-to`` points, so it is tighter than the top on those paths, never looser.
+
+Read-back and self-test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back fails on a view that is missing, empty or unreadable, on a
+port that the netlist, LEF and Liberty do not all have, on a driver with a
+load and no parasitics, on any warning while constraints are read, and on a
+model whose port slacks differ from the top's by more than 5 ps.
+``make handoff-selftest`` runs it on a linked copy of the hand-off three
+times, with the top's TT Liberty removed, with the top's LEF cut short and
+with a port name that matches nothing in one copy of the constraints, and
+passes only when each run fails on its view.
+
+The figures of this section come from the hand-off of the ECO stage, whose
+parasitics are OpenROAD's extraction. Read back in the installed OpenROAD,
+each level's worst slacks are those of its last whole sign-off run: the
+slice gives +28.4 ps of setup at SS in ``func`` and +8.5 ps of hold at FF in
+``capture`` (run SO2 +28.4 and +8.5 ps), and the top +3.1 ps and +0.9 ps
+(run SOT2 +3.4 and +0.9 ps).
+
+Known limits and open items
+---------------------------
+
+Both levels pass a whole sign-off run in all four modes on the final
+layouts: the slice in run R1 and the top in run R2 (see the release
+record). No single ``make signoff`` of the final commit has run.
+
+- Macro timing and power rest on typical-only fakeram views, so the macro
+  paths, the slice power and the drop are estimates.
+- DRC was judged on sign-off's sample of windows, 550 of 2,750 at the top
+  and 52 of 260 in the slice. The kit has no LVS deck, so sign-off traced the
+  metal to the cells' pins without extracting devices.
+- The top's equivalence proof runs with the control rule off, since with
+  the rule on it ended without an answer after 11 to 14 minutes. Glitches
+  on clocks and resets and the crossings are left to sign-off's crossings
+  check.
+- The margins at the top are thin: setup +3.9 ps at SS and hold +0.6 ps at FF in sign-off (run R2). The ECO keeps 2 ps of
+  setup and 1 ps of hold in its own timing, which reads up to 1.0 ps of
+  setup better than sign-off's.
+- The top's Liberty model relates the AXI4-Lite ports to ``core_clk`` and
+  carries no credit for the shared clock path through the divider, so the
+  AXI4-Lite hold reads 2.0 to 9.7 ps short through the model where the top
+  meets it by 36 to 57 ps (see Hand-off views).

@@ -8,7 +8,7 @@ and every clock gate is scanned through. The 64 SRAM macros are tested by
 March C- at core speed, started and read through an IEEE 1149.1 TAP.
 
 Unless another run is named, every figure below comes from the routed
-netlists of run FINAL: the chain traces (``make scan-chains-slice`` and
+netlists of run R1: the chain traces (``make scan-chains-slice`` and
 ``make scan-chains-top`` with ``SCAN_SLICE_STAGE`` and ``SCAN_TOP_STAGE``
 at ``route``), the shift simulations and the BIST simulation of the
 routed top with the routed slice in every slice. Codes, bit maps and the
@@ -378,7 +378,7 @@ Netlist simulations
 All three targets run on the routed netlists in ``make signoff``, the
 slices simulated from the routed slice netlist. The simulations have no
 delays, and together they took about four minutes on two threads in run
-FINAL.
+R1.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ FINAL.
        a slice's scan input tied low at the top, two scan inputs swapped at
        each level, and one bit of one macro word held at 0
 
-In run FINAL every chain shifted, BIST passed on all 64 macros from every
+In run R1 every chain shifted, BIST passed on all 64 macros from every
 start, and each spoilt copy failed on exactly the chains or the macro that
 it touched. Not checked here: capture, timing (sign-off's shift and capture
 modes cover it), and patterns from a pattern generator, which has not been

@@ -251,3 +251,69 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      - 6,385
      - ``top_grid.rst``
+   * - T9
+     - 3f26a11
+     - top
+     - detailed route, slice views from sign-off's extraction
+     - -3.1 (flow's extraction)
+     - 0
+     - +5.9
+     - 0
+     - 1
+     - 6,596
+     - ``top_eco.rst``
+   * - E0
+     - 3f26a11
+     - slice
+     - ECO, no change
+     - +28.4
+     - 0
+     - +8.5
+     -
+     - 0
+     - 7,312
+     - ``top_eco.rst``
+   * - E1
+     - 3f26a11
+     - top
+     - ECO on T9, 222 cells added
+     - +4.3
+     - 0
+     - +1.0
+     -
+     - 0
+     -
+     - ``top_eco.rst``
+   * - FT3
+     - 3f26a11 on the E0 and E1 layouts
+     - top and slices, flat
+     - flat timing, four modes, sign-off's extraction
+     - +4.5
+     - 0
+     - +1.8 (shift, FF)
+     -
+     -
+     -
+     - ``top_eco.rst``
+   * - R1
+     - f8a5ff1, clean checkout
+     - both levels
+     - make signoff: slice SIGNOFF PASS, 13 of 15 steps passed; top sign-off failed on a bench fault, hand-off on a stale list
+     - +28.4 (slice)
+     - 0
+     - +8.5 (slice)
+     - 0
+     - 0
+     - 7,312 (slice)
+     - ``release.rst``
+   * - R2
+     - 39fd160 on the R1 layout
+     - top
+     - whole sign-off: SIGNOFF PASS, 28 checks
+     - +3.9
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 6,613
+     - ``release.rst``

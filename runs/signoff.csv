@@ -15,18 +15,18 @@ ise_slice,synth_cells,39851
 ise_slice,timed_endpoints,88276
 ise_slice,wire_length_um,287380
 ise_top,bench_re_rate_mps,4425
-ise_top,bench_workload_end_ns,6990
-ise_top,bench_workload_start_ns,210
-ise_top,cell_area_um2,6302.6
+ise_top,bench_workload_end_ns,7058
+ise_top,bench_workload_start_ns,278
+ise_top,cell_area_um2,6612.6
 ise_top,core_area_um2,154446
 ise_top,die_area_um2,267679
 ise_top,excepted_endpoints,652
 ise_top,exceptions,19
-ise_top,hold_slack_ns,0.000897
+ise_top,hold_slack_ns,0.000582
 ise_top,max_delays_ns,30.6779
 ise_top,period_ns,0.6779
-ise_top,power_mw,575.465
-ise_top,setup_slack_ns,0.003393
-ise_top,synth_cells,29167
+ise_top,power_mw,576.781
+ise_top,setup_slack_ns,0.003935
+ise_top,synth_cells,29330
 ise_top,timed_endpoints,83296
-ise_top,wire_length_um,814328
+ise_top,wire_length_um,819026

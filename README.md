@@ -10,42 +10,67 @@ pools the log codes across streams, and keeps fast and slow power averages,
 a narrowband persistence count and a 16-bin histogram per PRB in four
 banks, with a least-squares power slope per carrier and slot.
 
-![Top level after placement](runs/images/ise_top_place.png)
+![The routed top: eight slices around the spine, with the RE buses entering from the west](runs/images/ise_top_route.png)
 
-The design is **not signed off**. The slice has passed a whole sign-off
-run in all four modes (SIGNOFF PASS, run SO2). The top is routed to GDS at
-full size with the slices merged, and its whole sign-off run gives SIGNOFF
-OPEN: every check passes but the top's IR drop (3.13% against 2.0%), which
-is listed (run SOT2). The RTL is frozen. The open items are listed in
-`signoff/pending` and below.
+Both levels have passed a whole sign-off run in all four modes on the
+final layouts. The slice gave SIGNOFF PASS in run R1, `make signoff` from a
+clean checkout of commit f8a5ff1. In that run the top's sign-off failed on a
+testbench fault (a report-port check that ran before the first reset), which
+was fixed at commit 39fd160. The top then gave SIGNOFF PASS in run R2, its
+whole sign-off at that commit on the layout that R1 had built. Every own
+check of R1 passed but the hand-off read-back, whose list of expected model
+shortfalls was refreshed at commit d596464 and which then passed on R1's
+build. This is release 1.0. No single `make signoff` of the final commit has
+given SIGNOFF PASS at both levels in one run, so the design is not signed off
+in the sense of one clean run. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/runs.rst` gives
-the commit of each and a record of what each run decided.
+Figures come from the runs named in the last column. `runs/runs.rst` gives
+the commit of each run and a record of what each run decided. Run R1 is
+`make signoff` from a clean checkout of commit f8a5ff1, which rebuilt
+both levels to GDS, their ECOs included, and ran both whole sign-off runs
+and every own check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 677.9 ps, slice | met at SS and FF in all four modes | setup +28.4 ps, hold +8.5 ps (sign-off) | SO2 |
-| Core clock, top | met in all four modes | sign-off's slack check passes in all four modes at SS, TT and FF; flow setup +7.8 ps, hold +4.2 ps; no router marker | T7 |
-| RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | S2 |
-| REs per lane per cycle | at least 0.98 | 0.9999 | S2 |
-| Slice cells | 37,000 planned | 39,859 synthesized (LANES = 3; 44,155 at 4) | S3, S1 |
-| Top cells | 25,000 planned | 29,413 synthesized, slices as macros | T2 |
-| Slice utilization at floorplan | 63% | 63.02% | S3 |
-| Slice outline | about 1:1.6 | 124.200 x 198.720 um (1:1.600) | S4 |
-| Top outline, channels | two rows of four, channels at most 12 um | 540.864 x 494.910 um, channels 8.6 to 8.9 um, spine 80.19 um | T2 |
-| Insertion delay, slice | at most 380 ps | 252.1 ps at SS | S4 |
-| Skew, slice | at most 60 ps | 29.0 ps at SS | S4 |
-| Insertion and skew, top | 646 ps (765 ps divided), 120 ps | 501.3 ps and 72.6 ps at SS with the slices' views, 500.3 ps and 72.5 ps flat over all 82,383 flops; divided clock 530.9 ps | T7, FT1 |
-| SLVT share | at most 32% of cells | slice 23.5%; top 19.4% | S4, T7 |
-| Hold buffers | under 7% of cell area | slice 3.13%; top 3.95% | S4, T7 |
-| Scan chains | balanced within 1% | slice 8 chains, 0.09%; top 8 chains through all slices, 0.01% | S3, T2 |
-| Flat timing, top with slices | no negative slack in any mode or corner | passes at TT; func passes at SS and FF; mbist -8.0 ps at SS and shift and capture -10.6 ps at FF (listed) | FT1 |
-| IR drop, slice | at most 0.4% | 0.267% VDD, 0.287% VSS (estimate: macro power as stated) | S4 |
-| IR drop, top | at most 2.0% | 3.13% VDD, 3.17% VSS, worst at the slices' supply terminals (listed) | SOT2 |
-| Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS, 29 checks | SO2 |
-| Sign-off, top | SIGNOFF PASS in all four modes | SIGNOFF OPEN: 28 checks pass (setup +3.4 ps, hold +0.9 ps), ir listed | SOT2 |
+| Core clock 677.9 ps (1.475 GHz), slice | setup at SS, hold at SS, TT and FF, all four modes | setup +28.4 ps, hold +8.5 ps, every mode at SS, TT and FF | R1 |
+| Core clock, top | as above | setup +3.9 ps, hold +0.6 ps, every mode at SS, TT and FF | R2 |
+| Configuration clock and TCK | 737.5 MHz divided from the core clock, TCK 50 MHz asynchronous | constrained as such in every mode; sign-off's clock and constraint checks pass | R1, R2 |
+| Uncertainty | 20 ps setup, 8 ps hold | applied to every clock in every mode | R1, R2 |
+| I/O budgets | RE 270 ps, report 340 ps, AXI4-Lite 680 ps, TAP and scan 10 ns | met in every mode at SS, TT and FF in sign-off's slack check, budgets counted from the mean clock arrival at the port registers | R2 |
+| Insertion and skew, slice | at most 380 ps and 60 ps | 251.8 ps and 29.4 ps at SS | R1 |
+| Insertion and skew, top | at most 646 ps (765 ps divided) and 120 ps | 499.0 ps and 61.0 ps at SS with the slices' views, 494.2 ps and 53.4 ps flat over all 82,383 flops; divided clock 561.8 ps | R1, FT3 |
+| SLVT share | at most 32% of cells | slice 23.46%, top 17.83% | R1 |
+| Hold buffers | under 7% of cell area | slice 3.13%, top 5.29% | R1 |
+| RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | R1, R2 |
+| REs per lane per cycle | at least 0.98 | 0.9999 | R1 |
+| Slice floorplan | about 1:1.6, 63% at the floorplan, pins on the short edge | 124.200 x 198.720 um (1:1.600), 63.02%, every pin on the north edge | S3, R1 |
+| Top floorplan | two rows of four slices, channels at most 12 um, pin sides | 540.864 x 494.910 um, channels 8.6 to 8.9 um, pins on their edges | T2, R1 |
+| Die area goals | slice at most 24,800 um2, top at most 269,000 um2 | 24,681 um2 and 267,679 um2 | R1, R2 |
+| Layers | slices M1 to M6, top up to M7, M8 and M9 for power | as specified; sign-off's routing check passes | R1, R2 |
+| IR drop | within 3% at 1.25 times full load; 0.4% to the slice and 2.0% to the top at full load | slice 0.287%, top 1.04% (VDD) and 1.39% (VSS); with the slice's, 2.1% at 1.25 times full load | R1, R2 |
+| Scan | full scan through every clock gate, chains balanced within 1%, lockup latches | slice 8 chains of 1,165 flops (0.00%), top 8 chains of 10,338 or 10,339 flops through all slices (0.01%); every chain shifts on the final netlists | R1 |
+| Memory BIST | all 64 macros through the TAP | March C- passes on all 64 macros through the TAP on the final netlists, and a stuck bit is caught | R1 |
+| Flat timing, top with slices | no negative slack in any mode or corner | passes in all four modes at SS, TT and FF; worst setup +4.5 ps, worst hold +1.8 ps | R1 |
+| Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS, 27 checks (mutants 90%, coverage 99.6% of lines) | R1 |
+| Sign-off, top | SIGNOFF PASS in all four modes | SIGNOFF PASS, 28 checks (mutants 96.7%, control logic 100%, coverage 98.8% of lines) | R2 |
+
+## Size
+
+Placed cells are the standard cells after the ECO, hold and repair buffers
+included, without taps and fillers.
+
+| Level | Planned | Synthesized | Placed | Copies | Placed in all |
+|---|---|---|---|---|---|
+| `ise_slice` | 37,000 | 39,851 | 45,807 | 8 | 366,456 |
+| `ise_top` | 25,000 | 29,330 | 44,166 | 1 | 44,166 |
+| Total | 321,000 | 348,138 | | | 410,622 |
+
+The slice runs 3 lanes, where the plan's 4 would have given 44,155 cells
+at synthesis (run S1). The top's own logic, the column hubs, the collector
+and 1,728 RE ingress flops with their register slices, came out larger than
+the planned 25,000 cells, and its hold buffers for the RE inputs add more.
 
 ## Building
 
@@ -62,6 +87,7 @@ make check-floorplan check-scan own-checks
 signoff run signoff/ise_slice.toml --only lock,design,bench --out build/signoff/slice_bench
 bash .ci/run                  # what CI runs
 make signoff                  # both levels to GDS, a whole sign-off at each and every own check
+make handoff                  # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, with a manifest
 ```
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
@@ -82,21 +108,21 @@ committed files.
 
 ## Open items
 
-- The top's static IR drop is 3.13% (VDD) and 3.17% (VSS) against 2.0%,
-  worst at the slices' supply terminals. The top grid into the slices' M6
-  pins needs more straps or bumps.
-- Flat timing across the hierarchy misses mbist setup by 8.0 ps at SS
-  inside the slices, where the slice's own sign-off passes by 28.4 ps, and
-  shift and capture hold by 10.6 ps at FF on the RE inputs, which the top's
-  sign-off passes. The causes are not shown.
+- No single `make signoff` of the final commit has run; runs R1 and R2
+  together cover it (`runs/release.rst`).
+- The top's margins are thin in sign-off: setup +3.9 ps at SS and hold
+  +0.6 ps at FF (run R2).
 - DRC is judged on sign-off's sample of windows (550 of 2,750 at the top, 52
-  of 260 in the slice).
-- The top's equivalence proof runs with the control rule off, so glitches
-  on clocks and resets and the crossings are left to sign-off's crossings
-  check.
-- The slice and top came out at 39,859 and 29,413 cells against the 37,000
-  and 25,000 planned; the plan gives the corrected sizes.
-- The block of RTL that makes each module's assertions wait for the first
-  reset is repeated in nine files.
-- The top testbench has not been run in the four-state simulator since its
-  last change; sign-off's gate-level runs of the top pass.
+  of 260 in the slice), and the kit has no LVS deck.
+- Macro timing and power rest on typical-only fakeram views, so the macro
+  paths, the power and the drop are estimates.
+- The top's equivalence proof runs with the control rule off, since with
+  the rule on it gave no answer in 11 to 14 minutes; glitches and crossings
+  are left to sign-off's crossings check.
+- One mutant of the top survives (18, the report port's turn bit), which
+  cannot reach an output (`runs/top_mutants.rst`).
+- The top's Liberty model carries no credit for the divided clock's shared
+  path, so two AXI4-Lite output hold checks read short through it while the
+  top meets them (`doc/integration.rst`, Hand-off views).
+- The slice and top came out at 45,807 and 44,166 placed cells against the
+  planned 37,000 and 25,000.
