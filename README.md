@@ -29,8 +29,9 @@ in the sense of one clean run. `signoff/pending` is empty.
 Figures come from the runs named in the last column. `runs/runs.rst` gives
 the commit of each run and a record of what each run decided. Run R1 is
 `make signoff` from a clean checkout of commit f8a5ff1, which rebuilt
-both levels to GDS, their ECOs included, and ran both whole sign-off runs
-and every own check.
+both levels to GDS, their ECOs included, and ran the slice's whole
+sign-off, the top's until it failed, and every own check. Run R2 is the
+top's whole sign-off on R1's layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
