@@ -62,7 +62,7 @@ as open.
      - 848 macro inputs a slice at about five hold buffers each take 5.3% of cell area, and shift hold adds 2.2%, over the 7% cap.
      - medium
      - Macros are clocked about 50 ps ahead of their flops from a tap of their own, and hold buffers are budgeted.
-     - Hold cells in the clock reports are 3.13% of the cell area in the slice (run S4) and 3.95% at the top (run T7), against 7%. Macros are clocked 44 to 60 ps ahead of their flops at SS (run FT1). Sign-off hold at FF passes at both levels, +8.5 ps (run SO2) and +0.9 ps (run SOT2). The RE inputs' hold in the scan modes at FF, which flat timing showed, is met by the ECO's delay buffers (run E1) and by flat timing (run FT3).
+     - Hold cells in the clock reports are 3.13% of the cell area in the slice (run S4) and 5.29% at the top after its ECO (run E1), against 7%. Macros are clocked 44 to 60 ps ahead of their flops at SS (run FT1). Sign-off hold at FF passes at both levels, +8.5 ps (run R1) and +0.6 ps (run R2). The RE inputs' hold in the scan modes at FF, which flat timing showed, is met by the ECO's delay buffers (run E1) and by flat timing (run FT3).
    * - DR10
      - Two requests to one record two cycles apart lose the first update, because only the U2 register was forwarded.
      - high
