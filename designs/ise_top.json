@@ -14,6 +14,7 @@
     "rtl/ise_dump.sv",
     "rtl/ise_events.sv",
     "rtl/ise_slice_ctl.sv",
+    "rtl/ise_select_buffer.sv",
     "rtl/ise_mbist.sv",
     "rtl/ise_slice.sv",
     "rtl/ise_sync.sv",

@@ -38,6 +38,7 @@ module ise_mbist #(
   } state_t;
 
   state_t state;
+  logic   bist_select_q;
 
   // START EDGE
   logic start_seen;
@@ -133,9 +134,9 @@ module ise_mbist #(
   // its path to the macros untimed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      bist_select <= 1'b0;
-      mbist_done  <= 1'b0;
+      state         <= IDLE;
+      bist_select_q <= 1'b0;
+      mbist_done    <= 1'b0;
     end else begin
       mbist_done <= mbist_done && mbist_start;
       case (state)
@@ -147,8 +148,8 @@ module ise_mbist #(
         end
         WAIT: begin
           if (quiet_done) begin
-            state       <= SETUP;
-            bist_select <= 1'b1;
+            state         <= SETUP;
+            bist_select_q <= 1'b1;
           end
         end
         SETUP: begin
@@ -163,9 +164,9 @@ module ise_mbist #(
           state <= FINISH;
         end
         FINISH: begin
-          state       <= IDLE;
-          bist_select <= 1'b0;
-          mbist_done  <= mbist_start;
+          state         <= IDLE;
+          bist_select_q <= 1'b0;
+          mbist_done    <= mbist_start;
         end
         default: begin
           state <= IDLE;
@@ -175,6 +176,14 @@ module ise_mbist #(
   end
 
   assign busy = (state != IDLE);
+
+  // SELECT BUFFER
+  // Case analysis of the modes sits on this buffer's output, because the
+  // register's cell takes a name from synthesis.
+  ise_select_buffer u_select_buffer (
+    .a (bist_select_q),
+    .y (bist_select)
+  );
 
   // MACRO OPERATIONS
   logic op_value_q;

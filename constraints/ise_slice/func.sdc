@@ -8,11 +8,11 @@ source $constraints/variation.sdc
 
 # MODE
 # In operation scan is off and the SRAM wrappers pass the bank pipelines.
-# The BIST select flop keeps only QN, the complement of bist_select, so QN
-# is held at 1.
+# The BIST select is held at the output of its kit buffer, a name that the
+# RTL fixes.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_pins {u_mbist.bist_select$_DFFE_PP_/QN}]
+set_case_analysis 0 [get_pins u_mbist.u_select_buffer.u_buf/Y]
 
 # BOUNDARY
 source $constraints/boundary.sdc

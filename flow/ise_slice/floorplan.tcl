@@ -6,6 +6,10 @@ set out [flow_env FLOW_OUT]
 read_platform ss
 read_verilog [flow_file [flow_env FLOW_NETLIST]]
 link_design $design
+
+# The mode constraints hold the BIST select at this buffer's output, so no
+# repair may take it out.
+set_dont_touch [get_cells u_mbist.u_select_buffer.u_buf]
 read_sdc [flow_file [flow_env FLOW_SDC]]
 set_flow_rc
 set_flow_dont_use
@@ -37,10 +41,12 @@ set column_height [expr {[um [[[dict get $banks 0 ram64] getMaster] getHeight]] 
                          + [um [[[dict get $banks 0 ram128] getMaster] getHeight]] + $macro_stack_gap}]
 
 # OUTLINE
-# The core is sized from the netlist, cells after the scan swap plus macros
-# at the starting utilization. The die, core plus margins, keeps the aspect
-# ratio a, so its width w solves (w - 2 mx) (a w - 2 my) = core area. Core
-# width is then rounded to whole sites and height to whole rows.
+# The outline was sized at RTL freeze from that netlist, cells after the
+# scan swap plus macros at the starting utilization, with the die aspect
+# ratio a: the die width w solved (w - 2 mx) (a w - 2 my) = core area, and
+# the core was rounded to whole sites and rows. It is held at that size
+# since, so that the top, the pins and the macros keep their places; the
+# utilization of the present netlist is reported against it.
 set tech_site NULL
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
@@ -54,13 +60,8 @@ set site_width [um [$tech_site getWidth]]
 set row_height [um [$tech_site getHeight]]
 set cell_area [scan_swap_area_um2]
 set macro_area [cell_area_um2 [macro_insts]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-set half_sum [expr {$core_margin_y + $die_aspect * $core_margin_x}]
-set die_width [expr {($half_sum + sqrt($half_sum * $half_sum \
-                      - $die_aspect * (4 * $core_margin_x * $core_margin_y - $core_area))) / $die_aspect}]
-set core_width [expr {round(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_aspect * $die_width - 2 * $core_margin_y) / $row_height) * $row_height}]
+set core_width 123.120          ;# um, 2,280 sites
+set core_height 194.400         ;# um, 720 rows
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x
