@@ -122,8 +122,10 @@ Modes
      - test_mode 0, scan_en 0, BIST select 1
      - memory BIST at core speed
 
-The BIST select is the register ``bist_select`` in ``ise_mbist`` of each
-slice, so its case analysis sits on that register's output pin. In the shift
+The BIST select is the register ``bist_select_q`` in ``ise_mbist`` of each
+slice, which reaches the SRAM wrappers through the kit buffer of
+``ise_select_buffer``. Its case analysis sits on that buffer's output pin
+(``u_mbist.u_select_buffer.u_buf/Y``), whose name the RTL fixes. In the shift
 and capture modes the slice port ``core_clk`` carries the clock ``tck``.
 
 Slice
@@ -167,8 +169,8 @@ A slice contains, in data-flow order:
 
 Each bank holds ``u_ram64`` (``ise_sram_256x64``) and ``u_ram128``
 (``ise_sram_256x128``), and each wrapper holds the kit macro ``u_macro``.
-``ise_clock_gate`` and ``ise_sync`` are the other wrappers. Only wrappers
-instantiate kit cells or macros.
+``ise_clock_gate``, ``ise_sync`` and ``ise_select_buffer`` are the other
+wrappers. Only wrappers instantiate kit cells or macros.
 
 Ingress and lanes
 ~~~~~~~~~~~~~~~~~
@@ -647,6 +649,95 @@ divided clock has 765 ps. Each slice clocks its macros about 50 ps ahead of
 its flops from a tap of their own, which meets the macros' 50 ps input hold
 with few buffers.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare gates, so that a logic fix found after
+tapeout can be made in the metal layers alone. A cluster holds what a
+typical fix needs, in RVT and never SLVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kit cell
+     - Use
+   * - 2 inverters
+     - ``INVx2``
+     - inversion, the select's complement
+   * - 2 buffers
+     - ``BUFx2``
+     - a delay or a repeater
+   * - 2-input NAND and NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - gating, decode
+   * - AND-OR and OR-AND
+     - ``AO21x1``, ``OA21x2``
+     - enables, set and clear terms
+   * - 2:1 select
+     - ``AO22x1``
+     - a mux with one of the inverters (the kit has no mux cell)
+   * - D flop
+     - ``DFFHQNx1``
+     - a state bit or a pipeline stage
+   * - tie cell
+     - ``TIELOx1``
+     - holds every input of the cluster low
+
+That is 11 cells and 1.1 um2 a cluster. The instances are named
+``spare_cNN_KIND`` (for example ``spare_c07_nand2``, and ``spare_c07_tielo`` for the tie cell) and the tie net
+``spare_cNN_tie``, so that a script finds them with the one pattern
+``spare_*``. Inputs are tied and outputs are open. The gates and tie nets
+are held (dont_touch) from their insertion on, and the flops from the end of
+the clock tree on, because the tree builder stops on a held flop. No repair,
+resizing or ECO touches them. Spare flops take no clock tree and no scan
+chain, since their clock pin is tied low.
+
+About 1% of a level's placed cells are spares. With the 45,807 placed cells
+of the slice in release 1.0 that is 458 cells, or 42 clusters. The
+clusters are placed after global placement from the placed logic. The
+standard-cell area is sampled in 4 um bins (rows, less the macros, a 1 um
+halo and, in the slice, the read capture strips with 2 um around them).
+First, sites are chosen until every bin lies within the reach of one, each
+time the bin that brings the most uncovered bins within reach. Then the
+remaining clusters go, one at a time, to the bin with the most placed cells
+within half the reach for each cluster already near them, so that they
+thicken where the logic is dense. The legalizer packs each cluster among
+the logic, and the placement stage reports the farthest distance from any
+bin to a spare cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach asked
+     - Clusters for the reach
+     - Clusters by density
+     - Spare cells
+   * - ``ise_slice``
+     - 22 um
+     - 18
+     - 24
+     - 462
+   * - ``ise_top``
+     - 22 um
+     - 62
+     - 3
+     - 715
+
+In the slice the count is set by the logic, and the reach alone needs only
+18 clusters. With the rest added by density, 27 of the 42 lie in the north
+band (lanes, pool, profiler and dump) and 15 in the two channels beside the
+bank update logic. None lies in a read capture strip. At the top the
+standard-cell area is the 80 um spine and the central channel of the north
+row, long and thin, so the reach sets the count: 62 clusters bring every
+bin within 22 um, and the budget of 65 leaves 3 for density. That is 715
+cells, about 1.6% of the top's placed cells, more than the 1% of the
+slice. Along the spine the east quarter, with hub 3, the collector, the
+report path and the register file, holds 18 clusters and the other
+quarters 14 or 15; the channel holds 4. The clusters keep 10 um clear of
+the clock muxes at the spine centre, where the trunk comes down.
+
 Budgets
 -------
 
@@ -691,6 +782,15 @@ it led only to the RTL's assertions waiting for the first reset. Later
 changes to the design are made as ECOs on the frozen databases, each with
 its own sign-off configuration, so that make still rebuilds the frozen
 design from these sources.
+
+Release 1.1 is the exception, and it is rebuilt from its sources rather
+than patched. It adds spare cells, which need a placement of their own, and
+changes the RTL once: the BIST select reaches the SRAM wrappers through
+``ise_select_buffer``, so that the mode constraints name a pin that the RTL
+fixes rather than a flop name that synthesis makes up. The outlines, macro
+places and pins stay as in the table below. The slice's floorplan script
+holds the frozen core size and reports the utilization of the present
+netlist against it (63.13% in release 1.1, against 63.02% at the freeze).
 
 The outlines that the limits take at the freeze:
 

@@ -3,7 +3,7 @@ Test description
 
 Hibonite-ISE is tested through full scan and memory BIST. Every flop of
 the top and of the eight slices lies on one of eight scan chains, except
-the TAP's flops and the clock divider's. Shift and capture both run on TCK,
+the TAP's flops, the clock divider's and the unused spare flops. Shift and capture both run on TCK,
 and every clock gate is scanned through. The 64 SRAM macros are tested by
 March C- at core speed, started and read through an IEEE 1149.1 TAP.
 
@@ -231,6 +231,15 @@ plain flops. The divider is clocked ahead of the core tree, which would
 cost hold on a chain, and in test its output reaches no flop, because
 ``u_cfg_clk_mux`` takes TCK after it. The macros are not scanned either. Their read data feed the U1 flops of the
 banks and are unknown to a pattern unless the macros are modelled.
+
+The spare flops (``spare_cNN_dff``, one in each spare cluster, 42 in a
+slice and 65 at the top) are plain ``DFFHQNx1`` cells with their clock
+and data pins tied low. They take no clock tree and no scan chain, so the
+chain lengths above do not change with them. The chain checks and the
+shift simulations count them apart and fail on any other flop outside a
+chain. A metal fix that puts a spare flop to use must also give it a clock
+and leaves it off the chains, and the test description must then list it
+here.
 
 TAP
 ---

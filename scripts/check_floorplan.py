@@ -7,6 +7,8 @@ import json
 import re
 import sys
 
+from spare_cells import SPARE, classify
+
 
 class InputError(Exception):
     pass
@@ -36,7 +38,7 @@ def read_lef(paths):
                     index += 1
             elif tokens[index] == "MACRO":
                 name = tokens[index + 1]
-                macro = {"class": "", "size": None, "pins": {}}
+                macro = {"class": "", "size": None, "pins": {}, "directions": {}}
                 index += 2
                 pin = None
                 while index < len(tokens) and not (tokens[index] == "END" and tokens[index + 1] == name):
@@ -50,6 +52,11 @@ def read_lef(paths):
                     elif token == "PIN":
                         pin = tokens[index + 1]
                         macro["pins"][pin] = []
+                        macro["directions"][pin] = "INPUT"
+                    elif token == "DIRECTION" and pin is not None:
+                        macro["directions"][pin] = tokens[index + 1]
+                    elif token == "USE" and pin is not None and tokens[index + 1] in ("POWER", "GROUND"):
+                        macro["directions"][pin] = tokens[index + 1]
                     elif token == "END" and pin is not None and tokens[index + 1] == pin:
                         pin = None
                         index += 1
@@ -160,10 +167,11 @@ def read_def(path):
         elif token in ("SPECIALNETS", "NETS") and tokens[index + 2] == ";":
             for statement in section(token):
                 if token == "NETS":
+                    pins = statement[:statement.index("+")] if "+" in statement else statement
                     design["nets"][statement[1]] = [
-                        (statement[position + 1], statement[position + 2])
-                        for position, word in enumerate(statement[:-3])
-                        if word == "(" and statement[position + 3] == ")" and statement[position + 1] != "PIN"]
+                        (pins[position + 1], pins[position + 2])
+                        for position, word in enumerate(pins[:-3])
+                        if word == "(" and pins[position + 3] == ")"]
                 for position, word in enumerate(statement[:-1]):
                     if word in ("ROUTED", "NEW", "FIXED", "COVER", "RECT", "POLYGON") and position > 2:
                         design["layers"].add(statement[position + 1])
@@ -270,13 +278,53 @@ def require_masters(design, macros):
         raise InputError(f"{design['path']}: masters missing from the LEF files: {', '.join(unknown[:5])}")
 
 
+# SPARE CELLS
+def spare_cells(design, macros):
+    """Names of the unused spares, and the spare_ cells that count as design with the reason."""
+    if "spares" in design:
+        return design["spares"]
+    masters = {component["name"].replace("\\", ""): component["master"] for component in design["components"]}
+    nets = {name.replace("\\", ""): [(owner.replace("\\", ""), pin) for owner, pin in members]
+            for name, members in design["nets"].items()}
+    pins_of = {}
+    for net, members in nets.items():
+        for owner, pin in members:
+            if SPARE.match(owner):
+                pins_of.setdefault(owner, {})[pin] = net
+
+    def direction(owner, pin):
+        return macros[masters[owner]]["directions"].get(pin, "") if owner in masters else ""
+
+    pins = {name: [(pin, kind, pins_of.get(name, {}).get(pin)) for pin, kind in macros[master]["directions"].items()]
+            for name, master in masters.items() if SPARE.match(name)}
+    wanted = {net for connections in pins_of.values() for net in connections.values()}
+    nets = {net: [(None, pin, "") if owner == "PIN" else (owner, pin, direction(owner, pin))
+                  for owner, pin in nets[net]]
+            for net in wanted}
+    design["spares"] = classify(masters, pins, nets)
+    return design["spares"]
+
+
+def spare_note(design, macros):
+    spares, in_use = spare_cells(design, macros)
+    area_um2 = sum(area(component, macros) for component in design["components"]
+                   if component["name"].replace("\\", "") in spares)
+    note = f"; spares apart: {len(spares)} cells, {area_um2:.1f} um2"
+    if in_use:
+        name, reason = sorted(in_use.items())[0]
+        note += f"; {len(in_use)} spare_ cells count as design, {name} among them ({reason})"
+    return note
+
+
 # RULES
 def rule_utilization(context, target_pct, tolerance_pct):
     design = context["floorplan"]
     macros = context["macros"]
     x0, y0, x1, y1 = core_box(design, macros)
+    spares, _ = spare_cells(design, macros)
     cells = sum(area(component, macros) for component in design["components"]
-                if not is_physical(component["master"], macros))
+                if not is_physical(component["master"], macros)
+                and component["name"].replace("\\", "") not in spares)
     core = (x1 - x0) * (y1 - y0)
     value = 100.0 * cells / core
     recorded = float(context["settings"]["utilization_pct"])
@@ -285,7 +333,7 @@ def rule_utilization(context, target_pct, tolerance_pct):
         misses.append(f"{value:.2f} % is outside {target_pct} +- {tolerance_pct} %")
     if abs(value - recorded) > 0.05:
         misses.append(f"the flow recorded {recorded:.2f} %, the floorplan gives {value:.2f} %")
-    return misses, f"{value:.2f} % of the core (cells after scan swap and macros)"
+    return misses, f"{value:.2f} % of the core (cells after scan swap and macros){spare_note(design, macros)}"
 
 
 def rule_outline(context, ratio, tolerance_pct):
@@ -499,10 +547,13 @@ def rule_capture_flops(context, pins, max_gap_um):
 
 def rule_scan(context, plain_flops, allowed):
     design = context["placed"]
+    spares, _ = spare_cells(design, context["macros"])
     misses = []
     scan = 0
     for component in design["components"]:
         master = component["master"]
+        if component["name"].replace("\\", "") in spares:
+            continue
         if master.startswith("SDF"):
             scan += 1
         elif re.match(plain_flops, master):
@@ -510,7 +561,7 @@ def rule_scan(context, plain_flops, allowed):
                 misses.append(f"{component['name']} is a plain {master}")
     if scan == 0:
         misses.append("no scan flops at all")
-    return misses, f"{scan} scan flops"
+    return misses, f"{scan} scan flops{spare_note(design, context['macros'])}"
 
 
 # LEVELS

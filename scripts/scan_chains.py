@@ -11,6 +11,8 @@ import json
 import re
 import sys
 
+from spare_cells import SPARE, classify
+
 
 class InputError(Exception):
     pass
@@ -244,6 +246,22 @@ def read_def_places(path, cells):
     if not places:
         raise InputError(f"{path} has no placed components")
     return places
+
+
+# SPARE CELLS
+# A spare flop that lost its tie or was wired in is a design cell, so it
+# still needs a chain.
+def spare_cells(netlist, cells):
+    """Names of the unused spares, and the spare_ cells that count as design cells with the reason."""
+    masters = {name: master for name, (master, _) in netlist.instances.items()}
+    pins = {name: [(pin, direction, connections.get(pin)) for pin, direction in cells[master]["pins"].items()]
+            for name, (master, connections) in netlist.instances.items() if SPARE.match(name)}
+    nets = {}
+    for net in {net for connections in pins.values() for _, _, net in connections if net is not None}:
+        driver = netlist.drivers.get(net)
+        members = [(driver[0] or None, driver[1], "OUTPUT")] if driver else []
+        nets[net] = members + [(owner or None, pin, "INPUT") for owner, pin in netlist.loads.get(net, [])]
+    return classify(masters, pins, nets, "the port {port}")
 
 
 # TRACE
@@ -676,7 +694,10 @@ def main():
         return 2
 
     # COVERAGE
-    scan_flops = sorted(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master))
+    spares, spares_in_use = spare_cells(netlist, cells)
+    spare_flops = sorted(name for name in spares if re.match(r"^(DFF|SDF)", netlist.instances[name][0]))
+    scan_flops = sorted(name for name, (master, _) in netlist.instances.items()
+                        if SCAN_FLOP.match(master) and name not in spares)
     chained = [element["name"] for chain in chains for element in chain["elements"]
                if SCAN_FLOP.match(element["master"])]
     unchained = sorted(set(scan_flops) - set(chained))
@@ -684,7 +705,8 @@ def main():
         misses.append("the netlist holds no scan flop")
     if unchained:
         misses.append(f"{len(unchained)} scan flops lie on no chain, {unchained[0]} among them")
-    plain_flops = sorted(name for name, (master, _) in netlist.instances.items() if re.match(r"^DFF", master))
+    plain_flops = sorted(name for name, (master, _) in netlist.instances.items()
+                         if re.match(r"^DFF", master) and name not in spares)
     unscanned = {pattern: [name for name in plain_flops if fnmatch.fnmatchcase(name, pattern)]
                  for pattern in args.unscanned}
     other_flops = [name for name in plain_flops if not any(name in kept for kept in unscanned.values())]
@@ -733,6 +755,8 @@ def main():
     # SCAN ENABLE
     enable_misses = 0
     for name, (master, pins) in sorted(netlist.instances.items()):
+        if name in spares:
+            continue
         if SCAN_FLOP.match(master) or CLOCK_GATE.match(master) or master in blocks:
             driver, inversions = trace.source(pins.get(args.enable if master in blocks else "SE"))
             if driver != ("", args.enable) or inversions % 2:
@@ -792,6 +816,9 @@ def main():
             print(f"chain {chain['chain']} blocks: {' '.join(chain['blocks'])}")
         for pattern, kept in unscanned.items():
             print(f"unscanned {pattern}: {len(kept)} plain flops")
+    print(f"spares apart from the chains: {len(spares)} cells, {len(spare_flops)} flops")
+    for name, reason in sorted(spares_in_use.items())[:10]:
+        print(f"spare_ cell {name} counts as a design cell: {reason}")
     print(f"clock gates {len(gates)}, scan enable tree of {tree['repeaters'] if tree else 0} repeaters in "
           f"{tree['levels'] if tree else 0} levels, widest fanout {tree['widest_fanout'] if tree else 0}")
     for miss in misses[:30]:
@@ -802,6 +829,8 @@ def main():
     if args.json and not spoilt:
         summary = {"netlist": args.netlist, "scan_flops": len(scan_flops), "balance_pct": round(spread, 3),
                    "clock_gates": len(gates), "scan_enable_tree": tree, "misses": misses,
+                   "spare_cells": len(spares), "spare_flops": len(spare_flops),
+                   "spare_scan_flops": sum(1 for name in spare_flops if SCAN_FLOP.match(netlist.instances[name][0])),
                    "chains": chains}
         if blocks:
             summary["segment_balance_pct"] = round(segment_spread, 3)

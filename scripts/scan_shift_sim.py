@@ -242,6 +242,9 @@ def read_trace(path):
         raise InputError(f"cannot read the chains from {path}: {error}")
     if trace.get("misses"):
         raise InputError(f"the trace in {path} has misses: {trace['misses'][0]}")
+    missing = [key for key in ("spare_cells", "spare_flops", "spare_scan_flops") if key not in trace]
+    if missing:
+        raise InputError(f"the trace in {path} gives no {missing[0]}; trace it again")
     if not chains or any(chain["chain"] != index for index, chain in enumerate(chains)):
         raise InputError(f"the trace in {path} does not number its chains from 0")
     return trace
@@ -308,8 +311,11 @@ def main():
         # Every scan flop lies on a chain, those of each block instance too,
         # and each block is simulated from the netlist that its trace read.
         text = read_text(args.netlist)
+        # Unused spares lie on no chain. The trace has checked their ties.
         used, counts = netlist_cells(text)
-        scan_flops = scan_flop_count(counts)
+        scan_flops = scan_flop_count(counts) - trace["spare_scan_flops"]
+        spare_cells = trace["spare_cells"]
+        spare_flops = trace["spare_flops"]
         block_traces = trace.get("blocks", {})
         block_input = None
         simulated = set()
@@ -328,9 +334,12 @@ def main():
             block_used, block_counts = netlist_cells(block_text)
             for master, connected in block_used.items():
                 used[master] = used.get(master, False) or connected
-            scan_flops += counts[module] * scan_flop_count(block_counts)
+            block_scan_flops = scan_flop_count(block_counts) - block_trace["spare_scan_flops"]
+            scan_flops += counts[module] * block_scan_flops
+            spare_cells += counts[module] * block_trace["spare_cells"]
+            spare_flops += counts[module] * block_trace["spare_flops"]
             print(f"scan shift: {counts[module]} instances of {module}, "
-                  f"{scan_flop_count(block_counts)} scan flops in each")
+                  f"{block_scan_flops} scan flops in each")
         missing = sorted(set(block_traces) - simulated)
         if missing:
             raise InputError(f"no --block-netlist for {', '.join(missing)}")
@@ -430,6 +439,7 @@ def main():
         print(f"{index:>5} {length:>6} {'yes' if polarity else 'no':>8} {cycles - length:>5} {wrong:>6}  {result}")
     netlists = " with ".join([args.netlist] + args.block_netlist)
     print(f"scan shift: {len(chains)} chains, {scan_flops} scan flops, {cycles} cycles of TCK at 50 MHz, {netlists}")
+    print(f"scan shift: spares apart from the chains: {spare_cells} cells, {spare_flops} flops")
     print(f"scan shift: {built - began:.0f} s to read and build, {ran - built:.0f} s to run")
 
     if spoilt:

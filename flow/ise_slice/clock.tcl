@@ -26,6 +26,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx1
     BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set tree_skew 40                ;# the specification's 60 ps, less room for routing
 build_clock_tree $clock_buffers $tree_skew
+puts "spares: [hold_spare_flops] spare flops held"
 report_cts -out_file $reports/cts.rpt
 
 # MACRO TAPS

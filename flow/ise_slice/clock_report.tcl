@@ -56,6 +56,7 @@ dict set figures clock_pins [dict size $slews]
 dict set figures clock_slew_max_ps [format %.1f $worst_slew]
 dict set figures clock_slew_worst_pin $worst_pin
 dict set figures hold_area_pct [format %.2f [hold_area_pct]]
+set figures [dict merge $figures [spare_figures]]
 
 # LIMITS
 set misses {}
@@ -92,3 +93,6 @@ puts [format "clock report: %s: insertion %.1f ps, skew %.1f ps, macros %.1f to 
           $corner [dict get $figures insertion_ps] [dict get $figures skew_ps] \
           [dict get $figures macro_lead_min_ps] [dict get $figures macro_lead_max_ps] \
           $worst_slew [dict get $figures hold_area_pct]]
+puts [format "clock report: %s: %d flops on the tree, %d spare flops and %d spare cells of %.1f um2 apart" \
+          $corner [dict get $figures flop_pins] [dict get $figures spare_flops] \
+          [dict get $figures spare_cells] [dict get $figures spare_area_um2]]

@@ -22,6 +22,15 @@ global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] .. scan stitch.tcl]
 set scan_band 1.62              ;# um, six rows, the band that gave the shortest links
 scan_stitch_chains scan_in scan_out 8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R $scan_band {sync\.stage\[0\]}
+
+# SPARE CELLS
+# The clusters follow the placed logic, so they come after global placement
+# and after the chains, which they stay out of. None goes into a read
+# capture strip.
+set spare_clusters 42
+set spare_reach_um 22.0
+set spare_bin_um 4.0
+insert_spares [spare_sites $spare_clusters $spare_reach_um $spare_bin_um {*_capture}]
 global_connect
 
 # REPAIR
@@ -45,7 +54,9 @@ check_placement
 # OUTPUTS
 estimate_parasitics -placement
 report_stage_timing $reports place
-write_figures $out/place.json [stage_figures]
+set figures [stage_figures]
+dict set figures spare_reach_um [format %.1f [spare_reach $spare_bin_um {*_capture}]]
+write_figures $out/place.json $figures
 write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog $out/$design.v

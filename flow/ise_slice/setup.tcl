@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] .. lib rc.tcl]
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib vt.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 set design ise_slice
 set_thread_count [flow_env FLOW_THREADS]

@@ -378,6 +378,7 @@ lappend tap_nets $tck_net
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $tree_buffers \
     -max_skew $tree_skew -no_insertion_delay
 report_cts -out_file $reports/cts.rpt
+puts "spares: [hold_spare_flops] spare flops held"
 detailed_placement
 
 # DELAY CHAINS

@@ -72,6 +72,7 @@ dict set figures clock_pins [dict size $slews]
 dict set figures clock_slew_max_ps [format %.1f $worst_slew]
 dict set figures clock_slew_worst_pin $worst_pin
 dict set figures hold_area_pct [format %.2f [hold_area_pct]]
+set figures [dict merge $figures [spare_figures]]
 
 # LIMITS
 # Insertion and skew of the core clock count the slices' flops, from the
@@ -111,3 +112,6 @@ puts [format "clock report: %s: core insertion %.1f ps and skew %.1f ps with the
           [dict get $figures core_slice_pin_earliest_ps] [dict get $figures core_slice_pin_latest_ps] \
           [dict get $figures cfg_insertion_ps] [dict get $figures cfg_skew_ps] \
           $worst_slew [dict get $figures hold_area_pct]]
+puts [format "clock report: %s: %d top flops on the core tree, %d spare flops and %d spare cells of %.1f um2 apart" \
+          $corner [dict get $figures core_flop_pins] [dict get $figures spare_flops] \
+          [dict get $figures spare_cells] [dict get $figures spare_area_um2]]

@@ -12,8 +12,9 @@ set palette [dict create \
     hub {230 150 50} \
     centre {220 60 200} \
     east {60 190 200} \
+    spare {255 255 255} \
     pin {230 40 60}]
-set rules {u_re_slice* ingress u_hub3.* east u_hub* hub u_core_clk_mux.* centre u_cfg_div.* centre
+set rules {spare_* spare u_re_slice* ingress u_hub3.* east u_hub* hub u_core_clk_mux.* centre u_cfg_div.* centre
            u_cfg_clk_mux.* centre u_tap.* centre u_reset.* centre u_collector.* east u_report.* east
            u_regs.* east u_bridge.* east}
 

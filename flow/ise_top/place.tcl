@@ -125,6 +125,18 @@ source [file join [file dirname [info script]] .. scan stitch_top.tcl]
 set scan_band 1.62              ;# um, six rows, as in the slice
 scan_stitch_top scan_in scan_out 8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R $scan_band {sync\.stage\[0\]} \
     $slice_names {tck u_core_clk_mux.u_ao u_cfg_clk_mux.u_ao}
+
+# SPARE CELLS
+# The clusters follow the placed logic along the spine and in the channel,
+# and stay out of the scan chains. They keep clear of the clock muxes at the
+# spine centre, where the trunk comes down on M7 and M6 at double width. A
+# trial with a cluster 6 um from them ended with a marker on the trunk that
+# the ECO could not mend.
+set spare_clusters 65
+set spare_reach_um 22.0
+set spare_bin_um 4.0
+set spare_clear {u_core_clk_mux.u_ao 10.0 u_cfg_clk_mux.u_ao 10.0}
+insert_spares [spare_sites $spare_clusters $spare_reach_um $spare_bin_um {} $spare_clear]
 global_connect
 
 # PORT NETS
@@ -147,6 +159,7 @@ check_placement
 estimate_parasitics -placement
 report_stage_timing $reports place
 set figures [stage_figures]
+dict set figures spare_reach_um [format %.1f [spare_reach $spare_bin_um {} $spare_clear]]
 write_db $out/ise_top.odb
 write_def $out/ise_top.def
 write_verilog $out/ise_top.v

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. lib platform.tcl]
 source [file join [file dirname [info script]] .. lib rc.tcl]
 source [file join [file dirname [info script]] .. lib report.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 set design ise_top
 set_thread_count [flow_env FLOW_THREADS]

@@ -15,7 +15,8 @@ proc write_layout_png {path microns_per_pixel palette rules} {
     set height [expr {int(ceil([$die dy] * $scale))}]
     set canvas [lrepeat $height [string repeat \x00 $width]]
 
-    # Macros first, then cells, then pins, each over what lies below.
+    # Macros first, then cells, spare cells and pins, each over what lies
+    # below.
     set shapes {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -29,14 +30,14 @@ proc write_layout_png {path microns_per_pixel palette rules} {
                     break
                 }
             }
-            lappend shapes [list 1 [$inst getBBox] $kind]
+            lappend shapes [list [expr {$kind eq "spare" ? 2 : 1}] [$inst getBBox] $kind]
         }
     }
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             if {[$bterm getSigType] ni {POWER GROUND}} {
                 foreach box [$bpin getBoxes] {
-                    lappend shapes [list 2 $box pin]
+                    lappend shapes [list 3 $box pin]
                 }
             }
         }

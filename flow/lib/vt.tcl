@@ -17,9 +17,15 @@ proc limit_slvt_share {cap_pct} {
     set total [llength [logic_insts]]
     set limit [expr {int(floor($cap_pct / 100.0 * $total))}]
     set candidates {}
+    set block [ord::get_db_block]
     foreach cell [get_cells *] {
         set ref [get_property $cell ref_name]
         if {[string match *_ASAP7_75t_SL $ref]} {
+            # Unused spares are held and stay out of the count above.
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst ne "NULL" && [is_spare_inst $inst]} {
+                continue
+            }
             lappend candidates [list [cell_setup_slack $cell] $cell [string range $ref 0 end-2]L]
         }
     }

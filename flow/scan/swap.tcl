@@ -52,10 +52,15 @@ proc scan_swap_flops {scan_enable_port {unscanned {}}} {
     set enable_net [$port getNet]
 
     set swapped 0
+    set spares 0
     set kept [dict create]
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {[scan_twin $name] eq ""} {
+            continue
+        }
+        if {[is_spare_inst $inst]} {
+            incr spares
             continue
         }
         set pattern [scan_unscanned_pattern $inst $unscanned]
@@ -97,6 +102,9 @@ proc scan_swap_flops {scan_enable_port {unscanned {}}} {
             error "scan: no flop matches the unscanned pattern $pattern"
         }
         puts "scan: [dict get $kept $pattern] flops of $pattern left unscanned"
+    }
+    if {$spares} {
+        puts "scan: $spares spare flops left unscanned"
     }
     return $swapped
 }
