@@ -651,6 +651,10 @@ and how long each step took.
      - ``ise_top_CORNER_ports.json``
      - the top's database in ``func``
      - OpenROAD, with the top's Liberty
+   * - Spare cells
+     - ``LEVEL_spares.csv``
+     - the stage's DEF
+     - the list itself: every cluster has its 11 cells
 
 On two threads the hand-off of the ECO stage took 9.5 minutes of tool
 sessions, 7 of them in reading back the netlists, and came to 589 MB, of
@@ -659,17 +663,19 @@ which the GDS is 310 MB and the SPEF 184 MB.
 Constraints
 ~~~~~~~~~~~
 
-Each copy stands alone. The port budgets count from a reference register
-that sign-off's ``at_mean_arrival`` picks from the clock arrivals when the
-constraints are read, and the copy names that register. The choice changes
-with the corner (the core clock's reference is
-``u_collector.fifo_word[2][10]`` at SS and TT but ``u_hub0.south_ctl_valid``
-at FF), so every mode comes once for each corner. ``at_mean_arrival`` also
-propagates the clocks, which each copy does at its end. A copy read back
-into the layout tool gives exactly the constraints that the committed files
-give. The copies keep the Tcl of the committed files, including
-``get_fanin`` and ``get_property`` in the scan outputs' bounds of ``func``
-and ``mbist``.
+Each copy is plain SDC, for any timer. It holds only SDC commands, with
+literal values and literal object lists: no variable, procedure, loop,
+expression or sourced file, and no wildcard. The copy is written from the
+timer's own resolved image of the committed mode on the stage's database
+and extraction, so every budget, clock and object is resolved there. The
+port budgets count from a reference register that sign-off's
+``at_mean_arrival`` picks from the clock arrivals when the constraints are
+read, and the copy names that register with ``-reference_pin``. The choice
+changes with the corner, so every mode comes once for each corner. A copy
+read back into the layout tool gives exactly the constraints that the
+committed files give, and ``scripts/handoff_sdc_lint.py`` fails any copy
+with a command, option or query beyond plain SDC. Units are ps and fF
+(``set_units`` at the head of each copy).
 
 The top as a block
 ~~~~~~~~~~~~~~~~~~
@@ -801,10 +807,11 @@ The read-back fails on a view that is missing, empty or unreadable, on a
 port that the netlist, LEF and Liberty do not all have, on a driver with a
 load and no parasitics, on any warning while constraints are read, and on a
 model whose port slacks differ from the top's by more than 5 ps.
-``make handoff-selftest`` runs it on a linked copy of the hand-off three
-times, with the top's TT Liberty removed, with the top's LEF cut short and
-with a port name that matches nothing in one copy of the constraints, and
-passes only when each run fails on its view.
+``make handoff-selftest`` runs it on a linked copy of the hand-off four
+times, with the top's TT Liberty removed, with the top's LEF cut short,
+with a port name that matches nothing in one copy of the constraints and
+with a Tcl loop added to one copy, and passes only when each run fails on
+its view.
 
 The figures of this section come from the hand-off of the ECO stage, whose
 parasitics are OpenROAD's extraction. Read back in the installed OpenROAD,
@@ -812,6 +819,76 @@ each level's worst slacks are those of its last whole sign-off run: the
 slice gives +28.4 ps of setup at SS in ``func`` and +8.5 ps of hold at FF in
 ``capture`` (run SO2 +28.4 and +8.5 ps), and the top +3.1 ps and +0.9 ps
 (run SOT2 +3.4 and +0.9 ps).
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare gates for a logic fix in the metal
+layers alone. The plan gives the mix and how the places are chosen. Every
+cluster has the same 11 cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+   * - ``spare_cNN_inv_0``, ``spare_cNN_inv_1``
+     - ``INVx2_ASAP7_75t_R``
+   * - ``spare_cNN_buf_0``, ``spare_cNN_buf_1``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``spare_cNN_nand2``, ``spare_cNN_nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+   * - ``spare_cNN_ao21``, ``spare_cNN_oa21``
+     - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+   * - ``spare_cNN_ao22``
+     - ``AO22x1_ASAP7_75t_R``, the 2:1 select
+   * - ``spare_cNN_dff``
+     - ``DFFHQNx1_ASAP7_75t_R`` (output QN only)
+   * - ``spare_cNN_tielo``
+     - ``TIELOx1_ASAP7_75t_R``, driving the net ``spare_cNN_tie``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Where
+   * - ``ise_slice``
+     - 42
+     - 462
+     - 27 in the north band, 8 in the west channel and 7 in the east channel,
+       none in a read capture strip
+   * - ``ise_top``
+     - 65
+     - 715
+     - 61 along the spine (15, 14, 14 and 18 from west to east) and 4 in the
+       central channel of the north row, at least 10 um from the clock muxes
+
+Every standard-cell bin of either level lies within 22 um of a spare cell
+(the placement stage's ``spare_reach_um``: 21.7 um in the slice and
+21.5 um at the top, run R3).
+
+``make handoff`` writes ``LEVEL_spares.csv`` beside the other views, with
+each cluster's centre and cells, from the stage's DEF. In a layout session
+``get_cells spare_*`` finds every spare of the level.
+
+A metal-only fix takes the cells of the cluster nearest to the logic it
+changes:
+
+- Take each input that the fix uses off ``spare_cNN_tie`` and onto its new
+  net, and connect the output. Unused inputs of a used cell stay tied.
+- Clear dont_touch on the cells used, and leave it on the rest.
+- A spare flop needs a clock: connect its clock pin to a leaf net of the
+  tree near it, and check the hold of its data path in every mode. It
+  stays off the scan chains, and its QN output is the complement of the
+  stored bit.
+- Route the changed nets with the base layers and the cell places held,
+  then run the whole sign-off of the level again.
+
+The spares count apart in the project's own figures (placed cells, SLVT
+share, hold-buffer share, utilization and chains); a spare that is wired
+into the logic counts as logic from then on.
 
 Known limits and open items
 ---------------------------

@@ -36,6 +36,20 @@ $(HANDOFF)/$(1)/$(1).$(2): $(call handoff_source,$(1),$(2))
 endef
 $(foreach level,ise_slice ise_top,$(foreach kind,v spef gds,$(eval $(call handoff_copy,$(level),$(kind)))))
 
+# SPARE CELLS
+# Each level's spare clusters, with their places and cells, from the
+# stage's DEF. A level without its clusters fails.
+define handoff_spares
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(call handoff_source,$(1),def) scripts/spare_list.py
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@$(PYTHON) scripts/spare_list.py --def $$< --out $$@.part > $(HANDOFF_LOGS)/spares_$(1).log \
+	    || { cat $(HANDOFF_LOGS)/spares_$(1).log; rm -f $$@.part; exit 1; }
+	@mv $$@.part $$@
+	@cat $(HANDOFF_LOGS)/spares_$(1).log
+
+endef
+$(foreach level,ise_slice ise_top,$(eval $(call handoff_spares,$(level))))
+
 # SLICE VIEWS
 # Written as the slice flow writes them, one corner a session, but from the
 # hand-off stage's database.
@@ -81,15 +95,16 @@ $(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_PORTS) &: $(HANDOFF_TOP_DB)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_view,$(corner)))
 
 # CONSTRAINTS
-# Each mode's entry file with the files that it sources written in, and the
-# budget references resolved on the stage's database. Sign-off picks the
-# reference pins at each corner, so each corner has a copy. The session fails
-# unless the timer takes the same constraints from the copy as from the
-# committed files.
+# Each mode as plain SDC, written from the timer's own copy of the committed
+# mode on the stage's database, so that every value, budget reference and
+# object is resolved. Sign-off picks the reference pins at each corner, so
+# each corner has a copy. The session fails unless the timer takes the same
+# constraints from the copy as from the committed files, and the copy fails
+# on any command, option or query beyond plain SDC.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call handoff_source,$(1),odb) $(call handoff_source,$(1),spef) \
         $(wildcard constraints/$(1)/*.sdc) flow/$(1)/setup.tcl $(FLOW_LIB) tools/layout.tcl scripts/handoff_sdc.tcl \
-        $(if $(filter ise_top,$(1)),$(HANDOFF_SLICE_LEF) $(HANDOFF_SLICE_LIBS))
+        scripts/handoff_sdc_lint.py $(if $(filter ise_top,$(1)),$(HANDOFF_SLICE_LEF) $(HANDOFF_SLICE_LIBS))
 	@echo "handoff constraints: $(1) $(2) $(3)"
 	@rm -f $$@
 	@mkdir -p $(HANDOFF_LOGS)
@@ -98,6 +113,8 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call handoff_source,$(1),odb) $(call hando
 	    FLOW_ROUTED_DB=$(call handoff_source,$(1),odb) FLOW_ROUTED_SPEF=$(call handoff_source,$(1),spef) \
 	    $(if $(filter ise_top,$(1)),$(handoff_slice_views)),scripts/handoff_sdc.tcl)
 	@grep -h "^sdc:" $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log
+	@$(PYTHON) scripts/handoff_sdc_lint.py $$@ > $(HANDOFF_LOGS)/sdc_lint_$(1)_$(2)_$(3).log \
+	    || { cat $(HANDOFF_LOGS)/sdc_lint_$(1)_$(2)_$(3).log; rm -f $$@; exit 1; }
 
 endef
 $(foreach level,ise_slice ise_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -110,6 +127,7 @@ handoff_level_views = $(1):gds:$(HANDOFF)/$(1)/$(1).gds:$(call handoff_source,$(
     $(foreach corner,$(HANDOFF_CORNERS),$(1):liberty_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).lib:$(call handoff_source,$(1),odb)) \
     $(1):netlist:$(HANDOFF)/$(1)/$(1).v:$(call handoff_source,$(1),v) \
     $(1):spef:$(HANDOFF)/$(1)/$(1).spef:$(call handoff_source,$(1),spef) \
+    $(1):spares:$(HANDOFF)/$(1)/$(1)_spares.csv:$(call handoff_source,$(1),def) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
         $(1):sdc_$(mode)_$(corner):$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc:constraints/$(1)/$(mode).sdc))
 HANDOFF_VIEW_LIST := $(call handoff_level_views,ise_slice) $(call handoff_level_views,ise_top) \
@@ -169,21 +187,32 @@ handoff_gds_readback = { /usr/bin/time -f '%e %M' -o $(1)/readback/gds.time $(PY
     --copies 8 --allow-empty 'fakeram_.*' --json $(1)/readback/gds.json > $(1)/readback/gds.log 2>&1 \
     || { echo "handoff readback: gds failed"; cat $(1)/readback/gds.log; exit 1; }; cat $(1)/readback/gds.log; }
 
+# Every copy of the constraints, held to plain SDC before any timer reads it.
+handoff_sdc_files = $(foreach level,ise_slice ise_top,$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+
+handoff_sdc_lint = { $(PYTHON) scripts/handoff_sdc_lint.py --json $(1)/readback/sdc_lint.json \
+    $(call handoff_sdc_files,$(1)) > $(1)/readback/sdc_lint.log 2>&1 \
+    || { echo "handoff readback: sdc lint failed"; grep -v ": [0-9]* commands, " $(1)/readback/sdc_lint.log; exit 1; }; \
+    tail -1 $(1)/readback/sdc_lint.log; }
+
 handoff_readback = rm -rf $(1)/readback && mkdir -p $(1)/readback \
+    && $(call handoff_sdc_lint,$(1)) \
     $(foreach corner,$(HANDOFF_CORNERS),&& $(call handoff_model_session,$(1),$(corner))) \
     && $(call handoff_gds_readback,$(1)) \
     $(foreach level,ise_slice ise_top,$(foreach session,$(HANDOFF_NETLIST_SESSIONS),\
         && $(call handoff_netlist_session,$(1),$(level),$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session))))))
 
-handoff_readback_results = $(foreach corner,$(HANDOFF_CORNERS),$(1)/readback/model_$(corner).json) \
-    $(1)/readback/gds.json \
+handoff_readback_results = $(1)/readback/sdc_lint.json \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)/readback/model_$(corner).json) $(1)/readback/gds.json \
     $(foreach level,ise_slice ise_top,$(foreach session,$(HANDOFF_NETLIST_SESSIONS),\
         $(1)/readback/$(level)_$(subst :,_,$(session)).json))
 
-$(HANDOFF)/readback/passed.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.tcl scripts/handoff_gds.py
+$(HANDOFF)/readback/passed.txt: $(HANDOFF_VIEWS) scripts/handoff_readback.tcl scripts/handoff_gds.py \
+        scripts/handoff_sdc_lint.py
 	@echo "handoff readback"
 	@$(call handoff_readback,$(HANDOFF))
-	@echo "read back: $(words $(call handoff_readback_results,$(HANDOFF))) sessions" > $@
+	@echo "read back: $(words $(call handoff_readback_results,$(HANDOFF))) checks" > $@
 
 # MANIFEST
 $(HANDOFF)/manifest.json $(HANDOFF)/manifest.txt &: $(HANDOFF)/readback/passed.txt scripts/handoff_manifest.py
@@ -196,14 +225,16 @@ handoff: $(HANDOFF)/manifest.json
 
 # SELF-TEST
 # The read-back runs on a copy of the hand-off with one view removed, once
-# with the top's abstract cut short and once with a port name in one copy
-# of the constraints that matches nothing, and must fail on each for that
-# view. The copy links the views, so the hand-off itself stays whole, and a
-# view that a case changes is written anew in the copy.
+# with the top's abstract cut short, once with a port name in one copy of
+# the constraints that matches nothing and once with a Tcl loop in another,
+# and must fail on each for that view. The copy links the views, so the
+# hand-off itself stays whole, and a view that a case changes is written
+# anew in the copy.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 HANDOFF_SELFTEST_REMOVED := ise_top/ise_top_tt.lib
 HANDOFF_SELFTEST_CUT := ise_top/ise_top.lef
 HANDOFF_SELFTEST_SDC := ise_slice/ise_slice_func_ss.sdc
+HANDOFF_SELFTEST_TCL := ise_top/ise_top_mbist_tt.sdc
 
 define handoff_selftest_case
 	@rm -rf $(HANDOFF_SELFTEST)/$(1)
@@ -227,6 +258,9 @@ handoff-selftest: $(HANDOFF)/manifest.json
 	$(call handoff_selftest_case,unmatched,rm $(HANDOFF_SELFTEST)/unmatched/$(HANDOFF_SELFTEST_SDC) \
 	    && { cat $(HANDOFF)/$(HANDOFF_SELFTEST_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } \
 	    > $(HANDOFF_SELFTEST)/unmatched/$(HANDOFF_SELFTEST_SDC),warnings while the func constraints of ise_slice were read)
+	$(call handoff_selftest_case,tcl,rm $(HANDOFF_SELFTEST)/tcl/$(HANDOFF_SELFTEST_TCL) \
+	    && { cat $(HANDOFF)/$(HANDOFF_SELFTEST_TCL); echo 'foreach port {rpt_tready} { set_false_path -from [get_ports $$port] }'; } \
+	    > $(HANDOFF_SELFTEST)/tcl/$(HANDOFF_SELFTEST_TCL),handoff sdc lint: .*$(HANDOFF_SELFTEST_TCL): line [0-9]*: not plain SDC)
 
 clean-handoff:
 	rm -rf $(HANDOFF)

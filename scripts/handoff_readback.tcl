@@ -294,15 +294,18 @@ set reference [json::json2dict [read $channel]]
 close $channel
 
 # The reference pins must be those that the functional constraints of this
-# corner name.
+# corner name, one for each clock.
 set channel [open [view $views/ise_top_func_$corner.sdc]]
 set constraints [read $channel]
 close $channel
-foreach {name variable} {core core_outside tap tap_outside} {
-    if {![regexp "\nset $variable \\\[list \[^\n\]*-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]\\\]" \
-              $constraints -> pin]} {
-        error "readback: ise_top_func_$corner.sdc sets no reference pin in $variable"
+regsub -all {\\\n\s*} $constraints { } constraints
+foreach {name clock} {core core_clk tap tck} {
+    set pattern [format {-clock \[get_clocks \{%s\}\][^\[]*-reference_pin\s+\[get_pins\s+\{([^\}]+)\}\]} $clock]
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline -- $pattern $constraints] {set pin}]]
+    if {[llength $pins] != 1} {
+        error "readback: ise_top_func_$corner.sdc names [llength $pins] reference pins for $clock, not one"
     }
+    set pin [lindex $pins 0]
     if {$pin ne [dict get $reference ${name}_reference_pin]} {
         error "readback: the model's $name reference pin [dict get $reference ${name}_reference_pin]\
                is not $pin of ise_top_func_$corner.sdc"
