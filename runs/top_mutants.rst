@@ -43,8 +43,8 @@ and the draw are as they were.
    * - 107 (control)
      - ``u_slice6.u_pool``: ``upd_type`` reloads while an update waits at
        its bank
-     - traffic beside the dumps: a type 1 update that waits behind a dump
-       read becomes type 0, and the next dump shows the record
+     - updates that wait at their bank: a type 1 update that waits a cycle
+       at its bank becomes type 0, and the next dump shows the record
      - report, report seed 3
    * - 22 (seed 2)
      - ``u_slice0.u_bank0``: the write buffer's clock gate never opens
@@ -62,7 +62,7 @@ and the draw are as they were.
      - report, report seed 3
 
 The new checks sit in the report runs, in the phase that already resets the
-top and dumps every cell twice:
+top and dumps every cell (now three times):
 
 - Lockstep. After a core reset every cell gets the same beats in the same
   cycles, and a monitor requires every cell's ``re_valid`` and ``re_ready``
@@ -88,15 +88,84 @@ top and dumps every cell twice:
   another carrier in the next bank.
 - Traffic beside the dumps. While the first dumps run, one-beat PRBs a
   cycle and three cycles apart go to records that the dump has already
-  sent. A dump read in the cycle before the third update fills the write
-  buffer while ``u2`` holds a result, so the third waits at its bank. This
-  happened 67 times in 28 of the 32 banks with seed 1, and 71 times in 25
-  banks with seed 3 (six and two times in cell 6). The catch of survivor
-  107 rests on that timing, so it depends on the seed: 11 errors with
-  seed 1 and 4 with seed 3.
+  sent. Where a dump read happens to fall in the cycle before the third
+  update, the third waits at its bank. That timing depends on the seed
+  (67 times in 28 of the 32 banks with seed 1, 71 times in 25 banks with
+  seed 3), so this traffic is kept as extra load and no catch rests on it.
+- Updates that wait at their bank. After the first dumps, each cell in
+  turn dumps alone with the report port always ready, so its dump reads a
+  record every third cycle and each bank every twelfth, and a record word
+  reaches the port a fixed time after its read. Three type 1 one-beat PRBs
+  a cycle and three cycles apart go to the bank ``k mod 4`` of cell k,
+  started at each of 16 offsets from a record word of that bank. At one
+  offset the dump read falls in the cycle before the third update, which
+  leaves the write buffer full while ``u2`` holds a result, so the third
+  waits a cycle at its bank with no code behind it. The timing does not
+  depend on the seed: with seeds 1, 2 and 3 every cell's bank saw the same
+  waits in this phase (one in cells 0, 1, 3, 4, 5 and 7, three in cells 2
+  and 6). The records are judged in the second dump.
 
-The report runs take about 5 s each in Verilator (4.1 s before), and the
-twelve runs about 23 s.
+With survivor 107 put into ``u_slice6.u_pool`` by hand, the report run
+fails at every seed tried, and the second dump shows type 1 updates of
+bank 2 that were applied as type 0. With the change in ``u_slice3`` or
+``u_slice1`` it fails too, in bank 3 or bank 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant in
+     - Seed
+     - Errors
+     - Records of the new phase that fail
+   * - ``u_slice6.u_pool``
+     - 1
+     - 27
+     - 258, 298, 354
+   * - ``u_slice6.u_pool``
+     - 2
+     - 36
+     - 46, 242
+   * - ``u_slice6.u_pool``
+     - 3
+     - 12
+     - 86, 190, 254
+   * - ``u_slice6.u_pool``
+     - 4
+     - 30
+     - 162, 170, 358
+   * - ``u_slice6.u_pool``
+     - 5
+     - 26
+     - 66, 74, 302
+   * - ``u_slice6.u_pool``
+     - 7
+     - 52
+     - 90, 202 (the bench prints the first 40 errors)
+   * - ``u_slice6.u_pool``
+     - 11
+     - 55
+     - 50, 110 (the bench prints the first 40 errors)
+   * - ``u_slice3.u_pool``
+     - 1
+     - 25
+     - 175
+   * - ``u_slice1.u_pool``
+     - 2
+     - 37
+     - 25
+
+The error counts also include records that the traffic beside the dumps
+had changed, which the new phase's own dumps judge. The records listed
+first fail in the second dump, after the new phase, and lie in the bank
+that the phase drives in that cell. Only the report run was run on the
+mutants, and only with the mutation written by hand into a copy of the
+RTL, not through sign-off's mutant check. The phase drives one bank in
+each cell, so each bank is driven in two of the eight cells. With 12
+offsets cells 3 and 7 saw no wait; 16 gave one in every cell, and why those
+two cells needed the later offsets was not found.
+
+The report runs take about 5.5 s each in Verilator (5.0 s and 4.4 s
+before), and the twelve runs about 26 s.
 
 Survivor 18 cannot be caught
 ----------------------------

@@ -777,6 +777,45 @@ task automatic traffic_beside_dumps();
   end
 endtask
 
+// UPDATES THAT WAIT AT THEIR BANK
+// The cell dumps alone with the report port always ready, so its bank reads
+// keep a steady rhythm and each record word reaches the port a fixed time
+// after its read. Three type 1 one-beat PRBs a cycle and three cycles apart
+// go to records of one bank that the dump has already sent, started at each
+// of 16 offsets from a record word of that bank. At some offset the dump read
+// falls in the cycle before the third update, which leaves the write buffer
+// full while u2 holds a result, so the third waits a cycle at its bank with
+// no code behind it. A waiting update that took other fields shows in the
+// next dump. Each offset starts from a word read after the last offset's
+// updates, since these can delay the dump by a cycle or two.
+task automatic waiting_update_check(input int cell_index, input int bank);
+  int earlier = dumps_completed[cell_index];
+  cell_set(cell_index, CELL_DUMP, 1);
+  while (dump_state[cell_index] != 2 || dump_next[cell_index] < 64) @(posedge core_clk);
+  for (int offset = 0; offset < 16; offset++) begin
+    longint unsigned settled = core_cycle + 60;
+    longint unsigned start;
+    while (record_word_cycle[cell_index] < settled || (dump_next[cell_index] - 1) % 4 != bank) @(posedge core_clk);
+    start = record_word_cycle[cell_index] + 2 + offset;
+    wait_until_cycle(start);
+    for (int n = 0; n < 3; n++) begin
+      int record = 4 * $urandom_range(2, dump_next[cell_index] / 4 - 8) + bank;
+      beat_t beat;
+      beat.data = noise_data($urandom_range(60, 3000));
+      beat.carrier = 2'(record / PRBS);
+      beat.symbol = 4'd12;
+      beat.prb = 9'(record % PRBS);
+      beat.stream = 4'($urandom_range(0, 15));
+      beat.kind = 2'd1;
+      beat.last = 1'b1;
+      beat.gap = (n == 2) ? 2 : 0;
+      re_queue[cell_index].push_back(beat);
+    end
+  end
+  wait_dumps();
+  if (dumps_completed[cell_index] != earlier + 1) fail($sformatf("cell %0d: %0d dumps completed while updates waited at bank %0d, expected one", cell_index, dumps_completed[cell_index] - earlier, bank));
+endtask
+
 // EVERY CELL
 // one stream of one RE type on a record, with I and Q of every RE at `amplitude`
 function automatic void push_level(int cell_index, int record, int kind, int amplitude, int symbol = 0);
@@ -821,7 +860,7 @@ endfunction
 
 // After the same beats in every cell, every cell gets a full bin in each of
 // the 16 bins in each bank, hits in each bank whose PRBs set and clear every
-// PRB bit and take every carrier, a slope, and two dumps in one reset period.
+// PRB bit and take every carrier, a slope, and three dumps in one reset period.
 task automatic every_cell_check();
   int hist_base = 300;
   int levels [16];
@@ -885,6 +924,7 @@ task automatic every_cell_check();
     traffic_beside_dumps();
   join
   report_ready_percent = 100;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) waiting_update_check(cell_index, cell_index % 4);
 
   // SECOND DUMP AFTER NEW RESIDUALS
   for (int bank = 0; bank < 4; bank++) begin
@@ -901,7 +941,7 @@ task automatic every_cell_check();
   if (hub_records_judged < 1000) fail($sformatf("the hubs' order was judged on %0d records, expected at least 1000", hub_records_judged));
   note($sformatf("hubs' order judged on %0d records", hub_records_judged));
   for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-    if (dumps_completed[cell_index] != earlier[cell_index] + 2) fail($sformatf("cell %0d: %0d dumps completed, expected two", cell_index, dumps_completed[cell_index] - earlier[cell_index]));
+    if (dumps_completed[cell_index] != earlier[cell_index] + 3) fail($sformatf("cell %0d: %0d dumps completed, expected three", cell_index, dumps_completed[cell_index] - earlier[cell_index]));
     counters_settle(cell_index);
   end
 endtask
