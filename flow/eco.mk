@@ -13,11 +13,12 @@ ECO_CORNERS := ss ff tt
 ECO_SCENES := $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(mode)_$(corner)))
 ECO_REPAIR_SWEEPS := 2
 ECO_SESSION_LIMIT_S := 1800
-# The stage's timing reads up to 1.0 ps of setup and 0.2 ps of hold better
-# than sign-off's on the same extraction, so the targets keep that much and
-# a little more.
+# The stage's timing reads up to 1.0 ps of setup better than sign-off's on
+# the same extraction. Hold at the top's RE inputs read 2.4 ps better,
+# because the two timers took the input budgets from different reference
+# registers (run SP5), so the hold target keeps 3 ps.
 ECO_SETUP_TARGET_PS ?= 2
-ECO_HOLD_TARGET_PS ?= 1
+ECO_HOLD_TARGET_PS ?= 3
 ECO_LIB := flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/vt.tcl tools/layout.tcl $(EXTRACT_SCRIPTS)
 ECO_SETTINGS = $(TOOL_VERSIONS) $(FLOW_DONT_USE) targets $(ECO_SETUP_TARGET_PS) $(ECO_HOLD_TARGET_PS) \
     sweeps $(ECO_REPAIR_SWEEPS)

@@ -317,3 +317,58 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      - 6,613
      - ``release.rst``
+   * - SP2
+     - 4c9cff9 with spares
+     - top
+     - ECO stopped: hold cells 11.5% of the cell area
+     - -51.0
+     -
+     - +4.2
+     - 0
+     - 0
+     -
+     - ``spares.rst``
+   * - SP3
+     - e504f0b before the clock-mux clearance
+     - both levels
+     - top ECO stopped on a router marker on the clock trunk
+     - +10.7 (top)
+     - 0
+     - -1.4 (top)
+     - 0
+     - 1
+     -
+     - ``spares.rst``
+   * - SP4
+     - as SP3, 58 clusters at 24 um
+     - top
+     - route: hold cells 7.45% of the cell area
+     -
+     -
+     - +4.1
+     - 0
+     - 0
+     -
+     - ``spares.rst``
+   * - SP5
+     - 46b31c8
+     - both levels
+     - ECO, GDS; own checks; the top's timing, function and layout checks found one hold miss
+     - +19.7 (slice), +4.2 (top), ECO timing
+     - 0
+     - +8.0 (slice), +1.6 (top)
+     - 0
+     - 0
+     - 7,525 (slice)
+     - ``spares.rst``
+   * - SP6
+     - with the ECO's hold target at 3 ps
+     - both levels
+     - ECO, GDS, hand-off
+     - +4.3 (top), ECO timing
+     - 0
+     - +3.2 (top)
+     - 0
+     - 0
+     -
+     - ``spares.rst``
