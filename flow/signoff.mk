@@ -21,7 +21,7 @@ signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS) $(SIGNOFF_STAGES)
 # The check lane takes the own checks, which read only the built layouts, on
 # a few threads of its own. Each lane waits for what it reads.
 SIGNOFF_SIDE_THREADS ?= 6
-SIGNOFF_FLAGS := --record --release
+SIGNOFF_FLAGS := --release
 
 signoff_step_ise_slice_build = $(signoff_make) gds-slice views-slice
 signoff_step_ise_slice_signoff = signoff run signoff/ise_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -81,6 +81,21 @@ signoff:
 	steps=$$(wc -l < $(SIGNOFF_RUN)/summary.txt); \
 	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
 	[ $$steps = 15 ] && [ $$open = 0 ] && [ $$failed = 0 ]
+
+# RECORD
+# A release compares each level's main figures with runs/signoff.csv, and
+# the sign-off command writes that record only in a run without --release.
+# After a change that moves the figures, this target renews the record from
+# the built layouts, and the file is committed before the release run.
+.PHONY: signoff-record
+SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,timing,goals
+
+signoff-record:
+	@$(foreach level,ise_slice ise_top,\
+	    signoff run signoff/$(level).toml --only $(SIGNOFF_RECORD_CHECKS) --record -j $(THREADS) \
+	        --out build/signoff_record/$(level) > build/signoff_record_$(level).log 2>&1 \
+	        || { tail -n 20 build/signoff_record_$(level).log; exit 1; }; \
+	    tail -n 1 build/signoff_record_$(level).log;)
 
 # DRC DRAWS
 # Sign-off's deck runs on a sampled fifth of the windows. At a release the

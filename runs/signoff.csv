@@ -1,7 +1,7 @@
 name,figure,value
 ise_slice,bench_lanes,3
 ise_slice,bench_re_rate_mps,4424.8
-ise_slice,cell_area_um2,7311.9
+ise_slice,cell_area_um2,7525
 ise_slice,core_area_um2,23934.5
 ise_slice,die_area_um2,24681
 ise_slice,excepted_endpoints,0
@@ -11,13 +11,13 @@ ise_slice,period_ns,0.6779
 ise_slice,power_mw,67.9894
 ise_slice,re_per_lane_cycle,0.999887
 ise_slice,setup_slack_ns,0.028399
-ise_slice,synth_cells,39851
+ise_slice,synth_cells,40442
 ise_slice,timed_endpoints,88276
-ise_slice,wire_length_um,287380
+ise_slice,wire_length_um,297892
 ise_top,bench_re_rate_mps,4425
 ise_top,bench_workload_end_ns,7058
 ise_top,bench_workload_start_ns,278
-ise_top,cell_area_um2,6612.6
+ise_top,cell_area_um2,6475.4
 ise_top,core_area_um2,154446
 ise_top,die_area_um2,267679
 ise_top,excepted_endpoints,652
@@ -27,6 +27,6 @@ ise_top,max_delays_ns,30.6779
 ise_top,period_ns,0.6779
 ise_top,power_mw,576.781
 ise_top,setup_slack_ns,0.003935
-ise_top,synth_cells,29330
+ise_top,synth_cells,29162
 ise_top,timed_endpoints,83296
-ise_top,wire_length_um,819026
+ise_top,wire_length_um,813079
