@@ -11,9 +11,11 @@ bumps. Ports, registers and word formats are in the interface note, and
 function, clocking and floorplan in the plan. These notes give what the chip
 integrator needs beyond them.
 
-Unless a run is named, the figures come from the top after its ECO (run
-E1), which run R1 rebuilt from a clean checkout with an identical DEF, and
-run R2 took through a whole sign-off. The signal pins have not moved since
+Figures that name run R3 come from release 1.1. Unless a run is named,
+the figures come from release 1.0, the top after its ECO (run E1), which
+run R1 rebuilt from a clean checkout with an identical DEF and run R2 took
+through a whole sign-off; release 1.1 added spare cells and a few ECO
+cells and left the pins and the grid as they were. The signal pins have not moved since
 run T7. Coordinates are in um from the lower left corner of the die, and a
 pin's coordinate is the centre of its shape.
 
@@ -300,20 +302,20 @@ so the slice figures and everything built on them are estimates.
      - Value
      - Run
    * - Power, whole block
-     - 576.8 mW
-     - R1
+     - 577.2 mW
+     - R3
    * - Power, each slice
-     - 67.99 mW (8 slices, 543.9 mW)
-     - SO2
+     - 68.13 mW (8 slices, 545.0 mW)
+     - R3
    * - Current per rail at full load
      - 0.82 A (1.03 A at 1.25 times full load)
      - R1
    * - Static drop, top
-     - 1.04% VDD, 1.39% VSS (9.8 mV), limit 2.0%
-     - R1
+     - 1.32% on the worse rail (9.3 mV), limit 2.0%
+     - R3
    * - Static drop, slice alone
-     - 0.287%, limit 0.4%
-     - R1
+     - 0.286%, limit 0.4%
+     - R3
 
 The drop budget is 2.4% at full load (3% at 1.25 times full load), 0.4% of
 it inside the slices and 2.0% in the top.
@@ -656,9 +658,10 @@ and how long each step took.
      - the stage's DEF
      - the list itself: every cluster has its 11 cells
 
-On two threads the hand-off of the ECO stage took 9.5 minutes of tool
-sessions, 7 of them in reading back the netlists, and came to 589 MB, of
-which the GDS is 310 MB and the SPEF 184 MB.
+In run R3 the hand-off of the ECO stage and its self-test took 26 minutes
+on 6 threads beside the top's sign-off, most of it in reading back the
+netlists, and came to 596 MB, of which the GDS is 314 MB and the SPEF
+186 MB.
 
 Constraints
 ~~~~~~~~~~~
@@ -700,7 +703,7 @@ constraints give:
   in the model to its master ``core_clk``, so those paths take two core
   cycles (a multicycle of 2 for setup and 1 for hold, both ways).
 
-.. list-table:: Budget references, ECO stage (ps from the ``core_clk`` or ``tck`` pin, early and late)
+.. list-table:: Budget references, run R3 (ps from the ``core_clk`` or ``tck`` pin, early and late)
    :header-rows: 1
 
    * - Reference
@@ -708,31 +711,31 @@ constraints give:
      - TT
      - FF
    * - ``core_clk``, reference register
-     - 444.1, 520.2
-     - 332.6, 387.3
-     - 269.8, 309.6
+     - 456.1, 532.7
+     - 341.3, 394.5
+     - 274.2, 315.7
    * - ``tck`` rising, reference register
-     - 515.2, 596.2
-     - 368.6, 424.3
-     - 282.9, 323.9
+     - 500.6, 580.2
+     - 360.6, 415.8
+     - 278.2, 319.2
    * - ``tck`` falling, for ``tdo``
-     - 562.2, 645.0
-     - 390.9, 448.3
-     - 294.4, 337.3
+     - 545.3, 626.9
+     - 381.6, 438.5
+     - 289.2, 332.0
    * - ``axil_clk`` pin
-     - 517.1, 611.7
-     - 380.5, 447.7
-     - 303.1, 355.5
+     - 515.4, 608.1
+     - 377.9, 443.3
+     - 299.8, 350.3
 
 Through the model every interface gives the slack that the top's own timing
 gives once the credit for shared clock paths is left out, within 5 ps at
-every corner (4.5 ps at most, on the RE input setup at FF). That credit is
+every corner (0.7 ps at most in run R3, on the RE input hold at FF). That credit is
 the common path from the ``core_clk`` pin to a port register and to the
-reference register, which only the top's own timing sees. It is worth up to 60 ps on the report outputs at SS and 82 ps on the
+reference register, which only the top's own timing sees. It is worth up to 53 ps on the report outputs at SS and 82 ps on the
 AXI4-Lite ports, where ``axil_clk`` and the register file share the path
 through the divider.
 
-.. list-table:: Worst port slack (ps), ECO stage, through the model and in the top
+.. list-table:: Worst port slack (ps), run R3, through the model and in the top
    :header-rows: 1
 
    * - Interface
@@ -743,56 +746,56 @@ through the divider.
      - Hold at FF, top
    * - RE inputs
      - 270 ps
-     - 37.9
-     - 37.9
-     - 5.7
-     - 4.7
+     - 26.6
+     - 26.9
+     - 7.7
+     - 7.0
    * - ``re{k}_ready``
      - 270 ps
-     - 19.9
-     - 45.0
-     - 10.0
-     - 29.8
+     - 48.1
+     - 73.4
+     - 0.1
+     - 15.3
    * - ``rpt_tready``
      - 340 ps
-     - 9.1
-     - 9.0
-     - 11.7
-     - 11.8
+     - 4.3
+     - 4.3
+     - 7.5
+     - 7.6
    * - Report outputs
      - 340 ps
-     - 23.8
-     - 84.0
-     - 19.9
-     - 34.5
+     - 61.9
+     - 114.8
+     - 11.2
+     - 31.4
    * - AXI4-Lite inputs
      - 680 ps
-     - 246.0
-     - 328.1
-     - -3.6
-     - 42.2
+     - 260.6
+     - 342.9
+     - 5.5
+     - 50.8
    * - AXI4-Lite outputs, ``irq``
      - 680 ps
-     - 397.9
-     - 472.3
-     - -9.7
-     - 36.2
+     - 375.4
+     - 451.7
+     - -7.9
+     - 38.1
    * - ``tms``, ``tdi``
      - 10 ns
-     - 9339.8
-     - 9340.2
-     - 48.5
-     - 48.3
+     - 9365.7
+     - 9366.1
+     - 62.0
+     - 61.8
    * - ``tdo``
      - 10 ns
-     - 9562.4
-     - 9637.2
-     - 97.8
-     - 136.1
+     - 9593.6
+     - 9666.6
+     - 78.5
+     - 116.5
 
-Note that the AXI4-Lite hold is short through the model at TT on the
-outputs (2.0 ps) and at FF on the inputs and outputs (3.6 and 9.7 ps), where
-the top meets it by 56.5, 42.2 and 36.2 ps with the shared path credited.
+Note that the AXI4-Lite output hold is short through the model at TT and
+FF (0.8 and 7.9 ps), where the top meets it by 58.3 and 38.1 ps with the
+shared path credited.
 The SoC can credit that path or time these ports with the top's own
 constraints. The read-back lists these shortfalls by name, and fails on any
 other and on a listed one that is gone.
@@ -813,12 +816,12 @@ with a port name that matches nothing in one copy of the constraints and
 with a Tcl loop added to one copy, and passes only when each run fails on
 its view.
 
-The figures of this section come from the hand-off of the ECO stage, whose
+The figures of this section come from the hand-off of run R3, whose
 parasitics are OpenROAD's extraction. Read back in the installed OpenROAD,
-each level's worst slacks are those of its last whole sign-off run: the
-slice gives +28.4 ps of setup at SS in ``func`` and +8.5 ps of hold at FF in
-``capture`` (run SO2 +28.4 and +8.5 ps), and the top +3.1 ps and +0.9 ps
-(run SOT2 +3.4 and +0.9 ps).
+each level's worst slacks are those of its whole sign-off in the same run:
+the slice gives +37.4 ps of setup at SS in ``func`` and +8.0 ps of hold at
+FF in ``capture`` (sign-off +37.4 and +8.0 ps), and the top +3.4 ps of
+setup at SS in ``func`` and +3.4 ps of hold at FF in ``capture``.
 
 Spare cells
 -----------
@@ -893,23 +896,26 @@ into the logic counts as logic from then on.
 Known limits and open items
 ---------------------------
 
-Both levels pass a whole sign-off run in all four modes on the final
-layouts: the slice in run R1 and the top in run R2 (see the release
-record). No single ``make signoff`` of the final commit has run.
+Both levels passed their whole sign-off with ``--release`` in one
+``make signoff`` from a clean clone (run R3, release 1.1), and every own
+check passed in the same run.
 
 - Macro timing and power rest on typical-only fakeram views, so the macro
   paths, the slice power and the drop are estimates.
-- DRC was judged on sign-off's sample of windows, 550 of 2,750 at the top
-  and 52 of 260 in the slice. The kit has no LVS deck, so sign-off traced the
-  metal to the cells' pins without extracting devices.
+- DRC was judged on sign-off's samples of windows: 126 of 260 in the slice
+  over five draws, and 550 of 2,750 at the top in one draw (runs R3, D1).
+  The kit has no LVS deck, so sign-off traced the metal to the cells' pins
+  without extracting devices.
 - The top's equivalence proof runs with the control rule off, since with
   the rule on it ended without an answer after 11 to 14 minutes. Glitches
   on clocks and resets and the crossings are left to sign-off's crossings
   check.
-- The margins at the top are thin: setup +3.9 ps at SS and hold +0.6 ps at FF in sign-off (run R2). The ECO keeps 2 ps of
-  setup and 1 ps of hold in its own timing, which reads up to 1.0 ps of
-  setup better than sign-off's.
+- The margins at the top are thin: setup {TOP_SETUP} at SS and hold
+  {TOP_HOLD} at FF in sign-off (run R3). The ECO keeps 2 ps of setup and
+  3 ps of hold in its own timing.
 - The top's Liberty model relates the AXI4-Lite ports to ``core_clk`` and
   carries no credit for the shared clock path through the divider, so the
-  AXI4-Lite hold reads 2.0 to 9.7 ps short through the model where the top
-  meets it by 36 to 57 ps (see Hand-off views).
+  AXI4-Lite output hold reads 0.8 and 7.9 ps short through the model at TT
+  and FF where the top meets it by 58.3 and 38.1 ps (see Hand-off views).
+- A spare flop put to use needs a clock connection and a hold check, and
+  stays off the chains.

@@ -13,7 +13,10 @@ netlists of run R1: the chain traces (``make scan-chains-slice`` and
 at ``route``), the shift simulations and the BIST simulation of the
 routed top with the routed slice in every slice. Codes, bit maps and the
 BIST sequence come from the RTL (``ise_tap``, ``ise_mbist`` and the SRAM
-wrappers).
+wrappers). Release 1.1 (run R3) rebuilt both levels with spare cells. Its
+chains have the same lengths, 1,165 flops in each slice chain and 10,338
+or 10,339 at the top, and every chain shifted and BIST passed on all 64
+macros on its final netlists.
 
 Scan
 ----

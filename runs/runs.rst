@@ -372,3 +372,36 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      -
      - ``spares.rst``
+   * - BS1
+     - e504f0b, synthesis only
+     - slice
+     - both modes timed on the synthesized netlists, before and after the select buffer
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``select_buffer.rst``
+   * - R3
+     - 07c399d, clean clone
+     - both levels
+     - make signoff with --release: SIGNOFF PASS at both levels, 15 of 15 steps passed
+     - +37.4 (slice), +11.0 (top)
+     - 0
+     - +8.0 (slice), +1.1 (top)
+     - 0
+     - 0
+     - 7,525 (slice), 6,475 (top)
+     - ``release_1_1.rst``
+   * - D1
+     - 07c399d, R3's layouts
+     - slice
+     - drc with seeds 1 to 4: every draw clean, 126 of 260 windows with R3's
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``release_1_1.rst``
