@@ -198,6 +198,10 @@ hours, which did not fit beside the release run; the top's four further
 draws were not run. ``drc_draws.py`` failed, as it must, on a draw folder
 without a report.
 
+.. image:: images/ise_top_route.png
+
+The routed top of R3, drawn from the ECO's DEF by ``make image-route-top``.
+
 Open
 ----
 
