@@ -53,6 +53,7 @@
       "+test=control",
       "+test=events",
       "+test=bist",
+      "+test=bist_traffic",
       "+test=log_code",
       "+test=model_case"
     ]

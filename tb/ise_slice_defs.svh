@@ -2,6 +2,7 @@
 localparam int RECORDS = 819;
 localparam int PRBS = 273;
 localparam int CODE_MAX = 1023;
+localparam int BIST_CYCLES = 2630;  // mbist_start rise to mbist_done rise with the banks already quiet
 localparam int HISTORY_SLACK = 1000;  // port to bank latency bound, in cycles, for dumps beside traffic
 
 // CELL REGISTERS

@@ -123,6 +123,7 @@ module ise_slice_tb;
   int gap_left = 0;
   longint beats_accepted = 0;
   longint first_accept_cycle = 0;  // first beat taken after the last reset release
+  longint last_accept_cycle = 0;
   bit awaiting_first_accept = 1'b0;
   bit rate_window = 1'b0;
   longint rate_beats = 0;
@@ -282,6 +283,7 @@ module ise_slice_tb;
       if (core_rst_n === 1'b1 && reset_acted) begin
         scoreboard_accept(current_beat);
         beats_accepted++;
+        last_accept_cycle = cycle;
         if (awaiting_first_accept) begin
           awaiting_first_accept = 1'b0;
           first_accept_cycle = cycle;
@@ -677,6 +679,7 @@ module ise_slice_tb;
       "control": test_control();
       "events": test_events();
       "bist": test_bist();
+      "bist_traffic": test_bist_traffic();
       "log_code": test_log_code();
       "model_case": test_model_case();
       default: begin

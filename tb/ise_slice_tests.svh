@@ -950,6 +950,90 @@ task automatic test_bist();
   dump_all();
 endtask
 
+// BIST beside traffic. A burst of one-beat PRBs on one bank keeps beats at the port, codes in the
+// lanes and updates in the pool and the bank. The start edge comes a number of cycles after the
+// first beat of the burst is taken or after its last one. BIST must leave every record zero, with
+// the beats held at the port going in after it, and returns the cycles from the last beat taken
+// before BIST to mbist_done.
+task automatic bist_beside_traffic(input int lead, input bit after_burst, input int bank, input int prbs,
+                                   output longint finish, output longint lag);
+  longint start_cycle;
+  longint done_cycle = 0;
+  longint accepted_before;
+  longint accept_cycle;
+  int record;
+  for (int n = 0; n < prbs; n++) begin
+    record = bank + 4 * (n % 3);
+    push_constant_prb(record / PRBS, n % 14, record % PRBS, (n / 3) % 2, 1,
+                      200 + $urandom_range(20000), $urandom_range(3000), 0);
+  end
+  accepted_before = beats_accepted;
+  if (after_burst)
+    while (beat_queue.size() > 0 || beat_held)
+      @(posedge core_clk);
+  else
+    while (beats_accepted == accepted_before)
+      @(posedge core_clk);
+  wait_cycles(lead);
+  mbist_start <= 1'b1;
+  start_cycle = cycle;
+  accept_cycle = last_accept_cycle;
+  while (done_cycle == 0 && cycle < start_cycle + BIST_CYCLES + 400) begin
+    @(posedge core_clk);
+    if (mbist_done === 1'b1)
+      done_cycle = cycle;
+    else if (cycle > start_cycle + 4 && re_ready !== 1'b0)
+      bench_error($sformatf("re_ready high %0d cycles after the BIST start", cycle - start_cycle));
+    if (done_cycle == 0 && cycle <= start_cycle + 4)
+      accept_cycle = last_accept_cycle;
+  end
+  scoreboard_clear_records();
+
+  if (done_cycle == 0)
+    bench_error($sformatf("mbist_done never rose after a start %0d cycles into the burst", lead));
+  else if (done_cycle - start_cycle < BIST_CYCLES)
+    bench_error($sformatf("BIST took %0d cycles from a start beside traffic, at least %0d expected",
+                          done_cycle - start_cycle, BIST_CYCLES));
+  if (mbist_fail !== 8'd0)
+    bench_error($sformatf("mbist_fail %b after a start beside traffic", mbist_fail));
+  finish = done_cycle - accept_cycle;
+  lag = start_cycle - accept_cycle;
+  wait_idle(100);
+  dump_all();
+  mbist_start <= 1'b0;
+  wait_cycles(8);
+  if (mbist_done !== 1'b0)
+    bench_error("mbist_done still high after mbist_start fell");
+endtask
+
+task automatic test_bist_traffic();
+  longint finish;
+  longint lag;
+  longint drained;
+  watchdog_cycles = 400000;
+  start_test();
+
+  // Starts while the burst is still at the port
+  for (int lead = 0; lead < 48; lead += 4)
+    bist_beside_traffic(lead, 1'b0, (lead / 4) % 4, 24, finish, lag);
+
+  // Starts after the last beat. The quiet window opens when the last update has been written, or
+  // at the start if that comes later, so mbist_done follows the later of the two.
+  bist_beside_traffic(0, 1'b1, 0, 24, drained, lag);
+  for (int lead = 1; lead < 100; lead += 3) begin
+    bist_beside_traffic(lead, 1'b1, lead % 4, 24, finish, lag);
+    if (finish != ((drained > lag + BIST_CYCLES) ? drained : lag + BIST_CYCLES))
+      bench_error($sformatf("BIST started %0d cycles after the last beat ended %0d cycles after it, expected %0d",
+                            lag, finish, (drained > lag + BIST_CYCLES) ? drained : lag + BIST_CYCLES));
+  end
+  $display("bist_traffic: BIST ends %0d cycles after the last beat of a burst that it meets", drained);
+
+  ctl_write_reg(REG_PROFILE, 32'd1);
+  wait_cycles(300);
+  settle_events();
+  check_counters();
+endtask
+
 // 9. LOG CODE
 function automatic longint square_root(longint value);
   longint root = longint'($floor($sqrt(real'(value))));
