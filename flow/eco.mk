@@ -29,8 +29,9 @@ TOP_ECO ?= $(TOP)/eco
 # or the repair sweeps run out. Each database that a repair writes is
 # extracted before the next session reads it, and the last one is copied
 # out with its extraction. The arguments: the design, the folder, the routed
-# files without their extension, their extraction, the script, and what the
-# level adds to the settings of the layout sessions and of the extraction.
+# files without their extension, their extraction, the script, what the
+# level adds to the settings of the layout sessions and of the extraction,
+# and the number of repair sweeps where it is not ECO_REPAIR_SWEEPS.
 define eco_run
 	@rm -rf $(2)/work $(2)/eco.json $(foreach kind,odb def v spef,$(2)/$(1).$(kind))
 	@mkdir -p $(2)/work
@@ -64,8 +65,8 @@ define eco_run
 	        *) echo "eco: $(1): the summary gave no verdict"; exit 1 ;; \
 	    esac; \
 	    round=$$((round + 1)); \
-	    if [ $$round -gt $(ECO_REPAIR_SWEEPS) ]; then \
-	        echo "eco: $(1): targets missed after $(ECO_REPAIR_SWEEPS) repair sweeps"; exit 1; \
+	    if [ $$round -gt $(or $(8),$(ECO_REPAIR_SWEEPS)) ]; then \
+	        echo "eco: $(1): targets missed after $(or $(8),$(ECO_REPAIR_SWEEPS)) repair sweeps"; exit 1; \
 	    fi; \
 	    folder=$(2)/work/repair$$round; \
 	    mkdir -p $$folder; \

@@ -4,15 +4,18 @@
 # another.
 .PHONY: handoff handoff-selftest clean-handoff
 
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_STAGE ?= eco
+# A metal change of the top hands off the top of its own stage beside the
+# slice's ECO.
+HANDOFF_SLICE_STAGE ?= $(HANDOFF_STAGE)
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift capture mbist
 HANDOFF_TIMER := openroad
 HANDOFF_SESSION_LIMIT_S := 1800
 
-handoff_source = build/$(1)/$(HANDOFF_STAGE)/$(1).$(2)
+handoff_source = build/$(1)/$(if $(filter ise_slice,$(1)),$(HANDOFF_SLICE_STAGE),$(HANDOFF_STAGE))/$(1).$(2)
 HANDOFF_SLICE_DB := $(call handoff_source,ise_slice,odb)
 HANDOFF_SLICE_SPEF := $(call handoff_source,ise_slice,spef)
 HANDOFF_TOP_DB := $(call handoff_source,ise_top,odb)

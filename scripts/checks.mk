@@ -24,11 +24,13 @@ XSIM_ORDERS := core,axil,tap core,tap,axil axil,core,tap axil,tap,core tap,core,
 XSIM_FORCED := rpt_tvalid
 XSIM_BENCH := tests/xsim/ise_top_xsim_tb.sv
 
-reset_xsim = $(PYTHON) scripts/reset_xsim.py $(foreach file,$(RTL_FILES),--rtl $(file)) --design-top ise_top \
+# XSIM_RTL names the RTL; a functional change of the top sets its own.
+XSIM_RTL ?= $(RTL_FILES)
+reset_xsim = $(PYTHON) scripts/reset_xsim.py $(foreach file,$(XSIM_RTL),--rtl $(file)) --design-top ise_top \
     --testbench $(XSIM_BENCH) --bench-top ise_top_xsim_tb $(foreach model,$(OWN_MODELS),--model $(model)) \
     --cell-models $(OWN)/cell_models.v --simulator '$(XSIM_COMMAND)'
 
-$(OWN)/xsim/result.txt: $(RTL_FILES) $(wildcard rtl/*.svh) $(XSIM_BENCH) $(OWN_MODELS) $(OWN)/cell_models.v scripts/reset_xsim.py
+$(OWN)/xsim/result.txt: $(XSIM_RTL) $(wildcard rtl/*.svh) $(XSIM_BENCH) $(OWN_MODELS) $(OWN)/cell_models.v scripts/reset_xsim.py
 	@echo "reset xsim: ise_top"
 	@mkdir -p $(@D)
 	@$(reset_xsim) $(foreach order,$(XSIM_ORDERS),--order $(order)) --work $(@D)/run > $@ || { cat $@; exit 1; }
@@ -158,10 +160,14 @@ BENCH_XSIM := $(OWN)/bench_xsim
 BENCH_XSIM_JOBS := 1
 BENCH_XSIM_TOP_STAGE ?= eco
 BENCH_XSIM_SLICE_STAGE ?= eco
-BENCH_XSIM_INPUTS := designs/ise_top.json $(wildcard tb/ise_top*) $(RTL_FILES) $(wildcard rtl/*.svh) \
+# BENCH_XSIM_DESIGN names the design file with its RTL and bench; a
+# functional change of the top sets its own.
+BENCH_XSIM_DESIGN ?= designs/ise_top.json
+BENCH_XSIM_FILES ?= $(wildcard tb/ise_top*) $(RTL_FILES) $(wildcard rtl/*.svh)
+BENCH_XSIM_INPUTS := $(BENCH_XSIM_DESIGN) $(BENCH_XSIM_FILES) \
     $(OWN_MODELS) $(OWN)/cell_models.v tests/xsim/bench_xsim.py
 
-bench_xsim = $(PYTHON) tests/xsim/bench_xsim.py --design designs/ise_top.json --cell-models $(OWN)/cell_models.v \
+bench_xsim = $(PYTHON) tests/xsim/bench_xsim.py --design $(BENCH_XSIM_DESIGN) --cell-models $(OWN)/cell_models.v \
     $(foreach model,$(OWN_MODELS),--model $(model)) --simulator '$(BENCH_XSIM_COMMAND)' --jobs $(BENCH_XSIM_JOBS)
 
 $(BENCH_XSIM)/rtl.txt: $(BENCH_XSIM_INPUTS)

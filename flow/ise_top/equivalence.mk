@@ -8,6 +8,10 @@
 TOP_PROOF_OUT ?= $(TOP)
 TOP_PROOF_PLACED ?= $(TOP)/place/ise_top.v
 TOP_PROOF_ROUTED ?= $(TOP_ECO)/ise_top.v
+# The RTL and the synthesis whose stages serve as hints; a functional
+# change of the top sets its own.
+TOP_PROOF_RTL ?= $(RTL_FILES)
+TOP_PROOF_SYNTH ?= $(TOP)/synth
 # The job reads its libraries from its own folder and refuses links, so the
 # slice's view is named by its real path.
 TOP_PROOF_LIBS = $(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS) $(shell realpath -m $(SLICE_LIB_VIEW_SS))
@@ -39,8 +43,8 @@ define top_proof
 	@$(call without_scan_outputs,$(3),$(1)/in/without_scan_out.v)
 	@$(call with_rtl_slice_scan_in,$(1)/in/without_scan_out.v,$(1)/in/netlist.v)
 	@rm $(1)/in/without_scan_out.v
-	@cp -r $(TOP)/synth/stages $(1)/in/stages
-	@$(call reference_command,ise_top,$(TOP_PROOF_LIBS),$(1)/in/ref.v,$(RTL_FILES),scan_out) \
+	@cp -r $(TOP_PROOF_SYNTH)/stages $(1)/in/stages
+	@$(call reference_command,ise_top,$(TOP_PROOF_LIBS),$(1)/in/ref.v,$(TOP_PROOF_RTL),scan_out) \
 	    > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	$(file >$(1)/job.yaml,$(call equivalence_job,ise_top,$(TOP_PROOF_LIBS),$(TOP_PROOF_CLOCKS),$(TOP_PROOF_RESETS),$(TOP_PROOF_RESET_TICKS)))
 	@$(call equivalence_command,$(1),verdict.txt)
@@ -62,7 +66,7 @@ $(TOP_PROOF_OUT)/equivalence/verdict.txt: $(TOP_PROOF_PLACED) $(TOP)/synth/input
 equivalence-top: $(TOP_PROOF_OUT)/equivalence/verdict.txt
 
 # ROUTED
-$(TOP_PROOF_OUT)/equivalence_route/verdict.txt: $(TOP_PROOF_ROUTED) $(TOP)/synth/inputs.sha $(SLICE_LIB_VIEW_SS) \
+$(TOP_PROOF_OUT)/equivalence_route/verdict.txt: $(TOP_PROOF_ROUTED) $(TOP_PROOF_SYNTH)/inputs.sha $(SLICE_LIB_VIEW_SS) \
         flow/ise_top/equivalence.mk | $(TOP_ROUTE_PROOF)/in
 	$(call top_proof,$(TOP_ROUTE_PROOF),routed,$(TOP_PROOF_ROUTED))
 

@@ -8,12 +8,14 @@
 # slice's clock made late, and must fail there.
 .PHONY: flat-timing-top
 
-FLAT := $(TOP)/flat
+# FLAT_TOP names the routed top's folder; a metal change of it sets its own.
+FLAT ?= $(TOP)/flat
+FLAT_TOP ?= $(TOP_ECO)
 FLAT_CORNERS := ss tt ff
 FLAT_MODES := func shift capture mbist
-FLAT_TOP_SPEF := $(TOP_ECO)/ise_top.spef
+FLAT_TOP_SPEF := $(FLAT_TOP)/ise_top.spef
 FLAT_SLICE_SPEF := $(SLICE_ECO)/ise_slice.spef
-FLAT_INPUTS := $(TOP_ECO)/ise_top.v $(FLAT_TOP_SPEF) $(SLICE_ECO)/ise_slice.v $(FLAT_SLICE_SPEF)
+FLAT_INPUTS := $(FLAT_TOP)/ise_top.v $(FLAT_TOP_SPEF) $(SLICE_ECO)/ise_slice.v $(FLAT_SLICE_SPEF)
 FLAT_SCRIPTS := flow/ise_top/flat_timing.tcl flow/ise_top/timing.tcl flow/lib/clock.tcl $(FLOW_LIB) tools/tools.mk \
     tools/layout.tcl $(TOP_SDC_FILES) $(SLICE_SDC_FILES)
 FLAT_SESSION_LIMIT_S := 1800
@@ -21,7 +23,7 @@ FLAT_SPOILT_SPEF := u_slice5
 FLAT_SPOILT_LATENCY := u_slice2 200
 
 flat_session = FLOW_THREADS=$(THREADS) FLOW_CORNER=$(1) FLOW_MODE=$(2) FLOW_OUT=$(3) \
-    FLOW_TOP_NETLIST=$(TOP_ECO)/ise_top.v FLOW_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLOW_TOP_NETLIST=$(FLAT_TOP)/ise_top.v FLOW_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLOW_SLICE_NETLIST=$(SLICE_ECO)/ise_slice.v FLOW_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
     FLOW_TOP_SDC_DIR=constraints/ise_top FLOW_SLICE_SDC_DIR=constraints/ise_slice $(4) \
     timeout $(FLAT_SESSION_LIMIT_S) /usr/bin/time -v -o $(3)/$(2).time $(call layout_command,$(3),$(2),flow/ise_top/flat_timing.tcl) > /dev/null \

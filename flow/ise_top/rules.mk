@@ -242,37 +242,41 @@ TOP_MAX_INSERTION_PS := 646
 TOP_MAX_DIVIDED_INSERTION_PS := 765
 TOP_MAX_SKEW_PS := 120
 TOP_MAX_HOLD_AREA_PCT := 7
-TOP_CLOCK_REPORTS := $(foreach corner,$(TOP_REPORT_CORNERS),$(TOP)/route/clock_$(corner).json)
+# TOP_CLOCK_DB and TOP_CLOCK_OUT name the routed top and the reports' folder;
+# a metal change of the top sets its own.
+TOP_CLOCK_DB ?= $(TOP_ECO)/ise_top.odb
+TOP_CLOCK_OUT ?= $(TOP)/route
+TOP_CLOCK_REPORTS := $(foreach corner,$(TOP_REPORT_CORNERS),$(TOP_CLOCK_OUT)/clock_$(corner).json)
 
-top_clock_report = FLOW_THREADS=$(THREADS) FLOW_OUT=$(TOP)/route FLOW_CORNER=$(1) FLOW_ROUTED_DB=$(3) FLOW_REPORT=$(4) \
+top_clock_report = FLOW_THREADS=$(THREADS) FLOW_OUT=$(TOP_CLOCK_OUT) FLOW_CORNER=$(1) FLOW_ROUTED_DB=$(3) FLOW_REPORT=$(4) \
     FLOW_MODE_SDC=constraints/ise_top/func.sdc SLICE_LEF=$(SLICE_LEF_VIEW) SLICE_LIB_SS=$(SLICE_LIB_VIEW_SS) \
     SLICE_LIB_TT=$(SLICE_LIB_VIEW_TT) $(top_slice_clock) FLOW_MAX_INSERTION_PS=$(TOP_MAX_INSERTION_PS) \
     FLOW_MAX_DIVIDED_INSERTION_PS=$(TOP_MAX_DIVIDED_INSERTION_PS) FLOW_MAX_SKEW_PS=$(TOP_MAX_SKEW_PS) \
     FLOW_MAX_HOLD_AREA_PCT=$(TOP_MAX_HOLD_AREA_PCT) \
-    $(call layout_command,$(TOP)/route,$(2),flow/ise_top/clock_report.tcl) > /dev/null
+    $(call layout_command,$(TOP_CLOCK_OUT),$(2),flow/ise_top/clock_report.tcl) > /dev/null
 
 define top_clock_report_corner
-	@$(call top_clock_report,$(1),clock_report_$(1),$(TOP_ECO)/ise_top.odb,$(TOP)/route/clock_$(1).json) \
-	    || { tail -30 $(TOP)/route/clock_report_$(1).log; exit 1; }
-	@grep -h "^clock report:" $(TOP)/route/clock_report_$(1).log
+	@$(call top_clock_report,$(1),clock_report_$(1),$(TOP_CLOCK_DB),$(TOP_CLOCK_OUT)/clock_$(1).json) \
+	    || { tail -30 $(TOP_CLOCK_OUT)/clock_report_$(1).log; exit 1; }
+	@grep -h "^clock report:" $(TOP_CLOCK_OUT)/clock_report_$(1).log
 
 endef
 
-$(TOP_CLOCK_REPORTS) &: $(TOP_ECO_OUT) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS) $(SLICE_LIB_VIEW_TT) $(TOP_SDC_FILES) $(TOP_SETUP) \
+$(TOP_CLOCK_REPORTS) &: $(TOP_CLOCK_DB) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS) $(SLICE_LIB_VIEW_TT) $(TOP_SDC_FILES) $(TOP_SETUP) \
         $(TOP_CLOCK_LIB) flow/ise_top/clock_report.tcl
 	@echo "clock report: ise_top"
 	@rm -f $(TOP_CLOCK_REPORTS)
 	$(foreach corner,$(TOP_REPORT_CORNERS),$(call top_clock_report_corner,$(corner)))
 
-$(TOP)/route/clock_unbuilt.txt: $(TOP_CLOCK_REPORTS) $(TOP)/place/ise_top.odb
+$(TOP_CLOCK_OUT)/clock_unbuilt.txt: $(TOP_CLOCK_REPORTS) $(TOP)/place/ise_top.odb
 	@rm -f $@
-	@if $(call top_clock_report,ss,clock_report_unbuilt,$(TOP)/place/ise_top.odb,$(TOP)/route/clock_unbuilt.json); then \
+	@if $(call top_clock_report,ss,clock_report_unbuilt,$(TOP)/place/ise_top.odb,$(TOP_CLOCK_OUT)/clock_unbuilt.json); then \
 	    echo "clock report: passed the placed top, which has no tree"; exit 1; fi
-	@grep -h "has no tree" $(TOP)/route/clock_report_unbuilt.log > $@ \
-	    || { echo "clock report: failed the placed top for another cause"; tail -5 $(TOP)/route/clock_report_unbuilt.log; exit 1; }
+	@grep -h "has no tree" $(TOP_CLOCK_OUT)/clock_report_unbuilt.log > $@ \
+	    || { echo "clock report: failed the placed top for another cause"; tail -5 $(TOP_CLOCK_OUT)/clock_report_unbuilt.log; exit 1; }
 	@cat $@
 
-clock-report-top: $(TOP)/route/clock_unbuilt.txt
+clock-report-top: $(TOP_CLOCK_OUT)/clock_unbuilt.txt
 
 # The clock report is a check of its own, which CI runs as a step apart, so
 # that a listed miss there does not stop the rest of the flow. The routed
