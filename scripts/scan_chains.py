@@ -23,6 +23,8 @@ class InputError(Exception):
 # inverts. A DLL latch is open while its clock is low and a DHL latch while
 # it is high.
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
+PLAIN_FLOP = re.compile(r"^DFFHQNx\d")
+SELECT = re.compile(r"^AO22x\d")
 LOCKUP = re.compile(r"^D[LH]Lx\d")
 CLOCK_GATE = re.compile(r"^ICGx")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINVDC)")
@@ -266,10 +268,26 @@ def spare_cells(netlist, cells):
 
 # TRACE
 class Trace:
-    def __init__(self, netlist, outputs, blocks=None):
+    def __init__(self, netlist, outputs, blocks=None, enable=None):
         self.netlist = netlist
         self.outputs = outputs
         self.blocks = blocks or {}
+        self.selects = self.find_selects(enable) if enable else {}
+        self.select_flops = set(self.selects.values())
+
+    def find_selects(self, enable):
+        """Plain flops that a metal fix put on a chain, by the AO22 ahead of D that scan_en switches to A2."""
+        selects = {}
+        for name, (master, pins) in self.netlist.instances.items():
+            if not PLAIN_FLOP.match(master):
+                continue
+            driver = self.netlist.drivers.get(pins.get("D"))
+            if not driver or not driver[0] or not SELECT.match(self.master(driver[0])):
+                continue
+            source, inversions = self.source(self.pin_net(driver[0], "A1"))
+            if source == ("", enable) and inversions % 2 == 0:
+                selects[driver[0]] = name
+        return selects
 
     def master(self, name):
         return self.netlist.instances[name][0]
@@ -314,6 +332,8 @@ class Trace:
                     stack.append((output, inversions + inverts(master)))
                 elif SCAN_FLOP.match(master) and pin == "SI":
                     found.append((name, pin, inversions))
+                elif name in self.selects and pin == "A2":
+                    found.append((self.selects[name], "SI", inversions))
                 elif LOCKUP.match(master) and pin == "D":
                     found.append((name, pin, inversions))
                 elif master in self.blocks and re.match(re.escape(self.blocks[master]["input"]) + r"\[\d+\]$", pin):
@@ -342,9 +362,13 @@ class Trace:
         return None, None, gates
 
 
+def is_scan_element(element):
+    return bool(SCAN_FLOP.match(element["master"])) or bool(element.get("select"))
+
+
 def active_edge(master, inversions):
     """The edge at which a flop takes data, or the phase in which a latch is open, at its clock root."""
-    rising = master.startswith("SDFH") or master.startswith("DHL")
+    rising = master.startswith(("SDFH", "DFFH", "DHL"))
     if inversions:
         rising = not rising
     return "rise" if rising else "fall"
@@ -416,8 +440,10 @@ def trace_chain(trace, index, input_name, output_name, synchronizer):
         element = {"name": name, "master": master, "root": root,
                    "edge": active_edge(master, edge_inversions or 0) if root else None,
                    "gates": gates}
+        if name in trace.select_flops:
+            element["select"] = True
         chain["elements"].append(element)
-        if SCAN_FLOP.match(master):
+        if is_scan_element(element):
             chain["flops"] += 1
             chain["top_flops"] += 1
             inversions += 1
@@ -433,13 +459,13 @@ def trace_chain(trace, index, input_name, output_name, synchronizer):
     for element in elements:
         if element["root"] is None:
             element_misses.append(f"{element['name']} has no clock from a port")
-    flops = [element for element in elements if SCAN_FLOP.match(element["master"])]
+    flops = [element for element in elements if is_scan_element(element)]
     for before, after in zip(elements, elements[1:]):
-        if SCAN_FLOP.match(before["master"]) and SCAN_FLOP.match(after["master"]) and \
+        if is_scan_element(before) and is_scan_element(after) and \
                 (before["root"], before["edge"]) != (after["root"], after["edge"]):
             element_misses.append(f"{before['name']} and {after['name']} are on different clock trees "
                                   f"with no lockup latch between them")
-        if LOCKUP.match(after["master"]) and SCAN_FLOP.match(before["master"]):
+        if LOCKUP.match(after["master"]) and is_scan_element(before):
             if (before["root"], before["edge"]) != (after["root"], "rise" if after["edge"] == "fall" else "fall"):
                 element_misses.append(f"{after['name']} does not open in the phase after "
                                       f"the active edge of {before['name']}")
@@ -449,7 +475,7 @@ def trace_chain(trace, index, input_name, output_name, synchronizer):
         # A block has a tree of its own, so a flop of the top reaches it
         # only through a lockup latch. A block's chain ends in its own latch,
         # which serves whatever follows it.
-        if "flops" in after and SCAN_FLOP.match(before["master"]):
+        if "flops" in after and is_scan_element(before):
             element_misses.append(f"{before['name']} feeds {after['name']} with no lockup latch between them")
         if "flops" in before and not before["ends_in_lockup"]:
             element_misses.append(f"chain {index} of {before['name']} does not end in a lockup latch")
@@ -458,7 +484,7 @@ def trace_chain(trace, index, input_name, output_name, synchronizer):
         # in a latch.
         block_trees = {(element["root"], element["edge"]) for element in elements if "flops" in element}
         last = elements[-1] if elements else None
-        if not last or not SCAN_FLOP.match(last["master"]):
+        if not last or not is_scan_element(last):
             element_misses.append(f"the chain ends in {last['name'] if last else 'nothing'}, "
                                   f"not in a scan flop of the top")
         elif (last["root"], last["edge"]) not in block_trees or last["edge"] != "rise":
@@ -664,7 +690,7 @@ def main():
         misses = []
         names = [(f"{args.input}[{k}]", f"{args.output}[{k}]") for k in range(args.chains)]
         outputs = {name for name in netlist.ports if name.startswith(f"{args.output}[")}
-        trace = Trace(netlist, outputs, blocks)
+        trace = Trace(netlist, outputs, blocks, args.enable)
         chains = []
         for index, (input_name, output_name) in enumerate(names):
             chain, chain_misses = trace_chain(trace, index, input_name, output_name, args.synchronizer)
@@ -696,17 +722,16 @@ def main():
     # COVERAGE
     spares, spares_in_use = spare_cells(netlist, cells)
     spare_flops = sorted(name for name in spares if re.match(r"^(DFF|SDF)", netlist.instances[name][0]))
-    scan_flops = sorted(name for name, (master, _) in netlist.instances.items()
-                        if SCAN_FLOP.match(master) and name not in spares)
-    chained = [element["name"] for chain in chains for element in chain["elements"]
-               if SCAN_FLOP.match(element["master"])]
+    scan_flops = sorted([name for name, (master, _) in netlist.instances.items()
+                         if SCAN_FLOP.match(master) and name not in spares] + list(trace.select_flops))
+    chained = [element["name"] for chain in chains for element in chain["elements"] if is_scan_element(element)]
     unchained = sorted(set(scan_flops) - set(chained))
     if not scan_flops:
         misses.append("the netlist holds no scan flop")
     if unchained:
         misses.append(f"{len(unchained)} scan flops lie on no chain, {unchained[0]} among them")
     plain_flops = sorted(name for name, (master, _) in netlist.instances.items()
-                         if re.match(r"^DFF", master) and name not in spares)
+                         if re.match(r"^DFF", master) and name not in spares and name not in trace.select_flops)
     unscanned = {pattern: [name for name in plain_flops if fnmatch.fnmatchcase(name, pattern)]
                  for pattern in args.unscanned}
     other_flops = [name for name in plain_flops if not any(name in kept for kept in unscanned.values())]
@@ -767,6 +792,11 @@ def main():
             driver, _ = trace.source(pins.get("D"))
             if driver is None:
                 misses.append(f"the functional input D of {name} is not driven")
+    for select, name in sorted(trace.selects.items()):
+        for pin in ("B1", "B2"):
+            driver, _ = trace.source(trace.pin_net(select, pin))
+            if driver is None:
+                misses.append(f"the functional input {pin} of {name}'s select {select} is not driven")
     if enable_misses > 5:
         misses.append(f"and {enable_misses - 5} more SE pins")
     gates = sorted(name for name, (master, _) in netlist.instances.items() if CLOCK_GATE.match(master))
@@ -831,6 +861,7 @@ def main():
                    "clock_gates": len(gates), "scan_enable_tree": tree, "misses": misses,
                    "spare_cells": len(spares), "spare_flops": len(spare_flops),
                    "spare_scan_flops": sum(1 for name in spare_flops if SCAN_FLOP.match(netlist.instances[name][0])),
+                   "select_scan_flops": len(trace.select_flops),
                    "chains": chains}
         if blocks:
             summary["segment_balance_pct"] = round(segment_spread, 3)

@@ -242,7 +242,7 @@ def read_trace(path):
         raise InputError(f"cannot read the chains from {path}: {error}")
     if trace.get("misses"):
         raise InputError(f"the trace in {path} has misses: {trace['misses'][0]}")
-    missing = [key for key in ("spare_cells", "spare_flops", "spare_scan_flops") if key not in trace]
+    missing = [key for key in ("spare_cells", "spare_flops", "spare_scan_flops", "select_scan_flops") if key not in trace]
     if missing:
         raise InputError(f"the trace in {path} gives no {missing[0]}; trace it again")
     if not chains or any(chain["chain"] != index for index, chain in enumerate(chains)):
@@ -313,7 +313,7 @@ def main():
         text = read_text(args.netlist)
         # Unused spares lie on no chain. The trace has checked their ties.
         used, counts = netlist_cells(text)
-        scan_flops = scan_flop_count(counts) - trace["spare_scan_flops"]
+        scan_flops = scan_flop_count(counts) - trace["spare_scan_flops"] + trace["select_scan_flops"]
         spare_cells = trace["spare_cells"]
         spare_flops = trace["spare_flops"]
         block_traces = trace.get("blocks", {})
@@ -334,7 +334,8 @@ def main():
             block_used, block_counts = netlist_cells(block_text)
             for master, connected in block_used.items():
                 used[master] = used.get(master, False) or connected
-            block_scan_flops = scan_flop_count(block_counts) - block_trace["spare_scan_flops"]
+            block_scan_flops = (scan_flop_count(block_counts) - block_trace["spare_scan_flops"]
+                                + block_trace["select_scan_flops"])
             scan_flops += counts[module] * block_scan_flops
             spare_cells += counts[module] * block_trace["spare_cells"]
             spare_flops += counts[module] * block_trace["spare_flops"]

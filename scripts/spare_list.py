@@ -32,6 +32,26 @@ def read_spares(path):
     return clusters
 
 
+def used_spares(path):
+    """Spare cells with a pin on any net but their cluster's tie net, by cluster."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no NETS section")
+    used = collections.defaultdict(set)
+    for block in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", block)
+        if not head:
+            continue
+        net = head.group(1).replace("\\", "")
+        pins = block.split("+", 1)[0]
+        for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins):
+            spare = SPARE.match(inst.replace("\\", ""))
+            if spare and net != f"spare_{spare.group(1)}_tie":
+                used[spare.group(1)].add(spare.group(2))
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -43,18 +63,20 @@ def main():
     if not clusters:
         print(f"spares: no spare cluster in {args.def_path}")
         return 1
+    used = used_spares(args.def_path)
     short = [name for name, cells in clusters.items() if len(cells) != args.cells]
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["cluster", "cells", "x_um", "y_um", "mix"])
+        writer.writerow(["cluster", "cells", "x_um", "y_um", "mix", "used"])
         for name in sorted(clusters):
             cells = clusters[name]
             x = sum(cell[2] for cell in cells) / len(cells)
             y = sum(cell[3] for cell in cells) / len(cells)
             mix = " ".join(f"{kind}={master}" for kind, master, _, _ in sorted(cells))
-            writer.writerow([name, len(cells), f"{x:.1f}", f"{y:.1f}", mix])
+            writer.writerow([name, len(cells), f"{x:.1f}", f"{y:.1f}", mix, " ".join(sorted(used.get(name, ())))])
     total = sum(len(cells) for cells in clusters.values())
-    print(f"spares: {len(clusters)} clusters, {total} cells in {args.def_path}")
+    in_use = sum(len(kinds) for kinds in used.values())
+    print(f"spares: {len(clusters)} clusters, {total} cells in {args.def_path}, {in_use} in use")
     if short:
         print(f"spares: clusters without {args.cells} cells: {' '.join(sorted(short))}")
         return 1
