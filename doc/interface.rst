@@ -210,7 +210,7 @@ domain is in reset.
      - [2:0] cell, [4:3] carrier, [13:5] PRB, [17:14] symbol, [27:18] fast empty-RE power (integer code), [35:28] persistence count, [43:36] cell mask after the merge, [49:44] table entry, [50] new entry, others 0
    * - 3
      - ducting
-     - [1:0] carrier, [9:2] cell mask, [13:10] cells in the mask, others 0
+     - [1:0] carrier, [9:2] cell mask, [13:10] cells in the mask, [14] ducting ended (release 1.2; 0 in a start word), others 0
    * - 4
      - slot slope
      - [2:0] cell, [4:3] carrier, [8:5] symbols used, [24:9] slope (signed, 8 fraction bits, codes per symbol), [34:25] mean code over the slot, others 0

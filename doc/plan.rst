@@ -493,6 +493,39 @@ otherwise. When the number of set bits rises to ``DUCT_MIN_CELLS`` the
 detector sends a ducting word and sets ``IRQ_STATUS.DUCTING``. Every slope
 event is also passed on as a slope word.
 
+From release 1.2 the detector also reports the end of ducting. When a slope
+event takes a mask from exactly ``DUCT_MIN_CELLS`` set bits to one fewer,
+it sends a ducting word with bit [14] set behind that event's slope word,
+just as a start word follows its slope word. The word carries the mask and
+count after the event. A start word keeps bit [14] at 0, and only a start
+sets ``IRQ_STATUS.DUCTING``. Release 1.1 sends no end word.
+
+Both decisions use the value of ``DUCT_MIN_CELLS`` at the event's look-up,
+and a write of it sends no word by itself. If it is written while a mask is
+at or above the new value, no start word is sent for that mask, but its
+later fall from exactly the new value to one fewer sends an end word, so
+software can see an end word with no start word before it. If it is
+written while a mask is below the new value, the mask sends a start word
+when it rises to the value. With ``DUCT_MIN_CELLS`` at 0 or above 8 no
+ducting word is sent.
+
+The collector takes an event only when its word queue has room for both of
+the event's words, so an end word is never dropped once its event is taken.
+While the report stream stalls (``rpt_tready`` low, or ``REPORT_ENABLE``
+cleared), the words wait in the queue, and new events wait in the hubs and
+in the slices' event queues, where a full queue loses events and counts
+them in ``LOST_COUNT`` as at any other time.
+
+The change is made in the metal layers of release 1.1's top, on spare
+cells. A spare flop, ``ducting_end_q``, takes the look-up's end decision
+beside ``ducting_q``: the count compares, the event's mask bit set, and the
+slope below ``DUCT_SLOPE``. It is loaded in every cycle, since only the
+update of a slope event reads it and that update always follows its
+look-up (an assertion in the RTL holds this). The update pushes two words
+when either flag is set, and the start pulse keeps ``ducting_q`` alone. The
+flop joins the scan chain behind ``ducting_q`` through a spare AO22 that
+``scan_en`` switches to the chain.
+
 The merge table has 64 entries of carrier, PRB, cell mask and age. A hit
 from cell k looks up its carrier and PRB. A match sets bit k of the mask
 and clears the age. A miss takes the lowest free entry, or when none is
@@ -505,7 +538,7 @@ The table takes one event every two cycles, with the compares registered
 between the look-up and the update. A miss on a full table takes about
 nine more cycles, because the search for the oldest entry is serial, and
 ageing walks the table between events (64 cycles a tick). When a slope
-event also completes a ducting mask, the slope word goes first. Event
+event also starts or ends a ducting, the slope word goes first. Event
 kinds 2 and 3 are discarded, and a slope event for carrier 3 is passed on
 as a slope word without changing a mask. With ``MERGE_ENABLE`` or
 ``DUCT_ENABLE`` cleared, that part passes no words, raises no interrupt and
