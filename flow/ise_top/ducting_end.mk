@@ -124,7 +124,11 @@ DUCT_CHECK_SETTINGS = OWN=$(DUCT)/owncheck SCAN_SLICE_STAGE=eco SCAN_TOP_STAGE=d
     TOP_PROOF_OUT=$(DUCT) TOP_PROOF_ROUTED=$(DUCT_METAL)/ise_top.v TOP_PROOF_RTL="$(DUCT_RTL_FILES)" \
     TOP_PROOF_SYNTH=$(DUCT)/synth HANDOFF_STAGE=ducting_end HANDOFF_SLICE_STAGE=eco
 
-# One make of the own checks on the changed top, for use by hand.
+# The own checks on the changed top, by hand: make ducting-end-check-TARGET
+# runs TARGET with these settings, and ducting-end-checks runs them all.
+ducting-end-check-%:
+	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(DUCT_CHECK_SETTINGS) $*
+
 .PHONY: ducting-end-checks
 ducting-end-checks:
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(DUCT_CHECK_SETTINGS) check-scan-top \
@@ -148,3 +152,21 @@ $(DUCT_IMAGE): $(DUCT_METAL)/ise_top.def $(DUCT_EDIT)/nets_rerouted.txt flow/ise
 
 image-ducting-end: $(DUCT_IMAGE)
 .PHONY: image-ducting-end
+
+# DRC WINDOWS OF THE CHANGE
+# The windows that hold the rerouted wires, and which of the changed top's
+# drc draws checked each: sign-off's own and those of DUCT_DRC_SEEDS, each
+# run in a folder of its own. It fails while any window is left unchecked.
+DUCT_DRC_SEEDS ?=
+DUCT_DRC := $(DUCT)/drc
+.PHONY: ducting-end-drc-windows
+
+ducting-end-drc-windows: $(DUCT_METAL)/ise_top.def $(DUCT_EDIT)/nets_rerouted.txt scripts/eco_drc_windows.py
+	@mkdir -p $(DUCT_DRC)
+	@$(foreach seed,$(DUCT_DRC_SEEDS),\
+	    echo "drc draw: ise_top ducting end seed $(seed)"; \
+	    signoff run signoff/ise_top_ducting_end.toml --only drc --seed $(seed) -j $(THREADS) \
+	        --out $(DUCT_DRC)/seed_$(seed) > $(DUCT_DRC)/seed_$(seed).log 2>&1; tail -n 1 $(DUCT_DRC)/seed_$(seed).log;)
+	@$(PYTHON) scripts/eco_drc_windows.py --def $(DUCT_METAL)/ise_top.def --nets $(DUCT_EDIT)/nets_rerouted.txt \
+	    --draw default:build/signoff/ise_top $(foreach seed,$(DUCT_DRC_SEEDS),--draw $(seed):$(DUCT_DRC)/seed_$(seed)) \
+	    --csv $(DUCT_DRC)/windows.csv

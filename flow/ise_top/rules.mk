@@ -266,6 +266,7 @@ $(TOP_CLOCK_REPORTS) &: $(TOP_CLOCK_DB) $(SLICE_CLOCK_REPORTS) $(TOP_SLICE_VIEWS
         $(TOP_CLOCK_LIB) flow/ise_top/clock_report.tcl
 	@echo "clock report: ise_top"
 	@rm -f $(TOP_CLOCK_REPORTS)
+	@mkdir -p $(TOP_CLOCK_OUT)
 	$(foreach corner,$(TOP_REPORT_CORNERS),$(call top_clock_report_corner,$(corner)))
 
 $(TOP_CLOCK_OUT)/clock_unbuilt.txt: $(TOP_CLOCK_REPORTS) $(TOP)/place/ise_top.odb
