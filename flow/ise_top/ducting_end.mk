@@ -64,10 +64,12 @@ DUCT_EDIT_OUT := $(foreach kind,odb def v,$(DUCT_EDIT)/ise_top.$(kind))
 $(DUCT_EDIT)/inputs.sha: $(TOP_ECO)/ise_top.odb FORCE
 	$(call stamp,$(TOP_ECO)/ise_top.odb $(TOP_SETUP) flow/ise_top/ducting_end.tcl,$(TOOL_VERSIONS))
 
-$(DUCT_EDIT_OUT) $(DUCT_EDIT)/ducting_end.json $(DUCT_EDIT)/nets_rerouted.txt $(DUCT_EDIT)/spares_used.csv &: \
+$(DUCT_EDIT_OUT) $(DUCT_EDIT)/ducting_end.json $(DUCT_EDIT)/nets_rerouted.txt $(DUCT_EDIT)/spares_used.csv \
+        $(DUCT_EDIT)/registers.txt &: \
         $(DUCT_EDIT)/inputs.sha
 	@echo "metal change: ise_top ducting end"
-	@rm -rf $(DUCT_EDIT)/ise_top.* $(DUCT_EDIT)/ducting_end.json $(DUCT_EDIT)/nets_rerouted.txt $(DUCT_EDIT)/spares_used.csv
+	@rm -rf $(DUCT_EDIT)/ise_top.* $(DUCT_EDIT)/ducting_end.json $(DUCT_EDIT)/nets_rerouted.txt $(DUCT_EDIT)/spares_used.csv \
+	    $(DUCT_EDIT)/registers.txt
 	@mkdir -p $(DUCT_EDIT)
 	@FLOW_THREADS=$(THREADS) FLOW_OUT=$(DUCT_EDIT) FLOW_BASE_DB=$(TOP_ECO)/ise_top.odb \
 	    $(call layout_command,$(DUCT_EDIT),ducting_end,flow/ise_top/ducting_end.tcl) > /dev/null \
@@ -122,7 +124,8 @@ DUCT_CHECK_SETTINGS = OWN=$(DUCT)/owncheck SCAN_SLICE_STAGE=eco SCAN_TOP_STAGE=d
     XSIM_RTL="$(DUCT_RTL_FILES)" FLAT=$(DUCT)/flat FLAT_TOP=$(DUCT_METAL) \
     TOP_CLOCK_DB=$(DUCT_METAL)/ise_top.odb TOP_CLOCK_OUT=$(DUCT)/clock \
     TOP_PROOF_OUT=$(DUCT) TOP_PROOF_ROUTED=$(DUCT_METAL)/ise_top.v TOP_PROOF_RTL="$(DUCT_RTL_FILES)" \
-    TOP_PROOF_SYNTH=$(DUCT)/synth HANDOFF_STAGE=ducting_end HANDOFF_SLICE_STAGE=eco
+    TOP_PROOF_SYNTH=$(DUCT)/synth TOP_PROOF_NAMES=$(DUCT_EDIT)/registers.txt \
+    HANDOFF_STAGE=ducting_end HANDOFF_SLICE_STAGE=eco
 
 # The own checks on the changed top, by hand: make ducting-end-check-TARGET
 # runs TARGET with these settings, and ducting-end-checks runs them all.

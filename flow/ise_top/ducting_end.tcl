@@ -460,6 +460,11 @@ foreach {name function inputs} $plan {
                       [um $x] [um $y] duct_end_$name]
 }
 close $record
+# The spare flop stands for the patch's register, whose name the proofs
+# against the RTL pair it by.
+set names [open $out/registers.txt w]
+puts $names "[[dict get $chosen end_flag] getName] u_collector.ducting_end_q\$_DFF_P_"
+close $names
 set list [open $out/nets_rerouted.txt w]
 foreach name [lsort [dict keys $touched]] {
     puts $list $name

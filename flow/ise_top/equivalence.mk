@@ -12,6 +12,9 @@ TOP_PROOF_ROUTED ?= $(TOP_ECO)/ise_top.v
 # change of the top sets its own.
 TOP_PROOF_RTL ?= $(RTL_FILES)
 TOP_PROOF_SYNTH ?= $(TOP)/synth
+# A file of instance renames, one "NETLIST_NAME RTL_REGISTER" a line, for a
+# register that a metal change put on a spare flop.
+TOP_PROOF_NAMES ?=
 # The job reads its libraries from its own folder and refuses links, so the
 # slice's view is named by its real path.
 TOP_PROOF_LIBS = $(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIBS) $(shell realpath -m $(SLICE_LIB_VIEW_SS))
@@ -34,6 +37,13 @@ TOP_PROOF_RESET_TICKS := 16
 with_rtl_slice_scan_in = perl -0pe '$$count = s/\.scan_in\(\{[^{}]*\}\)/.scan_in(scan_in)/g; \
     die "$$count slice scan_in connections, not $(TOP_PROOF_SLICES)\n" if $$count != $(TOP_PROOF_SLICES)' $(1) > $(2)
 
+# Each rename must match exactly one instance.
+with_register_names = while read -r old new; do \
+    count=$$(grep -c "^ *[A-Za-z0-9_]* $$old (" $(2)); \
+    [ "$$count" = 1 ] || { echo "equivalence: $$count instances named $$old"; exit 1; }; \
+    NEW="$$new" OLD="$$old" perl -pi -e 's/^(\s*\w+ )\Q$$ENV{OLD}\E \(/$$1\\$$ENV{NEW} (/' $(2); \
+    done < $(1)
+
 # The proof runs in the real folder, because build may be a link. The
 # target keeps the folder's plain name.
 define top_proof
@@ -43,6 +53,7 @@ define top_proof
 	@$(call without_scan_outputs,$(3),$(1)/in/without_scan_out.v)
 	@$(call with_rtl_slice_scan_in,$(1)/in/without_scan_out.v,$(1)/in/netlist.v)
 	@rm $(1)/in/without_scan_out.v
+	$(if $(TOP_PROOF_NAMES),@$(call with_register_names,$(TOP_PROOF_NAMES),$(1)/in/netlist.v))
 	@cp -r $(TOP_PROOF_SYNTH)/stages $(1)/in/stages
 	@$(call reference_command,ise_top,$(TOP_PROOF_LIBS),$(1)/in/ref.v,$(TOP_PROOF_RTL),scan_out) \
 	    > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
