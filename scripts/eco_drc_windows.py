@@ -2,15 +2,16 @@
 """List the DRC windows that hold a metal change's rerouted wires, and the draws that checked each."""
 import argparse
 import csv
+import math
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from drc_draws import read_draw  # noqa: E402
+import drc_draws  # noqa: E402
+import klayout.db as kdb  # noqa: E402
 
-WINDOW_UM = 10.0
-
+STRAP_BOX = drc_draws.window_box
 
 def net_wires(def_path, names):
     """Boxes of the routed segments and vias of the named nets, in um."""
@@ -60,15 +61,60 @@ def net_wires(def_path, names):
     return boxes
 
 
-def grid_origin(draws):
-    """The window grid's origin, from the windows of every draw, which must agree."""
-    offsets = set()
-    for draw in draws.values():
-        for left, bottom, right, top in draw["boxes"]:
-            offsets.add((round(left % WINDOW_UM, 1), round(bottom % WINDOW_UM, 1)))
-    if len(offsets) != 1:
-        raise ValueError(f"the draws' windows lie on {len(offsets)} grids, not one")
-    return offsets.pop()
+# Each window's layout holds the cells that overlap it, whole, and every
+# strap and rail that crosses it. Where M5 and M6 straps both cross it, they
+# bound it as in the slice's draws; elsewhere the boundaries of its cells
+# (layer 100/0) are taken.
+BOUNDARY_LAYER = (100, 0)
+
+
+def window_box(path):
+    """The box of a window, from its straps or else from its cells."""
+    try:
+        return STRAP_BOX(path)
+    except ValueError:
+        pass
+    layout = kdb.Layout()
+    layout.read(str(path))
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY_LAYER:
+            region = kdb.Region(layout.top_cell().begin_shapes_rec(index))
+            if not region.is_empty():
+                box = region.bbox().to_dtype(layout.dbu)
+                return (box.left, box.bottom, box.right, box.top)
+    raise ValueError(f"{path}: no straps or cell boundary to find the window by")
+
+
+def read_draw(seed, folder):
+    drc_draws.window_box, strap_box = window_box, drc_draws.window_box
+    try:
+        return drc_draws.read_draw("changed top", seed, folder)
+    finally:
+        drc_draws.window_box = strap_box
+
+
+def die_box(def_path):
+    """The die area of a DEF, in um."""
+    units = None
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = float(match.group(1))
+            match = re.match(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match and units:
+                return tuple(int(value) / units for value in match.groups())
+    raise ValueError(f"{def_path}: no DIEAREA")
+
+
+def tiling(die, total):
+    """Columns and rows of the die's windows, as near to square as their count allows."""
+    width, height = die[2] - die[0], die[3] - die[1]
+    columns = round(math.sqrt(total * width / height))
+    if columns < 1 or total % columns:
+        raise ValueError(f"{total} windows do not tile the die in {columns} columns")
+    return columns, total // columns
 
 
 def main():
@@ -87,37 +133,54 @@ def main():
     draws = {}
     for entry in args.draw:
         seed, folder = entry.split(":", 1)
-        draws[seed] = read_draw("changed top", seed, Path(folder))
+        draws[seed] = read_draw(seed, Path(folder))
         if draws[seed]["status"] != "pass" or draws[seed]["violations"] != 0:
             print(f"eco drc windows: draw {seed} did not pass ({draws[seed]['violations']} violations)")
             return 1
-    origin_x, origin_y = grid_origin(draws)
-    drawn = {seed: {(round(box[0], 1), round(box[1], 1)) for box in draw["boxes"]} for seed, draw in draws.items()}
+    die = die_box(args.def_path)
+    totals = {draw["of"] for draw in draws.values()}
+    if len(totals) != 1:
+        raise ValueError(f"the draws count {sorted(totals)} windows on the die")
+    columns, rows = tiling(die, totals.pop())
+    step_x = (die[2] - die[0]) / columns
+    step_y = (die[3] - die[1]) / rows
+
+    def cell(x, y):
+        return (min(columns - 1, max(0, int((x - die[0]) // step_x))),
+                min(rows - 1, max(0, int((y - die[1]) // step_y))))
+
+    # Two windows of a draw that fall on one place leave that place unknown,
+    # so it counts as unchecked; the number of such places is printed.
+    drawn = {}
+    for seed, draw in draws.items():
+        places = [cell((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in draw["boxes"]]
+        shared = {place for place in places if places.count(place) > 1}
+        drawn[seed] = set(places) - shared
+        print(f"eco drc windows: draw {seed} ran on {len(places)} windows, placed {len(drawn[seed])}, "
+              f"{len(shared)} places taken by two windows left as unchecked")
 
     windows = {}
     for name, boxes in net_wires(args.def_path, names).items():
         for left, bottom, right, top in boxes:
-            first_x = int((left - origin_x) // WINDOW_UM)
-            last_x = int((right - origin_x) // WINDOW_UM)
-            first_y = int((bottom - origin_y) // WINDOW_UM)
-            last_y = int((top - origin_y) // WINDOW_UM)
-            for column in range(first_x, last_x + 1):
-                for row in range(first_y, last_y + 1):
-                    corner = (round(origin_x + column * WINDOW_UM, 1), round(origin_y + row * WINDOW_UM, 1))
-                    windows.setdefault(corner, set()).add(name)
+            first = cell(left, bottom)
+            last = cell(right, top)
+            for column in range(first[0], last[0] + 1):
+                for row in range(first[1], last[1] + 1):
+                    windows.setdefault((column, row), set()).add(name)
 
     seeds = list(draws)
     unchecked = 0
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["x_um", "y_um", "nets", "checked_by"])
-        for corner in sorted(windows):
-            checked = [seed for seed in seeds if corner in drawn[seed]]
+        writer.writerow(["column", "row", "x_um", "y_um", "nets", "checked_by"])
+        for place in sorted(windows):
+            checked = [seed for seed in seeds if place in drawn[seed]]
             if not checked:
                 unchecked += 1
-            writer.writerow([f"{corner[0]:.1f}", f"{corner[1]:.1f}", len(windows[corner]), " ".join(checked) or "none"])
+            writer.writerow([place[0], place[1], f"{die[0] + place[0] * step_x:.1f}", f"{die[1] + place[1] * step_y:.1f}",
+                             len(windows[place]), " ".join(checked) or "none"])
     for seed in seeds:
-        count = sum(1 for corner in windows if corner in drawn[seed])
+        count = sum(1 for place in windows if place in drawn[seed])
         print(f"eco drc windows: draw {seed} checked {count} of the {len(windows)} windows with rerouted wires")
     print(f"eco drc windows: {len(names)} rerouted nets lie in {len(windows)} windows, "
           f"{len(windows) - unchecked} checked by a draw, {unchecked} by none")
