@@ -11,7 +11,12 @@ bumps. Ports, registers and word formats are in the interface note, and
 function, clocking and floorplan in the plan. These notes give what the chip
 integrator needs beyond them.
 
-Figures that name run R3 come from release 1.1. Unless a run is named,
+Release 1.2 changes the top in its metal layers alone: the collector's
+ducting end word (plan, Collector) is wired from 25 spare cells into
+release 1.1's routed top, with every cell where it was and the pins, pin
+order, outline and grid unchanged (run DE8). The slice is that of release
+1.1. The top's hand-off views come from the changed top's database, and
+its spare list marks the cells in use. Figures that name run R3 come from release 1.1. Unless a run is named,
 the figures come from release 1.0, the top after its ECO (run E1), which
 run R1 rebuilt from a clean checkout with an identical DEF and run R2 took
 through a whole sign-off; release 1.1 added spare cells and a few ECO
@@ -551,11 +556,11 @@ by TCK.
    * - Figure
      - Value
    * - Scan flops, top's own segments
-     - 8,148 (1,018 or 1,019 a chain)
+     - 8,148 (1,018 or 1,019 a chain), 8,149 from release 1.2
    * - Scan flops, each slice
      - 9,320 (1,165 a chain)
    * - Chain length
-     - 10,338 (chains 4 to 7) and 10,339 (chains 0 to 3)
+     - 10,338 (chains 4, 5 and 7) and 10,339 (chains 0 to 3, and 6 from release 1.2)
    * - Shift time of one load at 50 MHz
      - 206.8 us
 
@@ -604,7 +609,10 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/ise_slice`` and ``build/handoff/ise_top``, all from the
 databases of one stage. That stage is the ECO stage, and
-``HANDOFF_STAGE=route`` takes the routed databases instead. Every view is
+``HANDOFF_STAGE=route`` takes the routed databases instead. Release 1.2's
+``make signoff`` hands off the changed top, its stage ``ducting_end``
+(``HANDOFF_STAGE=ducting_end HANDOFF_SLICE_STAGE=eco``), beside the
+slice's ECO stage, whose views are the same files as release 1.1's. Every view is
 read back once by the tool an integrator would use. ``manifest.txt`` (and
 ``manifest.json`` for scripts) then gives each view's size and SHA-256, the
 database or constraint file that it was written from, the commit of the
@@ -654,7 +662,7 @@ and how long each step took.
      - the top's database in ``func``
      - OpenROAD, with the top's Liberty
    * - Spare cells
-     - ``LEVEL_spares.csv``
+     - ``LEVEL_spares.csv``, with the cells in use in each cluster
      - the stage's DEF
      - the list itself: every cluster has its 11 cells
 

@@ -16,7 +16,9 @@ BIST sequence come from the RTL (``ise_tap``, ``ise_mbist`` and the SRAM
 wrappers). Release 1.1 (run R3) rebuilt both levels with spare cells. Its
 chains have the same lengths, 1,165 flops in each slice chain and 10,338
 or 10,339 at the top, and every chain shifted and BIST passed on all 64
-macros on its final netlists.
+macros on its final netlists. Release 1.2 puts one spare flop of the top
+on chain 6 (see Scan below); the figures of the changed top name the run
+that made them.
 
 Scan
 ----
@@ -241,8 +243,20 @@ and data pins tied low. They take no clock tree and no scan chain, so the
 chain lengths above do not change with them. The chain checks and the
 shift simulations count them apart and fail on any other flop outside a
 chain. A metal fix that puts a spare flop to use must also give it a clock
-and leaves it off the chains, and the test description must then list it
-here.
+and put it on a chain through a spare select, and the test description
+must then list it here.
+
+Release 1.2's ducting end uses the top's spare flop ``spare_c62_dff`` as
+``u_collector.ducting_end_q``. Its clock is the core tree's leaf
+``clknet_leaf_87_core_zone_3``, and its data pin is driven by the spare
+AO22 ``spare_c62_ao22``, whose A1 pin is ``scan_en`` and A2 the chain from
+``u_collector.ducting_q``. Its QN feeds the chain on at
+``u_collector.duct_count_q[3]``, through the spare buffer
+``spare_c62_buf_1``. Chain 6 of the changed top therefore holds 10,339
+flops (1,019 of the top and 9,320 in the slices), its inversion count
+changes from even to odd, and the chains still differ by one flop. The
+chain trace takes such a flop as a scan flop, and the shift simulation
+counts it with the scan flops (run DE8, and the release run of 1.2).
 
 TAP
 ---
