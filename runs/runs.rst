@@ -405,3 +405,58 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      -
      - ``release_1_1.rst``
+   * - DE1
+     - working tree before e54d199, no new register
+     - top (change)
+     - metal change, ECO timing
+     - -331.9
+     -
+     - +3.1
+     - 0
+     - 0
+     -
+     - ``ducting_end.rst``
+   * - DE2 to DE7
+     - working trees before e54d199, spare flop
+     - top (change)
+     - metal change, ECO timing
+     - -67.9 to +1.0
+     -
+     - +3.2 to +3.3
+     - 0
+     - 0
+     -
+     - ``ducting_end.rst``
+   * - DE8
+     - e54d199
+     - top (change)
+     - metal change, ECO timing, GDS
+     - +4.2, ECO timing
+     - 0
+     - +3.3
+     - 0
+     - 0
+     -
+     - ``ducting_end.rst``
+   * - R4
+     - f520a3c, clean clone
+     - both levels, the top with the ducting end
+     - make signoff with --release: 17 of 19 steps passed; slice gatesim fails one run, top fails levels alone
+     - +37.4 (slice), +10.9 (top)
+     - 0
+     - +8.0 (slice), +1.1 (top)
+     - 0
+     - 0
+     - 7,525 (slice), 6,475 (top)
+     - ``release_1_2.rst``
+   * - D2
+     - f520a3c, R4's layout of the changed top
+     - top (change)
+     - drc with seeds 1 and 2 beside sign-off's draw: every draw clean, the 27 windows of the rerouted wires covered
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``release_1_2.rst``
