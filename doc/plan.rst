@@ -412,8 +412,9 @@ which leaves every record as after the sweep. ``bist_select`` changes only
 while the macros are idle for a cycle on either side, because its own
 transitions are not timed under case analysis. ``mbist_done`` is set at the
 end only if ``mbist_start`` is still high, and the fail flags are cleared at
-the next start. From the start edge to ``mbist_done`` at the pin takes
-2,631 cycles.
+the next start. From the cycle in which ``mbist_start`` rises at the pin to
+the edge that raises ``mbist_done`` takes 2,630 cycles when the banks are
+already quiet.
 
 Top
 ---

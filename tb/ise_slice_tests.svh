@@ -861,13 +861,20 @@ task automatic test_events();
 endtask
 
 // 8. MEMORY BIST
+// mbist_start changes on the falling clock edge. Driven at the rising edge, the RTL and the
+// netlist simulations took it in different cycles.
+task automatic drive_mbist_start(input logic value);
+  @(negedge core_clk);
+  mbist_start = value;
+endtask
+
 task automatic bist_run(bit drop_start_early, int offset);
   longint start_cycle;
   longint done_cycle;
   int words;
   logic [31:0] value;
+  drive_mbist_start(1'b1);
   start_cycle = cycle;
-  mbist_start <= 1'b1;
   scoreboard_clear_records();
   done_cycle = 0;
   words = dump_words_seen;
@@ -912,7 +919,7 @@ task automatic bist_run(bit drop_start_early, int offset);
     wait_cycles(50);
     if (mbist_done !== 1'b1)
       bench_error("mbist_done fell while mbist_start was high");
-    mbist_start <= 1'b0;
+    drive_mbist_start(1'b0);
     wait_cycles(8);
     if (mbist_done !== 1'b0)
       bench_error("mbist_done still high after mbist_start fell");
@@ -970,16 +977,16 @@ task automatic bist_beside_traffic(input int lead, input bit after_burst, input 
   accepted_before = beats_accepted;
   if (after_burst)
     while (beat_queue.size() > 0 || beat_held)
-      @(posedge core_clk);
+      @(negedge core_clk);
   else
     while (beats_accepted == accepted_before)
-      @(posedge core_clk);
-  wait_cycles(lead);
-  mbist_start <= 1'b1;
+      @(negedge core_clk);
+  repeat (lead) @(negedge core_clk);
+  mbist_start = 1'b1;
   start_cycle = cycle;
   accept_cycle = last_accept_cycle;
   while (done_cycle == 0 && cycle < start_cycle + BIST_CYCLES + 400) begin
-    @(posedge core_clk);
+    @(negedge core_clk);
     if (mbist_done === 1'b1)
       done_cycle = cycle;
     else if (cycle > start_cycle + 4 && re_ready !== 1'b0)
@@ -1000,7 +1007,7 @@ task automatic bist_beside_traffic(input int lead, input bit after_burst, input 
   lag = start_cycle - accept_cycle;
   wait_idle(100);
   dump_all();
-  mbist_start <= 1'b0;
+  drive_mbist_start(1'b0);
   wait_cycles(8);
   if (mbist_done !== 1'b0)
     bench_error("mbist_done still high after mbist_start fell");
