@@ -94,7 +94,7 @@ netlist_sim_random_start = +verilator+rand+reset+2 +verilator+seed+$(1)
 NETLIST_SIM_ONES_START := +verilator+rand+reset+1
 
 # INSTALLED TOOLS
-REQUIRED_TOOLS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator openroad
+REQUIRED_TOOLS := $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator openroad yosys sby yices-smt2
 .PHONY: check-tools
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
