@@ -194,4 +194,41 @@ check-bench-xsim-rtl: $(BENCH_XSIM)/rtl.txt
 check-bench-xsim-netlist: $(BENCH_XSIM_NETLIST)
 check-bench-xsim: check-bench-xsim-rtl check-bench-xsim-netlist
 
-own-checks: check-reset-xsim check-bench-xsim-rtl check-bist-netlist check-vt-share
+# QUIET WINDOW PROOF
+# Slice mutant 102 holds the upd_valid term of banks_idle at 1. The harness
+# proves by induction that the BIST's quiet window ends in the same cycle
+# with and without the term, covers the cycle where the term differs, and
+# must fail once the code_valid term is dropped as well.
+.PHONY: check-formal-quiet
+
+SBY ?= sby
+FORMAL := $(OWN)/formal
+FORMAL_QUIET_INPUTS := tests/formal/slice_quiet.sby tests/formal/slice_quiet.sv tests/formal/kit_models.v \
+    rtl/ise_pkg.sv rtl/ise_pool.sv rtl/ise_bank.sv rtl/ise_mbist.sv rtl/ise_sram_256x64.sv \
+    rtl/ise_sram_256x128.sv rtl/ise_clock_gate.sv rtl/ise_select_buffer.sv rtl/ise_slice.sv
+
+formal_quiet = $(SBY) -f -d $(FORMAL)/slice_quiet_$(1) tests/formal/slice_quiet.sby $(1) > $(FORMAL)/slice_quiet_$(1).log 2>&1
+
+$(FORMAL)/slice_quiet.txt: $(FORMAL_QUIET_INPUTS)
+	@echo "formal: slice quiet window"
+	@mkdir -p $(@D)
+	@grep -h '^ *assign banks_idle = ' tests/formal/slice_quiet.sv > $(@D)/banks_idle.txt
+	@grep -qxFf $(@D)/banks_idle.txt rtl/ise_slice.sv \
+	    || { echo "formal: banks_idle of the harness is not the one in rtl/ise_slice.sv"; exit 1; }
+	@$(call formal_quiet,proof) && grep -q 'successful proof by k-induction' $(FORMAL)/slice_quiet_proof.log \
+	    && grep -q 'DONE (PASS, rc=0)' $(FORMAL)/slice_quiet_proof.log \
+	    || { tail -20 $(FORMAL)/slice_quiet_proof.log; exit 1; }
+	@$(call formal_quiet,reach) && grep -q 'DONE (PASS, rc=0)' $(FORMAL)/slice_quiet_reach.log \
+	    || { tail -20 $(FORMAL)/slice_quiet_reach.log; exit 1; }
+	@$(call formal_quiet,spoilt); test $$? -eq 2 \
+	    && grep -q 'failed assertion slice_quiet.a_window_end_same' $(FORMAL)/slice_quiet_spoilt.log \
+	    && grep -q 'DONE (FAIL, rc=2)' $(FORMAL)/slice_quiet_spoilt.log \
+	    || { echo "formal: the spoilt harness did not fail on a_window_end_same"; \
+	         tail -20 $(FORMAL)/slice_quiet_spoilt.log; exit 1; }
+	@grep -h -e 'summary: successful proof' -e 'summary:   reached cover' -e 'summary:   failed assertion' \
+	    -e 'DONE (' $(foreach task,proof reach spoilt,$(FORMAL)/slice_quiet_$(task).log) | sed 's/^SBY *[0-9:]* //' > $@
+	@cat $@
+
+check-formal-quiet: $(FORMAL)/slice_quiet.txt
+
+own-checks: check-reset-xsim check-bench-xsim-rtl check-bist-netlist check-vt-share check-formal-quiet

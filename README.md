@@ -79,7 +79,8 @@ the planned 25,000 cells, and its hold buffers for the RE inputs add more.
 
 The project needs the installed tools named in `tools/README.rst`: a
 synthesis tool, a place-and-route tool with OpenROAD's commands, a
-simulator, an equivalence checker, Verilator, OpenROAD and KLayout, the
+simulator, an equivalence checker, Verilator, OpenROAD, KLayout and
+SymbiYosys with Yices, the
 ASAP7 platform under `$FLOW_HOME`, and the sign-off command `signoff`,
 which is this project's sign-off. Only its SIGNOFF PASS counts as signed
 off.
