@@ -117,19 +117,55 @@ def tiling(die, total):
     return columns, total // columns
 
 
+def net_texts(def_path):
+    """The text of each net's entry in a DEF's NETS section."""
+    texts = {}
+    current = None
+    in_nets = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                current = match.group(1).replace("\\", "")
+                texts[current] = []
+            if current is not None:
+                texts[current].append(line)
+    if not texts:
+        raise ValueError(f"{def_path}: no NETS section")
+    return {name: "".join(lines) for name, lines in texts.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the changed layout's DEF")
     parser.add_argument("--nets", required=True, help="file with one rerouted net a line")
     parser.add_argument("--draw", action="append", required=True, metavar="SEED:FOLDER",
                         help="a drc run's output folder and its seed (default for sign-off's own draw)")
+    parser.add_argument("--start", help="the layout before the change; nets whose wiring differs from it are added")
     parser.add_argument("--csv", required=True, help="table of windows written here")
     args = parser.parse_args()
 
-    names = [line.strip() for line in Path(args.nets).read_text().splitlines() if line.strip()]
+    names = [line.strip().replace("\\", "") for line in Path(args.nets).read_text().splitlines() if line.strip()]
     if not names:
         print("eco drc windows: the net list is empty")
         return 1
+
+    # The router may also rewire nets that the change did not touch.
+    if args.start:
+        before = net_texts(args.start)
+        after = net_texts(args.def_path)
+        touched = sorted(name for name, text in after.items() if before.get(name) != text)
+        extra = [name for name in touched if name not in names]
+        print(f"eco drc windows: {len(touched)} nets differ from the start, {len(extra)} of them not in the net list"
+              + (f" ({', '.join(extra)})" if extra else ""))
+        names += extra
     draws = {}
     for entry in args.draw:
         seed, folder = entry.split(":", 1)

@@ -164,12 +164,13 @@ DUCT_DRC_SEEDS ?=
 DUCT_DRC := $(DUCT)/drc
 .PHONY: ducting-end-drc-windows
 
-ducting-end-drc-windows: $(DUCT_METAL)/ise_top.def $(DUCT_EDIT)/nets_rerouted.txt scripts/eco_drc_windows.py
+ducting-end-drc-windows: $(DUCT_METAL)/ise_top.def $(TOP_ECO)/ise_top.def $(DUCT_EDIT)/nets_rerouted.txt scripts/eco_drc_windows.py
 	@mkdir -p $(DUCT_DRC)
 	@$(foreach seed,$(DUCT_DRC_SEEDS),\
 	    echo "drc draw: ise_top ducting end seed $(seed)"; \
 	    signoff run signoff/ise_top_ducting_end.toml --only drc --seed $(seed) -j $(THREADS) \
 	        --out $(DUCT_DRC)/seed_$(seed) > $(DUCT_DRC)/seed_$(seed).log 2>&1; tail -n 1 $(DUCT_DRC)/seed_$(seed).log;)
-	@$(PYTHON) scripts/eco_drc_windows.py --def $(DUCT_METAL)/ise_top.def --nets $(DUCT_EDIT)/nets_rerouted.txt \
+	@$(PYTHON) scripts/eco_drc_windows.py --def $(DUCT_METAL)/ise_top.def --start $(TOP_ECO)/ise_top.def \
+	    --nets $(DUCT_EDIT)/nets_rerouted.txt \
 	    --draw default:build/signoff/ise_top $(foreach seed,$(DUCT_DRC_SEEDS),--draw $(seed):$(DUCT_DRC)/seed_$(seed)) \
 	    --csv $(DUCT_DRC)/windows.csv
