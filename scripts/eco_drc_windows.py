@@ -13,20 +13,14 @@ import klayout.db as kdb  # noqa: E402
 
 STRAP_BOX = drc_draws.window_box
 
-def net_wires(def_path, names):
-    """Boxes of the routed segments and vias of the named nets, in um."""
-    wanted = set(names)
-    boxes = {name: [] for name in names}
-    units = None
+
+def net_texts(def_path):
+    """The text of each net's entry in a DEF's NETS section."""
+    texts = {}
     current = None
     in_nets = False
     with open(def_path) as handle:
         for line in handle:
-            if units is None:
-                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-                if match:
-                    units = float(match.group(1))
-                continue
             if line.startswith("NETS "):
                 in_nets = True
                 continue
@@ -37,10 +31,21 @@ def net_wires(def_path, names):
             match = re.match(r"\s*-\s+(\S+)", line)
             if match:
                 current = match.group(1).replace("\\", "")
-                if current not in wanted:
-                    current = None
-            if current is None:
-                continue
+                texts[current] = []
+            if current is not None:
+                texts[current].append(line)
+    if not texts:
+        raise ValueError(f"{def_path}: no NETS section")
+    return {name: "".join(lines) for name, lines in texts.items()}
+
+
+def net_wires(def_path, names):
+    """Boxes of the routed segments and vias of the named nets, in um."""
+    units = def_units(def_path)
+    texts = net_texts(def_path)
+    boxes = {name: [] for name in names}
+    for name in names:
+        for line in texts.get(name, "").splitlines():
             points = []
             last = None
             for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line):
@@ -49,12 +54,10 @@ def net_wires(def_path, names):
                 last = (px, py)
                 points.append(last)
             if len(points) == 1:
-                boxes[current].append((points[0][0], points[0][1], points[0][0], points[0][1]))
+                boxes[name].append((points[0][0], points[0][1], points[0][0], points[0][1]))
             for first, second in zip(points, points[1:]):
-                boxes[current].append((min(first[0], second[0]), min(first[1], second[1]),
-                                       max(first[0], second[0]), max(first[1], second[1])))
-    if units is None:
-        raise ValueError(f"{def_path}: no UNITS line")
+                boxes[name].append((min(first[0], second[0]), min(first[1], second[1]),
+                                    max(first[0], second[0]), max(first[1], second[1])))
     missing = [name for name in names if not boxes[name]]
     if missing:
         raise ValueError(f"{def_path}: no routed wire for {len(missing)} rerouted nets, first {missing[0]}")
@@ -94,16 +97,23 @@ def read_draw(seed, folder):
         drc_draws.window_box = strap_box
 
 
-def die_box(def_path):
-    """The die area of a DEF, in um."""
-    units = None
+def def_units(def_path):
+    """Database units a micron of a DEF."""
     with open(def_path) as handle:
         for line in handle:
             match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
             if match:
-                units = float(match.group(1))
+                return float(match.group(1))
+    raise ValueError(f"{def_path}: no UNITS line")
+
+
+def die_box(def_path):
+    """The die area of a DEF, in um."""
+    units = def_units(def_path)
+    with open(def_path) as handle:
+        for line in handle:
             match = re.match(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-            if match and units:
+            if match:
                 return tuple(int(value) / units for value in match.groups())
     raise ValueError(f"{def_path}: no DIEAREA")
 
@@ -115,31 +125,6 @@ def tiling(die, total):
     if columns < 1 or total % columns:
         raise ValueError(f"{total} windows do not tile the die in {columns} columns")
     return columns, total // columns
-
-
-def net_texts(def_path):
-    """The text of each net's entry in a DEF's NETS section."""
-    texts = {}
-    current = None
-    in_nets = False
-    with open(def_path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
-                in_nets = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not in_nets:
-                continue
-            match = re.match(r"\s*-\s+(\S+)", line)
-            if match:
-                current = match.group(1).replace("\\", "")
-                texts[current] = []
-            if current is not None:
-                texts[current].append(line)
-    if not texts:
-        raise ValueError(f"{def_path}: no NETS section")
-    return {name: "".join(lines) for name, lines in texts.items()}
 
 
 def main():
