@@ -452,7 +452,7 @@ the worst hold slack at FF, and area is standard-cell area without macros.
    * - D2
      - f520a3c, R4's layout of the changed top
      - top (change)
-     - drc with seeds 1 and 2 beside sign-off's draw: every draw clean, the 27 windows of the rerouted wires covered
+     - drc with seeds 1 and 2 beside sign-off's draw: every draw clean; with sign-off's draw (R4, and R5 on the same layout) they cover the 32 windows of the 59 rerouted nets
      -
      -
      -
@@ -460,3 +460,14 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      -
      - ``release_1_2.rst``
+   * - R5
+     - 86adf8c, clean clone
+     - both levels, the top with the ducting end
+     - make signoff with --release: all 19 steps passed; SIGNOFF PASS for the slice and the changed top
+     - +37.4 (slice), +10.9 (top)
+     - 0
+     - +8.0 (slice), +1.1 (top)
+     - 0
+     - 0
+     - 7,525 (slice), 6,475 (top)
+     - ``release_1_2.rst``, ``slice_mutant_102.rst``
