@@ -589,8 +589,9 @@ shifts LSB first.
    on the last bit, then 1, 0). Update-DR raises ``START`` and with it
    ``mbist_start`` of every slice.
 5. Each slice waits for 64 quiet cycles and runs 2,560 operations. From the
-   start edge to ``mbist_done`` at the slice takes 2,631 core cycles
-   (1.78 us). While it runs, ``re{k}_ready`` is low and dumps wait.
+   cycle in which ``mbist_start`` rises at the slice pin to the rise of
+   ``mbist_done`` takes 2,630 core cycles (1.78 us). While it runs,
+   ``re{k}_ready`` is low and dumps wait.
 6. Load ``BIST_STATUS`` (4'b1001) and shift its 66 bits until bit 0
    (``DONE``, every slice done) reads 1. Bit 1 is ``BUSY``, and bit
    2 + 8k + m is the fail flag of macro m of cell k. One scan of the
