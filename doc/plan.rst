@@ -522,7 +522,10 @@ cells. A spare flop, ``ducting_end_q``, takes the look-up's end decision
 beside ``ducting_q``: the count compares, the event's mask bit set, and the
 slope below ``DUCT_SLOPE``. It is loaded in every cycle, since only the
 update of a slope event reads it and that update always follows its
-look-up (an assertion in the RTL holds this). The update pushes two words
+look-up. An assertion in the RTL holds this in simulation, and the own
+check ``check-formal-ducting-end`` proves by k-induction, with every input
+of the collector free, that each read takes the value of its own look-up.
+The update pushes two words
 when either flag is set, and the start pulse keeps ``ducting_q`` alone. The
 flop joins the scan chain behind ``ducting_q`` through a spare AO22 that
 ``scan_en`` switches to the chain.

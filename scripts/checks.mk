@@ -207,7 +207,26 @@ FORMAL_QUIET_INPUTS := tests/formal/slice_quiet.sby tests/formal/slice_quiet.sv 
     rtl/ise_pkg.sv rtl/ise_pool.sv rtl/ise_bank.sv rtl/ise_mbist.sv rtl/ise_sram_256x64.sv \
     rtl/ise_sram_256x128.sv rtl/ise_clock_gate.sv rtl/ise_select_buffer.sv rtl/ise_slice.sv
 
-formal_quiet = $(SBY) -f -d $(FORMAL)/slice_quiet_$(1) tests/formal/slice_quiet.sby $(1) > $(FORMAL)/slice_quiet_$(1).log 2>&1
+# PROOF, COVER AND SPOILT TASKS
+# $(1) harness, $(2) folder, $(3) claim that the spoilt task must break. The
+# proof must close by induction, every cover must be reached, and the
+# spoilt task must fail on the claim.
+formal_task = $(SBY) -f -d $(2)/$(1)_$(3) tests/formal/$(1).sby $(3) > $(2)/$(1)_$(3).log 2>&1
+
+define formal_tasks
+	@$(call formal_task,$(1),$(2),proof) && grep -q 'successful proof by k-induction' $(2)/$(1)_proof.log \
+	    && grep -q 'DONE (PASS, rc=0)' $(2)/$(1)_proof.log \
+	    || { tail -20 $(2)/$(1)_proof.log; exit 1; }
+	@$(call formal_task,$(1),$(2),reach) && grep -q 'DONE (PASS, rc=0)' $(2)/$(1)_reach.log \
+	    || { tail -20 $(2)/$(1)_reach.log; exit 1; }
+	@$(call formal_task,$(1),$(2),spoilt); test $$? -eq 2 \
+	    && grep -q 'failed assertion $(1).$(3)' $(2)/$(1)_spoilt.log \
+	    && grep -q 'DONE (FAIL, rc=2)' $(2)/$(1)_spoilt.log \
+	    || { echo "formal: the spoilt $(1) harness did not fail on $(3)"; tail -20 $(2)/$(1)_spoilt.log; exit 1; }
+	@grep -h -e 'summary: successful proof' -e 'summary:   reached cover' -e 'summary:   failed assertion' \
+	    -e 'DONE (' $(foreach task,proof reach spoilt,$(2)/$(1)_$(task).log) | sed 's/^SBY *[0-9:]* //' > $@
+	@cat $@
+endef
 
 $(FORMAL)/slice_quiet.txt: $(FORMAL_QUIET_INPUTS)
 	@echo "formal: slice quiet window"
@@ -215,19 +234,7 @@ $(FORMAL)/slice_quiet.txt: $(FORMAL_QUIET_INPUTS)
 	@grep -h '^ *assign banks_idle = ' tests/formal/slice_quiet.sv > $(@D)/banks_idle.txt
 	@grep -qxFf $(@D)/banks_idle.txt rtl/ise_slice.sv \
 	    || { echo "formal: banks_idle of the harness is not the one in rtl/ise_slice.sv"; exit 1; }
-	@$(call formal_quiet,proof) && grep -q 'successful proof by k-induction' $(FORMAL)/slice_quiet_proof.log \
-	    && grep -q 'DONE (PASS, rc=0)' $(FORMAL)/slice_quiet_proof.log \
-	    || { tail -20 $(FORMAL)/slice_quiet_proof.log; exit 1; }
-	@$(call formal_quiet,reach) && grep -q 'DONE (PASS, rc=0)' $(FORMAL)/slice_quiet_reach.log \
-	    || { tail -20 $(FORMAL)/slice_quiet_reach.log; exit 1; }
-	@$(call formal_quiet,spoilt); test $$? -eq 2 \
-	    && grep -q 'failed assertion slice_quiet.a_window_end_same' $(FORMAL)/slice_quiet_spoilt.log \
-	    && grep -q 'DONE (FAIL, rc=2)' $(FORMAL)/slice_quiet_spoilt.log \
-	    || { echo "formal: the spoilt harness did not fail on a_window_end_same"; \
-	         tail -20 $(FORMAL)/slice_quiet_spoilt.log; exit 1; }
-	@grep -h -e 'summary: successful proof' -e 'summary:   reached cover' -e 'summary:   failed assertion' \
-	    -e 'DONE (' $(foreach task,proof reach spoilt,$(FORMAL)/slice_quiet_$(task).log) | sed 's/^SBY *[0-9:]* //' > $@
-	@cat $@
+	$(call formal_tasks,slice_quiet,$(FORMAL),a_window_end_same)
 
 check-formal-quiet: $(FORMAL)/slice_quiet.txt
 

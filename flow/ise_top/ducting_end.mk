@@ -136,7 +136,27 @@ ducting-end-check-%:
 ducting-end-checks:
 	@$(MAKE) --no-print-directory THREADS=$(THREADS) $(DUCT_CHECK_SETTINGS) check-scan-top \
 	    selftest-scan-shift-top selftest-bist-netlist own-checks check-bench-xsim-netlist \
-	    clock-report-top equivalence-route-top flat-timing-top
+	    clock-report-top equivalence-route-top flat-timing-top check-formal-ducting-end
+
+# FLAG PROOF
+# The ducting end flag is loaded in every cycle. The proof shows that a word
+# reads the value of its own look-up. The harness names the collector's
+# state codes, so their order is compared with the patched RTL first.
+DUCT_FORMAL := $(DUCT)/formal
+DUCT_FORMAL_INPUTS := tests/formal/ducting_end.sby tests/formal/ducting_end.sv $(DUCT_SRC)/patched.txt
+DUCT_STATE_ORDER := IDLE LOOKUP UPDATE SEARCH AGEING
+
+$(DUCT_FORMAL)/ducting_end.txt: $(DUCT_FORMAL_INPUTS)
+	@echo "formal: ducting end flag"
+	@mkdir -p $(@D)
+	@sed -n '/typedef enum/,/} state_t;/p' $(DUCT_SRC)/rtl/ise_collector.sv | grep -o '[A-Z][A-Z]*' | grep -v '^A$$' \
+	    | tr '\n' ' ' | sed 's/ $$//' > $(@D)/state_order.txt
+	@test "$$(cat $(@D)/state_order.txt)" = "$(DUCT_STATE_ORDER)" \
+	    || { echo "formal: collector states are '$$(cat $(@D)/state_order.txt)', the harness takes '$(DUCT_STATE_ORDER)'"; exit 1; }
+	$(call formal_tasks,ducting_end,$(DUCT_FORMAL),a_flag_read)
+
+check-formal-ducting-end: $(DUCT_FORMAL)/ducting_end.txt
+.PHONY: check-formal-ducting-end
 
 # PICTURE OF THE CHANGE
 # The region around every changed net, with those nets highlighted.

@@ -140,13 +140,16 @@ module slice_quiet
   // The first line is the slice's own expression, which the make target
   // compares with the RTL. The mutant holds the upd_valid term at 1, and
   // DROP_CODE_TERM holds the code_valid term at 1 as well, a change that
-  // the check must reject.
+  // the check must reject. DROP_BANK_TERM holds only the bank_idle term at
+  // 1 (slice mutant 13), for the bank task, which the check does not run.
   logic banks_idle;
   logic banks_idle_mutant;
 
   assign banks_idle = (&bank_idle) && !(|lane_valid) && !(|code_valid) && !(|upd_valid) && !prof_valid && !(|rd_valid);
 `ifdef DROP_CODE_TERM
   assign banks_idle_mutant = (&bank_idle) && !(|lane_valid) && !prof_valid && !(|rd_valid);
+`elsif DROP_BANK_TERM
+  assign banks_idle_mutant = !(|lane_valid) && !(|code_valid) && !(|upd_valid) && !prof_valid && !(|rd_valid);
 `else
   assign banks_idle_mutant = (&bank_idle) && !(|lane_valid) && !(|code_valid) && !prof_valid && !(|rd_valid);
 `endif
