@@ -1,4 +1,4 @@
-# Written by scripts/eco_drc_windows.py from runs R5 and D2 (see runs/release_1_2.rst)
+# Written by scripts/eco_drc_windows.py from runs R6 and D2 (see runs/release_1_2.rst)
 column,row,x_um,y_um,nets,checked_by
 37,25,363.9,247.5,1,default 1 2
 38,25,373.7,247.5,1,default 1 2

@@ -1,42 +1,62 @@
-Release 1.2 (R5)
+Release 1.2 (R6)
 ================
 
-Run R5 is ``make signoff`` from a clean clone of commit 86adf8c, made
+Run R6 is ``make signoff`` from a clean clone of commit c37b701, made
 beside the project so that sign-off compared the locked limits, with
 ``build`` an empty folder and 9 threads (6 for the own checks). It rebuilt
 the slice and release 1.1's top from the RTL, held that top to the sums of
 run R3's layouts, built the ducting end from it as a metal-only change
 (run DE8), signed off the slice and the changed top with ``--release``,
-and ran every own check of both, in 2 h 55 min.
+and ran every own check of both, in 2 h 20 min.
 
 ::
 
-    ise_slice_build          passed      171 s
-    ise_top_build            passed      965 s
-    ise_top_1_1_layout       passed        0 s
-    ducting_end_build        passed      190 s
-    floorplan                passed       24 s
-    ise_slice_scan           passed       34 s
+    ise_slice_build          passed      166 s
+    ise_top_build            passed      994 s
+    ise_top_1_1_layout       passed        1 s
+    ducting_end_build        passed      196 s
+    floorplan                passed       25 s
+    ise_slice_scan           passed       35 s
     ise_slice_selftest       passed       11 s
     ise_slice_clock_report   passed        3 s
-    ise_slice_equivalence    passed       18 s
-    ducting_end_scan         passed      178 s
-    ducting_end_selftest     passed       81 s
-    ise_slice_signoff        passed     1778 s  SIGNOFF PASS ise_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    ducting_end_own_checks   passed      432 s
-    ducting_end_bench_netlist passed     1214 s
-    ducting_end_clock_report passed       34 s
-    ducting_end_equivalence  passed       15 s
-    ducting_end_flat_timing  passed      625 s
-    handoff                  passed     2032 s
-    ducting_end_signoff      passed     8527 s  SIGNOFF PASS ise_top: 31 passed; not applicable: antenna, rebuilt, faults
+    ise_slice_equivalence    passed       19 s
+    ducting_end_scan         passed      162 s
+    ducting_end_selftest     passed       75 s
+    ise_slice_signoff        passed     1552 s  SIGNOFF PASS ise_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ducting_end_own_checks   passed      387 s
+    ducting_end_bench_netlist passed     1150 s
+    ducting_end_clock_report passed       32 s
+    ducting_end_equivalence  passed       16 s
+    ducting_end_flat_timing  passed      534 s
+    handoff                  passed     1411 s
+    ducting_end_signoff      passed     6661 s  SIGNOFF PASS ise_top: 31 passed; not applicable: antenna, rebuilt, faults
     signoff: 19 passed, 0 open, 0 failed
+
+Since run R5 (commit 86adf8c, the first release run to pass, whose record
+is this file at commit 075b419), the integration notes give the BIST's
+2,630 cycles as the plan does, and the changed top's own checks hold a new
+proof, ``check-formal-ducting-end``: with every input of the patched
+collector free, k-induction shows that the ducting end flag, loaded in
+every cycle, holds its look-up's value wherever the update of a slope
+event reads it. Two covers reach an end word at step 5, and a spoilt task
+that makes the claim in every cycle fails at step 5. The quiet-window
+harness gained a probe task for slice survivor 13, which the check does
+not run (``runs/slice_mutant_102.rst``). The RTL, the benches, the patches
+and the layout scripts are those of R5. The proof's lines in R6's own
+checks::
+
+    formal: ducting end flag
+    summary: successful proof by k-induction.
+    summary:   reached cover statement ducting_end.c_back_to_back at ducting_end.sv:110.7-110.126 step 5
+    summary:   reached cover statement ducting_end.c_end_word at ducting_end.sv:109.7-109.102 step 5
+    summary:   failed assertion ducting_end.a_flag_read at ducting_end.sv:99.7-99.90 step 5
 
 Release 1.1's top came out byte for byte as in run R3: the DEF, GDS and
 netlist of both levels' ECO stage match ``runs/release_1_1_layouts.sha256``,
 so it was not signed off again. The changed top's DEF and GDS
 (``772acb608b9f5476`` and ``6ef48cfeeb1ad340``) are those of run DE8 in
-the project's own build and of run R4.
+the project's own build and of runs R4 and R5, and the slice's ECO DEF and
+GDS are R5's as well.
 
 Run R4, the first ``make signoff`` of the release, at commit f520a3c, gave
 ``signoff: 17 passed, 0 open, 2 failed`` on the same layouts. Its slice
@@ -63,8 +83,8 @@ Slice
 The slice gave SIGNOFF PASS with ``--release``: 29 checks passed, and
 frozen, antenna, rebuilt, levels and faults had nothing to judge::
 
-    PASS  gatesim      22 of 22 items passed, 1316 s
-    PASS  mutants      2 of 2 items passed, 1511 s
+    PASS  gatesim      22 of 22 items passed, 1324 s
+    PASS  mutants      2 of 2 items passed, 1480 s
     SIGNOFF PASS ise_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup +37.4 ps, hold +8.0 ps, drop 0.286%, 68.1 mW, coverage 99.6% of
@@ -81,9 +101,9 @@ Changed top
 The changed top gave SIGNOFF PASS with ``--release``, with the slice's
 verdict now passing into ``levels``::
 
-    PASS  frozen       4 of 4 items passed, 451 s
-    PASS  mutants      2 of 2 items passed, 3601 s
-    PASS  drc          3 of 3 items passed, 4671 s
+    PASS  frozen       4 of 4 items passed, 417 s
+    PASS  mutants      2 of 2 items passed, 3234 s
+    PASS  drc          3 of 3 items passed, 3815 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        6 of 6 items passed, 0 s
           note: nets_rerouted = 59, with no bound
@@ -111,8 +131,8 @@ drew 51, 54 and 52 mutants there. One fell on the new flag's decision (the
 cell bit in ``duct_old_mask | cell_bit``) and the ducting end test caught
 it. They left 12, 11 and 15 survivors in the collector's older logic (the
 match mask, the oldest-entry search, the age walk and the merge count), so
-these runs fail on their own bars; they are listed, and no test has been
-written for them. These draws are not part of ``make signoff``. The
+these runs fail on their own bars; they are listed, and no test for them
+is in the bench yet. These draws are not part of ``make signoff``. The
 ducting end's carrier term cannot be tested at the top, since no carrier 3
 slope event reaches the collector.
 
@@ -121,7 +141,7 @@ slope event reaches the collector.
 
    * - Figure
      - 1.1 (R3)
-     - 1.2 (R5)
+     - 1.2 (R6)
    * - Setup, sign-off, worst mode at SS
      - +11.0 ps
      - +10.9 ps
@@ -163,8 +183,9 @@ BIST passes on all 64 macros through the TAP; the reset simulation and the
 whole patched bench run in four states on the RTL and on the netlists;
 flat timing passes in all four modes at SS, TT and FF; the clock report
 meets its limits at every corner with 7,824 top flops on the core tree;
-and eqcheck proves the changed netlist equal to the patched RTL, with the
-spare flop paired by the patch's register name.
+eqcheck proves the changed netlist equal to the patched RTL, with the
+spare flop paired by the patch's register name; and the new flag proof
+closes by induction, reaches its covers and fails when spoilt.
 
 Hand-off
 --------
@@ -172,9 +193,9 @@ Hand-off
 The hand-off took the changed top's views from its stage ``ducting_end``
 and the slice's from its ECO stage: 43 views, 596.1 MB. The top's spare
 list marks the 25 cells in use in clusters c00, c01, c10, c15, c44, c58
-and c62. Every view is the same file as in run R4's hand-off by SHA-256,
-except the two SPEF files, which differ only in their ``*DATE`` line. In
-run R4 the slice's views were compared with run R3's hand-off, that is,
+and c62. Every view is the same file as in the hand-offs of runs R5 and
+R4 by SHA-256, except the two SPEF files, which differ only in their
+``*DATE`` line. In run R4 the slice's views were compared with run R3's hand-off, that is,
 release 1.1's: GDS, LEF, netlist, the three Liberty corners and all twelve
 constraint files were identical, the SPEF differed only in its ``*DATE``
 line, and the spare list only in the new column of cells in use, which is
@@ -189,10 +210,11 @@ grid, by the cells that each window's layout holds. It takes the 57 nets
 whose pins the stage changed, and adds every net whose wiring differs from
 release 1.1's top after its ECO, which adds the two that the router
 touched on its own (``_04622_`` and ``net8796``). The 59 nets lie in 32
-windows. Sign-off's own draw in R5 checked 28 of them; the drc draws with
-seeds 1 and 2 of run D2, made in the project's build on the same layout
-(DEF and GDS byte for byte R5's), checked 29 and 26. Together they cover
-all 32, and every draw was clean. The table is
+windows. Sign-off's own draw in R6 checked 28 of them, as in R5; the drc
+draws with seeds 1 and 2 of run D2, made in the project's build on the
+same layout (DEF and GDS byte for byte R6's), checked 29 and 26. The
+script ran on R6's draw and D2's two, and its table equals R5's. Together
+they cover all 32, and every draw was clean. The table is
 ``runs/ducting_end_drc_windows.csv``, written by that script. A few
 windows of each draw share a place on the grid and are left out as
 unchecked (5, 5 and 3). On sign-off's draw alone and the stage's 57 nets,

@@ -471,3 +471,14 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      - 7,525 (slice), 6,475 (top)
      - ``release_1_2.rst``, ``slice_mutant_102.rst``
+   * - R6
+     - c37b701, clean clone
+     - both levels, the top with the ducting end
+     - make signoff with --release: all 19 steps passed; SIGNOFF PASS for the slice and the changed top, with the ducting end flag proof in the own checks
+     - +37.4 (slice), +10.9 (top)
+     - 0
+     - +8.0 (slice), +1.1 (top)
+     - 0
+     - 0
+     - 7,525 (slice), 6,475 (top)
+     - ``release_1_2.rst``, ``slice_mutant_102.rst``

@@ -88,15 +88,15 @@ reset cannot reach. Both are proven together with the claim.
 Results
 -------
 
-The check ran as part of the own checks of run R5, the release 1.2
+The check ran as part of the own checks of run R6, the release 1.2
 ``make signoff`` (``runs/release_1_2.rst``)::
 
     summary: successful proof by k-induction.
     DONE (PASS, rc=0)
-    summary:   reached cover statement slice_quiet.c_mutant_differs at slice_quiet.sv:228.7-228.76 step 257
-    summary:   reached cover statement slice_quiet.c_window_end at slice_quiet.sv:229.7-229.49 step 320
+    summary:   reached cover statement slice_quiet.c_mutant_differs at slice_quiet.sv:231.7-231.76 step 257
+    summary:   reached cover statement slice_quiet.c_window_end at slice_quiet.sv:232.7-232.49 step 320
     DONE (PASS, rc=0)
-    summary:   failed assertion slice_quiet.a_window_end_same at slice_quiet.sv:217.7-217.70 step 320
+    summary:   failed assertion slice_quiet.a_window_end_same at slice_quiet.sv:220.7-220.70 step 320
     DONE (FAIL, rc=2)
 
 .. list-table::
@@ -113,11 +113,11 @@ The check ran as part of the own checks of run R5, the release 1.2
    * - reach (cover, depth 330)
      - smtbmc, Yices
      - PASS, ``c_mutant_differs`` at step 257, ``c_window_end`` at step 320
-     - 4 min 41 s
+     - 3 min 49 s
    * - spoilt (BMC, depth 330)
      - ABC ``bmc3``
      - FAIL, ``a_window_end_same`` at step 320
-     - 11 s
+     - 10 s
 
 The spoilt task drops the ``!(|code_valid)`` term from the mutant's
 expression as well, and keeps only the claim. Its trace holds a code with
@@ -125,10 +125,33 @@ expression as well, and keeps only the claim. Its trace holds a code with
 mutant's window ends at step 320 and the BIST's does not. The zero sweep keeps every bank busy for the first 257
 cycles, which sets the depth of the two deep tasks.
 
+Survivor 13
+-----------
+
+Slice survivor 13 holds the ``&bank_idle`` term of the same line at 1. The
+harness's ``bank`` task drops that term from the mutant's expression and
+keeps the claim alone. The make target does not run it, and it was run by
+hand as ``sby -f tests/formal/slice_quiet.sby bank``::
+
+    summary:   failed assertion slice_quiet.a_window_end_same at slice_quiet.sv:220.7-220.70 step 321
+    DONE (FAIL, rc=2)
+
+In its trace the banks take a dump read and an update at step 257 and stay
+busy for three more cycles, while every other term of ``banks_idle`` is
+already quiet. The mutant's window opens in those cycles and ends at step
+321, three cycles before the BIST's. Mutant 13 therefore changes the slice.
+BIST starts, and ``mbist_done`` rises, a few cycles earlier after a
+bank's last request (three in the trace), and the macros are idle long before BIST takes them
+in either case. The slice bench compares BIST timing beside traffic with
+the drain that the same run measures, so it does not see the shift. A test
+would need the exact cycles from the last beat to the banks' idle, which
+the plan does not give, and none has been written.
+
 Open
 ----
 
 - Sign-off's mutant check still counts 102 as a survivor. The proof is on
   the RTL and does not change that count.
+- Survivor 13 is not equivalent and has no test (see above).
 - Lanes, ingress, dump and profiler are free inputs. A proof over the whole
   slice would need invariants of those blocks as well.
