@@ -339,9 +339,6 @@ include flow/images.mk
 # ECO STAGE OF EVERY LEVEL
 include flow/eco.mk
 
-# DUCTING END ECO OF RELEASE 1.2
-include flow/ise_top/ducting_end.mk
-
 # HAND-OFF VIEWS
 include flow/handoff.mk
 

@@ -83,7 +83,7 @@
       "+test=reset_min +seed=2",
       "+test=report",
       "+test=report +seed=3",
-      "+test=collector",
+      "+test=collector,ducting_end",
       "+test=tap",
       "+test=model_case"
     ]

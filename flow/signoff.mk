@@ -16,46 +16,33 @@ SIGNOFF_STAGES := SCAN_SLICE_STAGE=eco SCAN_TOP_STAGE=eco BIST_SLICE_STAGE=eco B
 signoff_make = $(MAKE) --no-print-directory THREADS=$(THREADS) $(SIGNOFF_STAGES)
 
 # STEPS
-# Release 1.2 signs off the slice and the top with the ducting end, a
-# metal-only change of release 1.1's top. The 1.1 top is rebuilt as the
-# change's start and held to the layouts of the 1.1 release run by their
-# sums; it is not signed off again.
-#
 # Two lanes run side by side once the slice is built. The layout lane
-# builds the 1.1 top and the change while the slice's sign-off runs, then
-# signs off the changed top. The check lane takes the own checks, which
-# read only the built layouts, on a few threads of its own. Each lane waits
-# for what it reads.
+# builds the top while the slice's sign-off runs, then signs off the top.
+# The check lane takes the own checks, which read only the built layouts, on
+# a few threads of its own. Each lane waits for what it reads.
 SIGNOFF_SIDE_THREADS ?= 6
 SIGNOFF_FLAGS := --release
-RELEASE_1_1_SUMS := runs/release_1_1_layouts.sha256
 
 signoff_step_ise_slice_build = $(signoff_make) gds-slice views-slice
 signoff_step_ise_slice_signoff = signoff run signoff/ise_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff_step_ise_top_build = $(signoff_make) gds-top
-signoff_step_ise_top_1_1_layout = sha256sum --check --strict $(RELEASE_1_1_SUMS)
-signoff_step_ducting_end_build = $(signoff_make) gds-ducting-end synth-ducting-end
-signoff_step_ducting_end_signoff = signoff run signoff/ise_top_ducting_end.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff_step_ise_top_signoff = signoff run signoff/ise_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 side_make = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_SIDE_THREADS) $(SIGNOFF_STAGES)
-duct_make = $(MAKE) --no-print-directory THREADS=$(SIGNOFF_SIDE_THREADS) $(DUCT_CHECK_SETTINGS)
 signoff_step_floorplan = $(side_make) check-floorplan
-signoff_step_ise_slice_scan = $(side_make) check-scan-slice
-signoff_step_ise_slice_selftest = $(side_make) selftest-scan-shift-slice
+signoff_step_scan = $(side_make) check-scan
+signoff_step_netlist_selftest = $(side_make) selftest-netlist-sims
+signoff_step_own_checks = $(side_make) own-checks
+signoff_step_bench_netlist = $(side_make) check-bench-xsim-netlist
 signoff_step_ise_slice_clock_report = $(side_make) clock-report-slice
+signoff_step_ise_top_clock_report = $(side_make) clock-report-top
 signoff_step_ise_slice_equivalence = $(side_make) equivalence-route-slice
-signoff_step_ducting_end_scan = $(duct_make) check-scan-top
-signoff_step_ducting_end_selftest = $(duct_make) selftest-scan-shift-top selftest-bist-netlist
-signoff_step_ducting_end_own_checks = $(duct_make) own-checks check-formal-ducting-end
-signoff_step_ducting_end_bench_netlist = $(duct_make) check-bench-xsim-netlist
-signoff_step_ducting_end_clock_report = $(duct_make) clock-report-top
-signoff_step_ducting_end_equivalence = $(duct_make) equivalence-route-top
-signoff_step_ducting_end_flat_timing = $(duct_make) flat-timing-top
-signoff_step_handoff = $(duct_make) handoff handoff-selftest
+signoff_step_ise_top_equivalence = $(side_make) equivalence-route-top
+signoff_step_ise_top_flat_timing = $(side_make) flat-timing-top
+signoff_step_handoff = $(side_make) handoff handoff-selftest
 
-SIGNOFF_CHECK_LANE := floorplan ise_slice_scan ise_slice_selftest ise_slice_clock_report ise_slice_equivalence \
-    ducting_end_scan ducting_end_selftest ducting_end_own_checks ducting_end_bench_netlist \
-    ducting_end_clock_report ducting_end_equivalence ducting_end_flat_timing handoff
-SIGNOFF_STEP_COUNT := 19
+SIGNOFF_CHECK_LANE := floorplan scan netlist_selftest own_checks bench_netlist ise_slice_clock_report \
+    ise_top_clock_report ise_slice_equivalence ise_top_equivalence ise_top_flat_timing handoff
+SIGNOFF_STEP_COUNT := 15
 
 # One step, as a shell command line. A step is passed only on exit 0 with no
 # verdict or with SIGNOFF PASS. Its line goes to the summary, which the
@@ -84,11 +71,9 @@ signoff:
 	@$(call signoff_run_step,ise_slice_build); \
 	( $(call signoff_run_step,ise_slice_signoff) ) & slice_lane=$$!; \
 	$(call signoff_run_step,ise_top_build); \
-	$(call signoff_run_step,ise_top_1_1_layout); \
-	$(call signoff_run_step,ducting_end_build); \
 	( $(foreach step,$(SIGNOFF_CHECK_LANE),$(call signoff_run_step,$(step));) ) & check_lane=$$!; \
 	wait $$slice_lane; \
-	$(call signoff_run_step,ducting_end_signoff); \
+	$(call signoff_run_step,ise_top_signoff); \
 	wait $$check_lane; \
 	echo; cat $(SIGNOFF_RUN)/summary.txt; \
 	passed=$$(awk '$$2 == "passed"' $(SIGNOFF_RUN)/summary.txt | wc -l); \

@@ -66,8 +66,8 @@ def hit_word(cell, carrier, prb, symbol, power, count, mask, entry, new_entry):
             | count << 28 | mask << 36 | entry << 44 | int(new_entry) << 50)
 
 
-def ducting_word(carrier, mask):
-    return carrier | mask << 2 | bin(mask).count("1") << 10
+def ducting_word(carrier, mask, ended=False):
+    return carrier | mask << 2 | bin(mask).count("1") << 10 | int(ended) << 14
 
 
 def slope_word(cell, carrier, used, slope, mean):
@@ -116,7 +116,9 @@ class Collector:
         return hit_word(cell, carrier, prb, symbol, power, count, mask, chosen, new_entry)
 
     def apply_slope(self, cell, carrier, slope, threshold, minimum_cells):
-        """Returns the ducting word that the slope causes, or None."""
+        """Returns the ducting word, start or end, that the slope causes, or None."""
+        if carrier >= ise_model.CARRIERS:
+            return None
         cells_before = bin(self.duct_mask[carrier]).count("1")
         if slope >= threshold:
             self.duct_mask[carrier] |= 1 << cell
@@ -126,6 +128,8 @@ class Collector:
         if cells_after == minimum_cells and cells_before < minimum_cells:
             self.raised |= IRQ_DUCTING
             return ducting_word(carrier, self.duct_mask[carrier])
+        if cells_before == minimum_cells and cells_after < minimum_cells:
+            return ducting_word(carrier, self.duct_mask[carrier], ended=True)
         return None
 
     def age_tick(self, age_limit):

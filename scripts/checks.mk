@@ -238,4 +238,25 @@ $(FORMAL)/slice_quiet.txt: $(FORMAL_QUIET_INPUTS)
 
 check-formal-quiet: $(FORMAL)/slice_quiet.txt
 
-own-checks: check-reset-xsim check-bench-xsim-rtl check-bist-netlist check-vt-share check-formal-quiet
+# DUCTING END FLAG PROOF
+# The ducting end flag is loaded in every cycle. The proof shows that a word
+# reads the value of its own look-up. The harness names the collector's
+# state codes, so their order is compared with the RTL first.
+.PHONY: check-formal-ducting-end
+
+FORMAL_DUCT_INPUTS := tests/formal/ducting_end.sby tests/formal/ducting_end.sv rtl/ise_collector.sv
+FORMAL_DUCT_STATE_ORDER := IDLE LOOKUP UPDATE SEARCH AGEING
+
+$(FORMAL)/ducting_end.txt: $(FORMAL_DUCT_INPUTS)
+	@echo "formal: ducting end flag"
+	@mkdir -p $(@D)
+	@sed -n '/typedef enum/,/} state_t;/p' rtl/ise_collector.sv | grep -o '[A-Z][A-Z]*' | grep -v '^A$$' \
+	    | tr '\n' ' ' | sed 's/ $$//' > $(@D)/state_order.txt
+	@test "$$(cat $(@D)/state_order.txt)" = "$(FORMAL_DUCT_STATE_ORDER)" \
+	    || { echo "formal: collector states are '$$(cat $(@D)/state_order.txt)', the harness takes '$(FORMAL_DUCT_STATE_ORDER)'"; exit 1; }
+	$(call formal_tasks,ducting_end,$(FORMAL),a_flag_read)
+
+check-formal-ducting-end: $(FORMAL)/ducting_end.txt
+
+own-checks: check-reset-xsim check-bench-xsim-rtl check-bist-netlist check-vt-share check-formal-quiet \
+    check-formal-ducting-end

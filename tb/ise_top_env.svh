@@ -81,7 +81,6 @@ int dump_next [CELLS] = '{default: 0};
 int dumps_completed [CELLS] = '{default: 0};
 longint unsigned record_word_cycle [CELLS] = '{default: 0};
 bit [127:0] ducting_expected [$];
-bit [127:0] ducting_seen [$];
 int ducting_words = 0;
 int slope_words = 0;
 int hit_words = 0;
@@ -698,7 +697,6 @@ function automatic void report_state_reset();
     dump_next[cell_index] = 0;
   end
   ducting_expected.delete();
-  ducting_seen.delete();
 endfunction
 
 always @(posedge core_clk) begin
@@ -728,6 +726,11 @@ function automatic void report_word(bit [3:0] user, bit [127:0] data, bit last);
     return;
   end
   case_word(user, data);
+  duct_directed_word(user, data);
+  if (user >= 2 && user != 3 && ducting_expected.size() != 0) begin
+    fail($sformatf("ducting word %h not right behind its slope word, a word of kind %0d came first", ducting_expected[0], user));
+    ducting_expected.delete();
+  end
   if (report_expect_word1) begin
     report_expect_word1 = 0;
     if (user != 1) begin
@@ -751,8 +754,11 @@ function automatic void report_word(bit [3:0] user, bit [127:0] data, bit last);
       ducting_words++;
       collector_words++;
       if (last !== 1'b1) fail("ducting word without rpt_tlast");
-      ducting_seen.push_back(data);
-      match_ducting();
+      if (ducting_expected.size() == 0) fail($sformatf("ducting word %h with no slope word ahead of it that explains it", data));
+      else begin
+        bit [127:0] expected = ducting_expected.pop_front();
+        if (data !== expected) fail($sformatf("ducting word %h, expected %h", data, expected));
+      end
     end
     4: slope_word(data, last);
     default: fail($sformatf("report word of unused kind %0d", user));
@@ -855,22 +861,11 @@ function automatic void slope_word(bit [127:0] data, bit last);
   slope = cell_model[cell_index].slopes.pop_front();
   expected = collector.apply_slope(slope, int'($signed(duct_cfg[15:0])), int'(duct_cfg[19:16]), ducting, ducting_word);
   if (data !== expected) fail($sformatf("slope word %h, expected %h (cell %0d carrier %0d)", data, expected, slope.cell_index, slope.carrier));
-  if (ducting) begin
-    irq_expected[0] = 1;
-    ducting_expected.push_back(ducting_word);
-  end
+  // A ducting word, start or end, is the next collector word behind its
+  // slope word. Only a start sets IRQ_STATUS.DUCTING.
+  if (ducting) ducting_expected.push_back(ducting_word);
+  if (collector.raised_ducting) irq_expected[0] = 1;
   collector.raised_ducting = 0;
-  match_ducting();
-endfunction
-
-// A ducting word may leave before or after the slope word that caused it.
-function automatic void match_ducting();
-  while (ducting_expected.size() > 0 && ducting_seen.size() > 0) begin
-    bit [127:0] expected = ducting_expected.pop_front();
-    bit [127:0] seen = ducting_seen.pop_front();
-    if (seen !== expected) fail($sformatf("ducting word %h, expected %h", seen, expected));
-  end
-  if (ducting_seen.size() > 1) fail("ducting words with no slope word that explains them");
 endfunction
 
 // Ageing ticks come from the time base that test_collector measured.
@@ -1166,7 +1161,6 @@ task automatic finish_run();
     if (dump_state[cell_index] != 0) fail($sformatf("cell %0d: dump not finished, next record %0d", cell_index, dump_next[cell_index]));
   end
   if (ducting_expected.size() != 0) fail($sformatf("%0d ducting words never came", ducting_expected.size()));
-  if (ducting_seen.size() != 0) fail($sformatf("%0d ducting words not explained", ducting_seen.size()));
   if (report_expect_word1) fail("record packet left open");
   note($sformatf("report words %0d (collector %0d: hits %0d, slopes %0d, ducting %0d), %0d taken in a core reset and not judged, %0d ageing ticks, errors %0d", report_words, collector_words, hit_words, slope_words, ducting_words, ignored_words, age_ticks, error_count));
   if (error_count != 0) begin

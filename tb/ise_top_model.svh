@@ -446,20 +446,31 @@ class ise_collector_model;
     return word;
   endfunction
 
-  // returns the slope word; ducting is set when a ducting word is also due
+  // Returns the slope word. ducting is set when a ducting word is also due,
+  // a start when the mask rises to exactly DUCT_MIN_CELLS set bits and an end
+  // (bit 14) when it falls from exactly that many to one fewer.
   function bit [127:0] apply_slope(slope_t slope, int threshold, int minimum_cells, output bit ducting, output bit [127:0] ducting_word);
     bit [127:0] word = 0;
-    int earlier = $countones(duct_mask[slope.carrier]);
+    int earlier;
     int after;
-    duct_mask[slope.carrier][slope.cell_index] = (slope.slope >= threshold);
-    after = $countones(duct_mask[slope.carrier]);
-    ducting = (after == minimum_cells) && (earlier < minimum_cells);
+    bit started;
+    bit ended;
+    ducting = 0;
     ducting_word = 0;
-    if (ducting) begin
-      ducting_word[1:0] = slope.carrier[1:0];
-      ducting_word[9:2] = duct_mask[slope.carrier];
-      ducting_word[13:10] = after[3:0];
-      raised_ducting = 1;
+    if (slope.carrier < CARRIERS) begin
+      earlier = $countones(duct_mask[slope.carrier]);
+      duct_mask[slope.carrier][slope.cell_index] = (slope.slope >= threshold);
+      after = $countones(duct_mask[slope.carrier]);
+      started = (after == minimum_cells) && (earlier < minimum_cells);
+      ended = (earlier == minimum_cells) && (after < minimum_cells);
+      ducting = started || ended;
+      if (ducting) begin
+        ducting_word[1:0] = slope.carrier[1:0];
+        ducting_word[9:2] = duct_mask[slope.carrier];
+        ducting_word[13:10] = after[3:0];
+        ducting_word[14] = ended;
+      end
+      if (started) raised_ducting = 1;
     end
     word[2:0] = slope.cell_index[2:0];
     word[4:3] = slope.carrier[1:0];

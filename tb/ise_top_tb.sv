@@ -259,17 +259,31 @@ module ise_top_tb;
     build_log_table();
     environment_setup();
     note($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns));
-    case (test_name)
-      "workload": test_workload();
-      "axil": test_axil();
-      "core_reset": test_core_reset();
-      "reset_min": test_reset_min();
-      "report": test_report();
-      "collector": test_collector();
-      "tap": test_tap();
-      "model_case": test_model_case();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests one after the other.
+    while (test_name.len() > 0) begin
+      string current;
+      current = test_name;
+      test_name = "";
+      for (int index = 0; index < current.len(); index++) begin
+        if (current[index] == ",") begin
+          test_name = current.substr(index + 1, current.len() - 1);
+          current = current.substr(0, index - 1);
+          break;
+        end
+      end
+      case (current)
+        "workload": test_workload();
+        "axil": test_axil();
+        "core_reset": test_core_reset();
+        "reset_min": test_reset_min();
+        "report": test_report();
+        "collector": test_collector();
+        "tap": test_tap();
+        "model_case": test_model_case();
+        "ducting_end": test_ducting_end();
+        default: fail($sformatf("unknown test %s", current));
+      endcase
+    end
     finish_run();
   end
 
