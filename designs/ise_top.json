@@ -21,6 +21,7 @@
     "rtl/ise_clock_mux.sv",
     "rtl/ise_clock_div.sv",
     "rtl/ise_reset_sync.sv",
+    "rtl/ise_async_reset.sv",
     "rtl/ise_tap.sv",
     "rtl/ise_hub.sv",
     "rtl/ise_collector.sv",
@@ -56,7 +57,7 @@
     {
       "port": "trst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

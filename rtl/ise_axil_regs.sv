@@ -152,17 +152,20 @@ module ise_axil_regs (
   );
 
   // ACCESS
-  // One access at a time, and a waiting read goes ahead of a waiting write.
-  // An access is decoded and executed in the cycle in which it is taken.
+  // One access at a time. A waiting read goes ahead of a waiting write, but
+  // a write that a read has passed goes next, so that reads kept coming
+  // never hold a write back. An access is decoded and executed in the
+  // cycle in which it is taken.
   state_t      state;
   logic        take_read;
   logic        take_write;
   logic        take;
+  logic        write_passed;
   logic [11:2] access_addr;
   logic        access_write;
 
-  assign take_read = state == IDLE && ar_valid;
-  assign take_write = state == IDLE && !ar_valid && aw_valid && w_valid;
+  assign take_write = state == IDLE && aw_valid && w_valid && (!ar_valid || write_passed);
+  assign take_read = state == IDLE && ar_valid && !take_write;
   assign take = take_read || take_write;
   assign ar_ready = take_read;
   assign aw_ready = take_write;
@@ -172,6 +175,14 @@ module ise_axil_regs (
   always_ff @(posedge clk) begin
     if (take) begin
       access_write <= take_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_passed <= 1'b0;
+    end else if (take) begin
+      write_passed <= take_read && aw_valid && w_valid;
     end
   end
 

@@ -52,20 +52,44 @@ module ise_bank
 );
 
   // CONFIGURATION
-  // The settings that feed wide U0 and U1 logic are registered first, so
-  // that those paths start at a flop beside the bank.
+  // A request takes every setting as it stood in the cycle before its U0.
+  // Each setting is delayed to the stage that reads it: the base by one
+  // register for U0, the shifts, bin width and decay by two for U1, and the
+  // narrowband margin, persistence and increment by two here and one more
+  // below for U2. The first register also puts each path's start beside the
+  // bank.
   logic [2:0]         cfg_k_fast;
   logic [3:0]         cfg_k_slow;
   logic [9:0]         cfg_hist_base;
   logic [2:0]         cfg_hist_step;
   logic [3:0]         cfg_hist_decay;
+  logic [2:0]         early_k_fast;
+  logic [3:0]         early_k_slow;
+  logic [2:0]         early_hist_step;
+  logic [3:0]         early_hist_decay;
+  logic [9:0]         early_nb_margin;
+  logic [7:0]         early_nb_persist;
+  logic [7:0]         early_hist_inc;
+  logic [9:0]         cfg_nb_margin;
+  logic [7:0]         cfg_nb_persist;
+  logic [7:0]         cfg_hist_inc;
 
   always_ff @(posedge clk) begin
-    cfg_k_fast <= k_fast;
-    cfg_k_slow <= k_slow;
+    early_k_fast <= k_fast;
+    early_k_slow <= k_slow;
+    early_hist_step <= hist_step;
+    early_hist_decay <= hist_decay;
+    early_nb_margin <= nb_margin;
+    early_nb_persist <= nb_persist;
+    early_hist_inc <= hist_inc;
     cfg_hist_base <= hist_base;
-    cfg_hist_step <= hist_step;
-    cfg_hist_decay <= hist_decay;
+    cfg_k_fast <= early_k_fast;
+    cfg_k_slow <= early_k_slow;
+    cfg_hist_step <= early_hist_step;
+    cfg_hist_decay <= early_hist_decay;
+    cfg_nb_margin <= early_nb_margin;
+    cfg_nb_persist <= early_nb_persist;
+    cfg_hist_inc <= early_hist_inc;
   end
 
   // PIPELINE STATE
@@ -405,10 +429,10 @@ module ise_bank
     slow_mask <= slow_mask_d;
     fast_direct <= cfg_k_fast == 3'd0;
     slow_direct <= cfg_k_slow == 4'd0;
-    margin <= nb_margin;
-    persist_before <= nb_persist - 8'd1;
-    persist_enabled <= nb_persist != 8'd0;
-    increment <= hist_inc;
+    margin <= cfg_nb_margin;
+    persist_before <= cfg_nb_persist - 8'd1;
+    persist_enabled <= cfg_nb_persist != 8'd0;
+    increment <= cfg_hist_inc;
   end
 
   // U2 FORWARDING SELECT

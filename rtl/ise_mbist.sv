@@ -12,8 +12,10 @@ module ise_mbist #(
 
   // SLICE STATE
   input  logic              banks_idle,
+  input  logic              port_idle,
   input  logic              sweep_done,
   output logic              busy,
+  output logic              beats_stop,
 
   // MACRO ACCESS
   output logic              bist_select,
@@ -55,13 +57,14 @@ module ise_mbist #(
   end
 
   // QUIET WINDOW
-  // The banks must stay idle for a full window before the macros are taken,
-  // so that lane and pool work still in flight has reached the banks.
+  // The banks and the RE port must stay idle for a full window before the
+  // macros are taken, so that lane and pool work still in flight, and any
+  // beat that was on its way to the port, has reached the banks.
   logic [QUIET_WIDTH-1:0] quiet_count;
   logic                   quiet;
   logic                   quiet_done;
 
-  assign quiet      = banks_idle && sweep_done;
+  assign quiet      = banks_idle && port_idle && sweep_done;
   assign quiet_done = quiet && (&quiet_count);
 
   always_ff @(posedge clk) begin
@@ -176,6 +179,12 @@ module ise_mbist #(
   end
 
   assign busy = (state != IDLE);
+
+  // Beats are taken while a run waits. The port closes three cycles before
+  // the window can end, because its ready lags this flag by two registers
+  // and the port's idle flag lags the port by one. A beat offered then
+  // breaks the window, and the port opens again.
+  assign beats_stop = (state != IDLE) && ((state != WAIT) || (quiet_count >= QUIET_WIDTH'(QUIET_CYCLES - 3)));
 
   // SELECT BUFFER
   // Case analysis of the modes sits on this buffer's output, because the

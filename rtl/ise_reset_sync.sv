@@ -1,16 +1,13 @@
-// Reset synchronizers of the three clock domains and the slice reset distribution.
+// Reset synchronizers of the core and configuration domains and the slice reset distribution.
 module ise_reset_sync (
   input  logic       core_clk,
   input  logic       cfg_clk,
-  input  logic       tck,
   input  logic       core_rst_pin_n,
   input  logic       axil_rst_pin_n,
-  input  logic       trst_pin_n,
   output logic       core_rst_n,
   output logic [7:0] slice_rst_n,
   output logic       divider_cfg_rst_n,
-  output logic       cfg_rst_n,
-  output logic       tap_rst_n
+  output logic       cfg_rst_n
 );
 
   // CORE DOMAIN
@@ -48,16 +45,6 @@ module ise_reset_sync (
     .clk (cfg_clk),
     .d   (axil_rst_pin_n),
     .q   (cfg_rst_n)
-  );
-
-  // TAP
-  ise_sync #(
-    .STAGES (2),
-    .WIDTH  (1)
-  ) u_tap_sync (
-    .clk (tck),
-    .d   (trst_pin_n),
-    .q   (tap_rst_n)
   );
 
 endmodule

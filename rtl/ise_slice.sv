@@ -108,6 +108,9 @@ module ise_slice
   logic       bist_busy;
   logic       sweep_done;
   logic       accept;
+  logic       accept_beats;
+  logic       beats_stop;
+  logic       port_idle;
   logic       beat_inc;
   logic       record_inc;
   logic       drop_inc;
@@ -139,7 +142,7 @@ module ise_slice
     .re_type      (re_type),
     .re_last      (re_last),
     .enable       (enable),
-    .accept       (accept),
+    .accept       (accept_beats),
     .lane_valid   (lane_valid),
     .lane_ready   (lane_ready),
     .lane_data    (lane_data),
@@ -433,14 +436,20 @@ module ise_slice
   );
 
   // Beats and dump reads are taken only after the sweep and outside BIST.
-  // The enable is registered because it gathers flops from all four banks.
+  // Beats are still taken while a run waits for its quiet window, so that
+  // none waits at the port through the run. The enables are registered
+  // because they gather flops from all four banks.
   assign sweep_done = &bank_sweep_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept <= 1'b0;
+      accept_beats <= 1'b0;
+      port_idle <= 1'b0;
     end else begin
       accept <= sweep_done && !bist_busy;
+      accept_beats <= sweep_done && !beats_stop;
+      port_idle <= !re_valid;
     end
   end
 
@@ -585,8 +594,10 @@ module ise_slice
     .mbist_done    (mbist_done_d),
     .mbist_fail    (mbist_fail_d),
     .banks_idle    (banks_idle),
+    .port_idle     (port_idle),
     .sweep_done    (sweep_done),
     .busy          (bist_busy),
+    .beats_stop    (beats_stop),
     .bist_select   (bist_select),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),

@@ -1,7 +1,7 @@
 // IEEE 1149.1 test access port with the memory BIST data registers.
 module ise_tap (
   input  logic        tck,
-  input  logic        tap_rst_n,
+  input  logic        trst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -65,7 +65,18 @@ module ise_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  // RESET
+  // trst_n clears the TAP at once, with or without TCK, and its release is
+  // synchronized to TCK.
+  logic tap_rst_n;
+
+  ise_async_reset u_reset_sync (
+    .clk   (tck),
+    .pin_n (trst_n),
+    .rst_n (tap_rst_n)
+  );
+
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -74,11 +85,15 @@ module ise_tap (
   end
 
   // INSTRUCTION REGISTER
+  // The instruction and BIST_CTRL are updated on the falling edge of TCK in
+  // their update states, as the standard requires.
   logic [3:0] ir_shift;
   logic [3:0] instruction;
 
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(negedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      instruction <= IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
@@ -98,6 +113,12 @@ module ise_tap (
   // stable once a slice is done, so they are sampled only behind its
   // synchronized done. Done is registered once more beside them, so that a
   // capture never shows a slice done with its fail bits not yet sampled.
+  // A slice that ends a run after START has fallen shows done for a few
+  // core cycles, which START masks.
+  logic [1:0]  bist_ctrl;
+  logic        start_sync;
+  logic        start_armed;
+  logic        start_level;
   logic [7:0]  start_core;
   logic        busy_core;
   logic [7:0]  done_sync;
@@ -109,7 +130,7 @@ module ise_tap (
     if (!core_rst_n) begin
       busy_core <= 1'b0;
     end else begin
-      busy_core <= |(mbist_start & ~mbist_done);
+      busy_core <= start_level & ~(&mbist_done);
     end
   end
 
@@ -132,9 +153,9 @@ module ise_tap (
   );
 
   always_ff @(posedge tck) begin
-    done_tck <= done_sync;
+    done_tck <= done_sync & {8{bist_ctrl[0]}};
     for (int index = 0; index < 8; index++) begin
-      fail_tck[8*index +: 8] <= done_sync[index] ? mbist_fail[8*index +: 8] : 8'd0;
+      fail_tck[8*index +: 8] <= (done_sync[index] && bist_ctrl[0]) ? mbist_fail[8*index +: 8] : 8'd0;
     end
   end
 
@@ -142,7 +163,6 @@ module ise_tap (
   logic [31:0] idcode_shift;
   logic        bypass_shift;
   logic [1:0]  ctrl_shift;
-  logic [1:0]  bist_ctrl;
   logic [65:0] status_shift;
 
   always_ff @(posedge tck) begin
@@ -161,8 +181,10 @@ module ise_tap (
     end
   end
 
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(negedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      bist_ctrl <= 2'b00;
+    end else if (state == TEST_LOGIC_RESET) begin
       bist_ctrl <= 2'b00;
     end else if (state == UPDATE_DR && instruction == BIST_CTRL) begin
       bist_ctrl <= ctrl_shift;
@@ -182,7 +204,7 @@ module ise_tap (
     endcase
   end
 
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
@@ -196,8 +218,6 @@ module ise_tap (
 
   // BIST START TO THE CORE DOMAIN
   // One synchronizer for the level, then a register for each slice.
-  logic start_sync;
-
   ise_sync #(
     .STAGES (2),
     .WIDTH  (1)
@@ -209,8 +229,11 @@ module ise_tap (
 
   // The start is armed only once the level has been seen low since the core
   // reset, so that a START left high by a TAP that has not been reset yet,
-  // or held through a core reset, starts no run.
-  logic start_armed;
+  // or held through a core reset, starts no run. A slice's start then stays
+  // high from a rise of START until that slice is done, so that a fall of
+  // START, also before the run has begun, neither stops the run nor opens
+  // the cell's RE port while it goes on.
+  assign start_level = start_sync & start_armed;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -218,7 +241,7 @@ module ise_tap (
       start_core  <= 8'd0;
     end else begin
       start_armed <= start_armed | ~start_sync;
-      start_core  <= {8{start_sync & start_armed}};
+      start_core  <= {8{start_level}} | (start_core & ~mbist_done);
     end
   end
 

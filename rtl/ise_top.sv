@@ -175,27 +175,25 @@ module ise_top (
 
   // RESETS
   logic [7:0] slice_rst_n;
-  logic       tap_reset_n;
 
   ise_reset_sync u_reset (
     .core_clk          (core_clock),
     .cfg_clk           (cfg_clock),
-    .tck               (tck),
     .core_rst_pin_n    (core_rst_n),
     .axil_rst_pin_n    (axil_aresetn),
-    .trst_pin_n        (trst_n),
     .core_rst_n        (core_reset_n),
     .slice_rst_n       (slice_rst_n),
     .divider_cfg_rst_n (divider_cfg_reset_n),
-    .cfg_rst_n         (cfg_reset_n),
-    .tap_rst_n         (tap_reset_n)
+    .cfg_rst_n         (cfg_reset_n)
   );
 
   // CELL STATUS
   // A cell is ready once its slice has raised re_ready after the core reset,
   // which it does only when its sweep is done. The RE port of a cell stays
-  // closed until then and while its memory BIST runs, so that the register
-  // slice at the pin takes no beat that the slice could not.
+  // closed until then and from the start of its memory BIST until the run
+  // is over, so that no beat waits in the register slice at the pin through
+  // a sweep or a run. The slice takes what the register slice holds before
+  // its run begins.
   logic [7:0]  re_open;
   logic [7:0]  re_ready;
   logic [7:0]  cell_ready;
@@ -1014,7 +1012,7 @@ module ise_top (
   // TAP
   ise_tap u_tap (
     .tck         (tck),
-    .tap_rst_n   (tap_reset_n),
+    .trst_n      (trst_n),
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),

@@ -15,7 +15,8 @@ module slice_quiet
   input  logic [LANES-1:0]      code_type,
   input  logic [LANES-1:0]      code_last,
 
-  // PROFILER AND DUMP
+  // RE PORT, PROFILER AND DUMP
+  input  logic                  port_idle,
   input  logic                  prof_ready,
   input  logic [3:0]            rd_valid,
   input  logic [7:0]            rd_addr,
@@ -161,8 +162,10 @@ module slice_quiet
     .mbist_done    (),
     .mbist_fail    (),
     .banks_idle    (banks_idle),
+    .port_idle     (port_idle),
     .sweep_done    (sweep_done),
     .busy          (),
+    .beats_stop    (),
     .bist_select   (bist_select),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
@@ -182,7 +185,7 @@ module slice_quiet
   logic                                     waiting;
 
   assign waiting      = u_mbist.state == u_mbist.WAIT;
-  assign mutant_quiet = banks_idle_mutant && sweep_done;
+  assign mutant_quiet = banks_idle_mutant && port_idle && sweep_done;
   assign mutant_done  = mutant_quiet && (&mutant_count);
 
   always_ff @(posedge clk) begin
