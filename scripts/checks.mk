@@ -78,11 +78,13 @@ check-bist-netlist: $(BIST)/result.txt
 # part serves: one scan input tied low in a level's own part of a chain,
 # one tied low between two slices, two swapped, and one bit of one macro
 # word held. The macro is one whose cell and macro numbers differ, so that
-# the status read shows the order of the FAIL bits.
+# the status read shows the order of the FAIL bits. At the top, one more
+# copy drives the reset of a TAP flop from a scan flop, where every chain
+# must still shift and a TAP run must fail.
 .PHONY: selftest-scan-shift-slice selftest-scan-shift-top selftest-bist-netlist selftest-netlist-sims
 
 SELFTEST_SLICE_SPOILS := break-link:3 swap-links:5
-SELFTEST_TOP_SPOILS := break-link:3 break-block-link:4 swap-links:6
+SELFTEST_TOP_SPOILS := break-link:3 break-block-link:4 swap-links:6 feed-tap:4
 BIST_STUCK := u_slice6.u_bank1.u_ram64.u_macro:173:41:0
 
 selftest_name = $(firstword $(subst :, ,$(1)))

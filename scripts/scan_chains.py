@@ -26,6 +26,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 PLAIN_FLOP = re.compile(r"^DFFHQNx\d")
 SELECT = re.compile(r"^AO22x\d")
 LOCKUP = re.compile(r"^D[LH]Lx\d")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
 CLOCK_GATE = re.compile(r"^ICGx")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
@@ -68,6 +69,8 @@ def read_lef(paths):
                 name = pin = None
             elif words[0] == "SIZE" and pin is None:
                 cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                cells[name]["class"] = words[1]
             elif words[0] == "PIN":
                 pin = words[1]
                 cells[name]["pins"][pin] = "INPUT"
@@ -362,6 +365,90 @@ class Trace:
         return None, None, gates
 
 
+# TAP INPUTS
+# The TAP's flops stay off the chains, and every data or reset input of a
+# plain flop on the TCK port's own tree must come from ports, blocks or
+# other plain flops. A chain cell in such an input cone carries pattern bits
+# during shift, so a TAP held by trst_n would leave reset and a TAP out of
+# reset could lose its state, instruction and BIST_CTRL.
+def tap_flops(trace, plain_flops, clock_port):
+    """Plain flops whose clock comes straight from the clock port, by way of repeaters alone."""
+    flops = []
+    for name in plain_flops:
+        root, _, gates = trace.clock_of(name)
+        if root == clock_port and not gates:
+            flops.append(name)
+    return sorted(flops)
+
+
+def tap_reset(trace, flops):
+    """The cell pin that drives the asynchronous resets of most of the flops, by way of repeaters, or None."""
+    counts = {}
+    for name in flops:
+        net = trace.pin_net(name, "RESETN")
+        driver = trace.source(net)[0] if net else None
+        if driver and driver[0]:
+            counts[driver] = counts.get(driver, 0) + 1
+    if not counts:
+        return None
+    driver = max(sorted(counts), key=counts.get)
+    return {"driver": driver[0], "pin": driver[1], "net": trace.pin_net(*driver), "flops": counts[driver]}
+
+
+def chain_cells_reaching(trace, cells, net, chain_cells):
+    """Chain cells that reach a net through combinational cells."""
+    netlist = trace.netlist
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.drivers.get(current)
+        if driver is None or driver[0] == "":
+            continue
+        name = driver[0]
+        master = trace.master(name)
+        if name in chain_cells:
+            found.add(name)
+            continue
+        if master != ASSIGN and (SEQUENTIAL.match(master) or cells[master].get("class") != "CORE"):
+            continue
+        directions = {"A": "INPUT"} if master == ASSIGN else cells[master]["pins"]
+        for pin, pin_net in netlist.instances[name][1].items():
+            if directions.get(pin, directions.get(re.sub(r"\[\d+\]$", "", pin))) == "INPUT":
+                stack.append(pin_net)
+    return found
+
+
+def tap_inputs(trace, cells, flops, chain_cells):
+    """Inputs of the flops, apart from the clock, that a chain cell reaches, as (flop, pin, chain cells)."""
+    fed = []
+    for name in flops:
+        master, pins = trace.netlist.instances[name]
+        for pin, net in sorted(pins.items()):
+            if pin == "CLK" or cells[master]["pins"].get(pin) != "INPUT":
+                continue
+            sources = chain_cells_reaching(trace, cells, net, chain_cells)
+            if sources:
+                fed.append((name, pin, sorted(sources)))
+    return fed
+
+
+def plain_flop_names(netlist, spares, trace):
+    return sorted(name for name, (master, _) in netlist.instances.items()
+                  if re.match(r"^DFF", master) and name not in spares and name not in trace.select_flops)
+
+
+def chain_cell_names(netlist, chains, trace):
+    """Every cell that carries pattern bits: the chains' elements and every scan flop."""
+    names = {element["name"] for chain in chains for element in chain["elements"] if "flops" not in element}
+    names.update(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master))
+    return names | trace.select_flops
+
+
 def is_scan_element(element):
     return bool(SCAN_FLOP.match(element["master"])) or bool(element.get("select"))
 
@@ -616,6 +703,23 @@ def latch_end(netlist, chains, index):
     return f"scan output {index} driven by the lockup latch of {elements[-2]['name']}, past {last}"
 
 
+def feed_tap(netlist, chains, index, flops, reset):
+    """Moves the loads of the TAP's reset, or the data input of a TAP flop where it has none, to a scan flop."""
+    if not flops:
+        raise InputError("no plain flop on the TAP clock to spoil")
+    scan_flops = [element for element in chains[index]["elements"] if SCAN_FLOP.match(element["master"])]
+    source = scan_flops[len(scan_flops) // 2]["name"]
+    output = netlist.instances[source][1]["QN"]
+    if reset is None:
+        netlist.instances[flops[0]][1]["D"] = output
+        return f"D of {flops[0]} driven by the scan flop {source}"
+    for name, (_, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if net == reset["net"] and (name, pin) != (reset["driver"], reset["pin"]):
+                pins[pin] = output
+    return f"the TAP reset from {reset['driver']}/{reset['pin']} taken from the scan flop {source}"
+
+
 # BLOCKS
 def read_block(spec):
     """A hardened block's trace, given as MODULE=JSON, from this script's own run on the block."""
@@ -644,8 +748,8 @@ def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog="Exits 1 if a target is missed and 2 if an input cannot be read. With --break-link, "
-               "--lengthen, --bypass-lockup or --latch-end the netlist is spoilt first, and the exit is 0 "
-               "only if the check then fails.")
+               "--lengthen, --bypass-lockup, --latch-end or --feed-tap the netlist is spoilt first, and the "
+               "exit is 0 only if the check then fails.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="placed", help="placed layout, for the link lengths")
@@ -668,13 +772,16 @@ def main():
                         help="a hardened block and its own trace")
     parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN",
                         help="instances that stay plain flops, each pattern matching at least one")
+    parser.add_argument("--tap-clock", metavar="PORT",
+                        help="clock port of the TAP, whose plain flops may take no input from a chain cell")
     parser.add_argument("--json", help="chains and figures, for the shift simulation")
     parser.add_argument("--break-link", type=int, metavar="CHAIN")
     parser.add_argument("--lengthen", type=float, metavar="PERCENT")
     parser.add_argument("--bypass-lockup", type=int, metavar="CHAIN")
     parser.add_argument("--latch-end", type=int, metavar="CHAIN")
+    parser.add_argument("--feed-tap", type=int, metavar="CHAIN")
     args = parser.parse_args()
-    mutations = [args.break_link, args.lengthen, args.bypass_lockup, args.latch_end]
+    mutations = [args.break_link, args.lengthen, args.bypass_lockup, args.latch_end, args.feed_tap]
     spoilt = any(value is not None for value in mutations)
     if sum(value is not None for value in mutations) > 1:
         parser.error("give one mutation at a time")
@@ -683,6 +790,8 @@ def main():
         blocks = dict(read_block(spec) for spec in args.block)
         if (args.bypass_lockup is not None or args.latch_end is not None) and not blocks:
             raise InputError("--bypass-lockup and --latch-end need a --block")
+        if args.feed_tap is not None and not args.tap_clock:
+            raise InputError("--feed-tap needs a --tap-clock")
         cells = read_lef(args.lef)
         netlist = read_netlist(args.netlist)
         netlist.index(cells)
@@ -707,8 +816,14 @@ def main():
                 mutation = lengthen(netlist, chains, args.lengthen)
             elif args.bypass_lockup is not None:
                 mutation = bypass_lockup(netlist, chains, args.bypass_lockup, blocks)
-            else:
+            elif args.latch_end is not None:
                 mutation = latch_end(netlist, chains, args.latch_end)
+            else:
+                spares = spare_cells(netlist, cells)[0]
+                flops = tap_flops(trace, plain_flop_names(netlist, spares, trace), args.tap_clock)
+                if tap_inputs(trace, cells, flops, chain_cell_names(netlist, chains, trace)):
+                    raise InputError("the TAP takes an input from a chain cell before the netlist is spoilt")
+                mutation = feed_tap(netlist, chains, args.feed_tap, flops, tap_reset(trace, flops))
             netlist.index(cells)
             chains = []
             for index, (input_name, output_name) in enumerate(names):
@@ -730,8 +845,7 @@ def main():
         misses.append("the netlist holds no scan flop")
     if unchained:
         misses.append(f"{len(unchained)} scan flops lie on no chain, {unchained[0]} among them")
-    plain_flops = sorted(name for name, (master, _) in netlist.instances.items()
-                         if re.match(r"^DFF", master) and name not in spares and name not in trace.select_flops)
+    plain_flops = plain_flop_names(netlist, spares, trace)
     unscanned = {pattern: [name for name in plain_flops if fnmatch.fnmatchcase(name, pattern)]
                  for pattern in args.unscanned}
     other_flops = [name for name in plain_flops if not any(name in kept for kept in unscanned.values())]
@@ -743,6 +857,21 @@ def main():
         swapped = [name for name in scan_flops if fnmatch.fnmatchcase(name, pattern)]
         if swapped:
             misses.append(f"{len(swapped)} scan flops match the unscanned pattern {pattern}, {swapped[0]} among them")
+
+    # TAP INPUTS
+    tap = None
+    if args.tap_clock:
+        flops = tap_flops(trace, plain_flops, args.tap_clock)
+        fed = tap_inputs(trace, cells, flops, chain_cell_names(netlist, chains, trace))
+        sources = sorted({source for _, _, found in fed for source in found})
+        tap = {"clock": args.tap_clock, "plain_flops": len(flops), "fed_flops": len({name for name, _, _ in fed}),
+               "chain_cells": sources, "reset": tap_reset(trace, flops), "flops": flops}
+        if not flops:
+            misses.append(f"no plain flop is clocked from {args.tap_clock}")
+        if fed:
+            name, pin, found = fed[0]
+            misses.append(f"{tap['fed_flops']} plain flops on {args.tap_clock} take an input from "
+                          f"{len(sources)} chain cells, {name}/{pin} from {found[0]} among them")
 
     # BLOCK INSTANCES
     block_instances = sorted(name for name, (master, _) in netlist.instances.items() if master in blocks)
@@ -846,6 +975,12 @@ def main():
             print(f"chain {chain['chain']} blocks: {' '.join(chain['blocks'])}")
         for pattern, kept in unscanned.items():
             print(f"unscanned {pattern}: {len(kept)} plain flops")
+    if tap:
+        print(f"TAP clock {tap['clock']}: {tap['plain_flops']} plain flops, {tap['fed_flops']} of them fed "
+              f"by chain cells{' (' + ', '.join(tap['chain_cells'][:4]) + ')' if tap['chain_cells'] else ''}")
+        reset = tap["reset"]
+        print("TAP reset: " + (f"{reset['driver']}/{reset['pin']} clears {reset['flops']} flops at once"
+                                if reset else "none asynchronous"))
     print(f"spares apart from the chains: {len(spares)} cells, {len(spare_flops)} flops")
     for name, reason in sorted(spares_in_use.items())[:10]:
         print(f"spare_ cell {name} counts as a design cell: {reason}")
@@ -870,6 +1005,8 @@ def main():
                                           "scan_flops": block["scan_flops"]}
                                  for module, block in blocks.items()}
             summary["unscanned"] = {pattern: len(kept) for pattern, kept in unscanned.items()}
+        if tap:
+            summary["tap"] = tap
         with open(args.json, "w") as out:
             json.dump(summary, out, indent=1)
 

@@ -207,6 +207,22 @@ def swap_links(text, chains, index, block_input):
     return replace_spans(text, changes), shown, {index, other}
 
 
+def feed_tap(text, chains, index, tap):
+    """Leaves the TAP's asynchronous reset undriven by its synchronizer and drives it from a scan flop of CHAIN."""
+    reset = tap.get("reset") if tap else None
+    if not reset:
+        raise InputError("the trace gives no asynchronous reset of the TAP; give scan_chains.py --tap-clock")
+    source = middle(chains[index]["elements"], False)
+    start, end = pin_span(text, source, "QN")
+    output = text[start:end]
+    start, end = pin_span(text, reset["driver"], reset["pin"])
+    net = text[start:end]
+    text = replace_spans(text, [(start, end, "")])
+    last = text.rindex("endmodule")
+    text = text[:last] + f"  assign {net} = {output};\n" + text[last:]
+    return text, f"the TAP reset from {reset['driver']}/{reset['pin']} taken from the scan flop {source}", set()
+
+
 # RUN
 def run(command, log_path, timeout, cwd=None):
     with open(log_path, "w") as log:
@@ -271,7 +287,8 @@ def main():
         description=__doc__,
         epilog="Exits 1 if a chain does not shift and 2 if the simulation cannot be built or run. With "
                "--break-link, --break-block-link or --swap-links a copy of the netlist is spoilt first, and "
-               "the exit is 0 only if exactly the chains that the spoilt link serves then fail.")
+               "the exit is 0 only if exactly the chains that the spoilt link serves then fail. With --feed-tap "
+               "every chain must shift and a TAP run must fail.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="the trace of scan_chains.py, as JSON")
     parser.add_argument("--cell-models", required=True, help="models of the kit's cells")
@@ -295,6 +312,10 @@ def main():
                         help="tie low the scan input of the middle block of CHAIN")
     spoils.add_argument("--swap-links", type=int, metavar="CHAIN",
                         help="swap the scan inputs of the middle element of CHAIN and of the next chain")
+    spoils.add_argument("--feed-tap", type=int, metavar="CHAIN",
+                        help="drive the TAP's reset from the middle scan flop of CHAIN")
+    parser.add_argument("--tap", action="store_true",
+                        help="also shift with the TAP held in reset by trst_n and with the TAP out of reset")
     args = parser.parse_args()
     if args.extra_cycles < MIN_COMPARED:
         parser.error(f"--extra-cycles must be at least {MIN_COMPARED}")
@@ -359,6 +380,10 @@ def main():
             spoilt = break_block_link(text, chains, args.break_block_link, block_input)
         elif args.swap_links is not None:
             spoilt = swap_links(text, chains, args.swap_links, block_input)
+        elif args.feed_tap is not None:
+            if not args.tap:
+                raise InputError("--feed-tap needs --tap")
+            spoilt = feed_tap(text, chains, args.feed_tap, trace.get("tap"))
         if spoilt:
             text, shown, expected = spoilt
             netlist_path = os.path.join(args.work, "spoilt_netlist.v")
@@ -392,7 +417,6 @@ def main():
         log_path = os.path.join(args.work, "run.log")
         run([os.path.join(objects, "shift"), f"+cycles={cycles}", f"+pattern={os.path.abspath(pattern_path)}"],
             log_path, args.run_timeout)
-        ran = time.monotonic()
         samples = {}
         ended = False
         for line in open(log_path):
@@ -405,6 +429,32 @@ def main():
                 raise InputError(line.strip())
         if not ended or sorted(samples) != list(range(cycles)):
             raise InputError(f"the bench printed {len(samples)} of {cycles} cycles, see {log_path}")
+
+        # TAP RUNS
+        # The chains shift once with trst_n low and tms random, where tdo
+        # must stay low, and once with the TAP out of reset in Run-Test/Idle
+        # after a write of BIST_CTRL, which must read back unchanged. The
+        # chain spoils leave the TAP alone, so their runs skip these.
+        tap_results = []
+        if args.tap and (args.feed_tap is not None or not spoilt):
+            for name in ("held", "kept"):
+                tap_log = os.path.join(args.work, f"run_tap_{name}.log")
+                run([os.path.join(objects, "shift"), f"+cycles={cycles}", f"+pattern={os.path.abspath(pattern_path)}",
+                     f"+tap={name}"], tap_log, args.run_timeout)
+                words = next((line.split() for line in open(tap_log) if line.startswith("TAP ")), None)
+                if not words or words[1] != name.upper():
+                    raise InputError(f"the bench printed no TAP result, see {tap_log}")
+                high = int(words[3])
+                if name == "held":
+                    passed = high == 0
+                    detail = f"trst_n low, tdo high in {high} of {words[2]} cycles"
+                else:
+                    read, written = int(words[4], 16), int(words[5], 16)
+                    passed = high == 0 and read == written
+                    detail = (f"out of reset, tdo high in {high} of {words[2]} cycles, BIST_CTRL written "
+                             f"{written:#x}, read back {read:#x}")
+                tap_results.append((name, passed, detail))
+        ran = time.monotonic()
     except InputError as error:
         print(f"ERROR scan shift: {error}")
         return 2
@@ -441,15 +491,18 @@ def main():
     netlists = " with ".join([args.netlist] + args.block_netlist)
     print(f"scan shift: {len(chains)} chains, {scan_flops} scan flops, {cycles} cycles of TCK at 50 MHz, {netlists}")
     print(f"scan shift: spares apart from the chains: {spare_cells} cells, {spare_flops} flops")
+    for name, passed, detail in tap_results:
+        print(f"scan shift: TAP {name}: {detail}, {'PASS' if passed else 'FAIL'}")
+    tap_failed = any(not passed for _, passed, _ in tap_results)
     print(f"scan shift: {built - began:.0f} s to read and build, {ran - built:.0f} s to run")
 
     if spoilt:
-        caught = failed == expected
+        caught = failed == expected and (tap_failed if args.feed_tap is not None else True)
         shown_failed = ", ".join(str(index) for index in sorted(failed)) or "none"
         print(f"scan shift: {shown}, chains failing {shown_failed}, {'caught' if caught else 'not caught'}")
         return 0 if caught else 1
-    print(f"scan shift: {'FAIL' if failed else 'PASS'}")
-    return 1 if failed else 0
+    print(f"scan shift: {'FAIL' if failed or tap_failed else 'PASS'}")
+    return 1 if failed or tap_failed else 0
 
 
 if __name__ == "__main__":

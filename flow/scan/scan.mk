@@ -69,6 +69,10 @@ check-scan: check-scan-slice
 # the stage that the top's views come from, and its shift simulation runs
 # the slices from that stage's netlist. Each check runs once more on each
 # spoilt copy of its input and must fail there.
+#
+# The TAP stays off the chains, so the trace fails where a chain cell reaches
+# any input of a plain flop on the TCK port's own tree, and the simulation
+# shifts once more with trst_n low and once with the TAP out of reset.
 .PHONY: scan-chains-top scan-shift-top check-scan-top
 
 SCAN_TOP_STAGE ?= place
@@ -87,9 +91,10 @@ $(TOP)/%/ise_top.v: $(TOP)/%/ise_top.odb
 # CHAIN TRACE
 scan_chains_top = $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --def $(SCAN_TOP_DEF) \
     $(foreach lef,$(PLATFORM_LEFS) $(SLICE_LEF_VIEW),--lef $(lef)) --chains $(SCAN_CHAINS) \
-    --block ise_slice=$(SCAN_SLICE)/chains.json $(foreach pattern,$(SCAN_TOP_UNSCANNED),--unscanned '$(pattern)')
+    --block ise_slice=$(SCAN_SLICE)/chains.json $(foreach pattern,$(SCAN_TOP_UNSCANNED),--unscanned '$(pattern)') \
+    --tap-clock tck
 
-SCAN_TOP_SPOILS := break-link:3 lengthen:2 bypass-lockup:5 latch-end:6
+SCAN_TOP_SPOILS := break-link:3 lengthen:2 bypass-lockup:5 latch-end:6 feed-tap:4
 
 $(SCAN_TOP)/chains.json: $(SCAN_TOP_DEF) $(SCAN_TOP_NETLIST) $(SCAN_SLICE)/chains.json scripts/scan_chains.py
 	@echo "scan chains: ise_top, $(SCAN_TOP_STAGE)"
@@ -109,7 +114,7 @@ scan_shift_top = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_TOP_NETLIS
     --block-netlist $(SCAN_SLICE_NETLIST) --chains $(SCAN_TOP)/chains.json --cell-models $(SCAN)/cell_models.v \
     $(foreach macro,$(PLATFORM_MACROS),--model $(PLATFORM_DIR)/verilog/$(macro).v) \
     --model tests/scan/clock_gate_model.sv --testbench tests/scan/ise_top_scan_tb.sv \
-    --bench-top ise_top_scan_tb --simulator "$(SIM_VERILATE)" --threads $(SCAN_SIM_THREADS)
+    --bench-top ise_top_scan_tb --simulator "$(SIM_VERILATE)" --threads $(SCAN_SIM_THREADS) --tap
 
 $(SCAN_TOP)/shift.txt: $(SCAN_TOP)/chains.json $(SCAN_SLICE_NETLIST) $(SCAN)/cell_models.v scripts/scan_shift_sim.py \
         $(SCAN_TOP_BENCH)
