@@ -243,7 +243,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF of the kit's cells, macros and blocks")
     parser.add_argument("--max-slvt-pct", type=float, required=True)
     parser.add_argument("--max-hold-area-pct", type=float, required=True)
-    parser.add_argument("--hold-pattern", default=r"^hold[0-9]+$", help="names of the hold repair's cells")
+    parser.add_argument("--hold-pattern", default=r"^hold([0-9]+|_.+)$", help="names of the hold repair's cells")
     parser.add_argument("--spoil", choices=["slvt", "hold"])
     args = parser.parse_args()
 

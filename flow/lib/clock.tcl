@@ -399,7 +399,7 @@ proc hang_macro_clocks {detached clock chains lead reach far_reach tolerance rou
 # Hold repair names its cells hold<N>, and the stages check that it added no
 # other, so the share of hold cells can be counted on any later database.
 proc is_hold_cell {inst} {
-    return [regexp {^hold[0-9]+$} [$inst getName]]
+    return [regexp {^hold([0-9]+|_.+)$} [$inst getName]]
 }
 
 proc hold_area_pct {} {
@@ -413,7 +413,9 @@ proc hold_area_pct {} {
     return [expr {100.0 * [cell_area_um2 $hold] / [cell_area_um2 $logic]}]
 }
 
-# Hold repair that fails if it adds a cell the count above would miss.
+# Hold repair. The setup repair that it runs to win back slack may add
+# buffers of its own names, which are renamed with a hold_ prefix so that
+# the count above takes every cell that the hold repair added.
 proc repair_hold {margin} {
     set existing [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -424,7 +426,11 @@ proc repair_hold {margin} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $existing [$inst getName]]} {
             if {![is_hold_cell $inst]} {
-                error "hold repair added [$inst getName], which the hold cell count would miss"
+                set name hold_[$inst getName]
+                if {![$inst rename $name]} {
+                    error "hold repair added [$inst getName], which could not be renamed $name"
+                }
+                puts "hold repair: [$inst getName] counted with the hold cells"
             }
             lappend added $inst
         }
