@@ -47,12 +47,12 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=same_record",
+      "+test=same_record,setting_change",
       "+test=average_step",
       "+test=backpressure",
       "+test=control",
       "+test=events",
-      "+test=bist",
+      "+test=bist,bist_wait",
       "+test=bist_traffic",
       "+test=log_code",
       "+test=model_case"

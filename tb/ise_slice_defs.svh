@@ -3,6 +3,8 @@ localparam int RECORDS = 819;
 localparam int PRBS = 273;
 localparam int CODE_MAX = 1023;
 localparam int BIST_CYCLES = 2630;  // mbist_start rise to mbist_done rise with the banks already quiet
+localparam int BIST_OPERATIONS = 2560;  // macro operations of a run, all made before mbist_done
+localparam int QUIET_CYCLES = 64;  // quiet window ahead of a run
 localparam int HISTORY_SLACK = 1000;  // port to bank latency bound, in cycles, for dumps beside traffic
 
 // CELL REGISTERS
@@ -43,3 +45,13 @@ typedef struct {
   logic last;
   int gap;  // idle cycles ahead of the beat
 } beat_t;
+
+typedef struct {
+  int record;
+  int re_type;
+  int code;
+  int carrier;
+  int prb;
+  int symbol;
+  longint cycle;  // cycle in which the PRB ended at the port
+} update_t;

@@ -42,6 +42,10 @@ longint slot_sy [3];
 longint slot_sxy [3];
 
 logic [47:0] expected_hits [$];
+
+// Record updates in port order, kept while update_logging is set
+update_t update_log [$];
+bit update_logging;
 logic [47:0] expected_slopes [$];
 
 int log_table [64];
@@ -96,34 +100,34 @@ function automatic int histogram_bin(int code, int base, int step);
   return (bin > 15) ? 15 : bin;
 endfunction
 
-function automatic void record_update(int record, int re_type, int code, int carrier, int prb, int symbol);
-  logic [63:0] average = sb_average[record];
-  logic [127:0] histogram = sb_histogram[record];
-  int k_fast = int'(sb_avg[2:0]);
-  int k_slow = int'(sb_avg[11:8]);
-  int margin = int'(sb_nb[9:0]);
-  int persist = int'(sb_nb[23:16]);
-  int fast_power = int'(average[11:0]);
-  int fast_residual = int'(average[23:12]);
-  int slow_power = int'(average[39:24]);
-  int slow_residual = int'(average[55:40]);
-  int count = int'(average[63:56]);
+// One update of a record under the given AVG, NB and HIST settings. The hit flag is set when the
+// persistence count rises to NB_PERSIST.
+function automatic void record_step(input logic [63:0] average_in, input logic [127:0] histogram_in,
+                                    input int re_type, input int code, input logic [31:0] avg_setting,
+                                    input logic [31:0] nb_setting, input logic [31:0] hist_setting,
+                                    output logic [63:0] average_out, output logic [127:0] histogram_out,
+                                    output bit hit);
+  logic [127:0] histogram = histogram_in;
+  int k_fast = int'(avg_setting[2:0]);
+  int k_slow = int'(avg_setting[11:8]);
+  int margin = int'(nb_setting[9:0]);
+  int persist = int'(nb_setting[23:16]);
+  int fast_power = int'(average_in[11:0]);
+  int fast_residual = int'(average_in[23:12]);
+  int slow_power = int'(average_in[39:24]);
+  int slow_residual = int'(average_in[55:40]);
+  int count = int'(average_in[63:56]);
   int new_count;
-  int decay = int'(sb_hist[19:16]);
+  int decay = int'(hist_setting[19:16]);
   int bin;
   int value;
 
-  sb_record_count++;
-  if (trace_updates)
-    $display("update cycle %0d: record %0d type %0d code %0d symbol %0d", cycle, record, re_type, code, symbol);
+  hit = 1'b0;
   if (re_type == 0) begin
     new_count = ((fast_power >> 2) > (slow_power >> 6) + margin) ? ((count == 255) ? 255 : count + 1) : 0;
     fast_power = average_update(fast_power, code, 2, k_fast);
     slow_power = average_update(slow_power, code, 6, k_slow);
-    if (persist != 0 && new_count == persist && count != persist) begin
-      sb_hit_count++;
-      expected_hits.push_back({2'd0, 2'(carrier), 9'(prb), 4'(symbol), 10'(fast_power >> 2), 8'(new_count), 13'd0});
-    end
+    hit = (persist != 0 && new_count == persist && count != persist);
     count = new_count;
     for (int n = 0; n < 16; n++) begin
       value = int'(histogram[8*n +: 8]);
@@ -131,15 +135,40 @@ function automatic void record_update(int record, int re_type, int code, int car
         value = value - (value >> decay);
       histogram[8*n +: 8] = 8'(value);
     end
-    bin = histogram_bin(code, int'(sb_hist[9:0]), int'(sb_hist[14:12]));
-    value = int'(histogram[8*bin +: 8]) + int'(sb_hist[31:24]);
+    bin = histogram_bin(code, int'(hist_setting[9:0]), int'(hist_setting[14:12]));
+    value = int'(histogram[8*bin +: 8]) + int'(hist_setting[31:24]);
     histogram[8*bin +: 8] = (value > 255) ? 8'd255 : 8'(value);
-    profile_update(carrier, symbol, code);
   end else begin
     fast_residual = average_update(fast_residual, code, 2, k_fast);
     slow_residual = average_update(slow_residual, code, 6, k_slow);
   end
-  average = {8'(count), 16'(slow_residual), 16'(slow_power), 12'(fast_residual), 12'(fast_power)};
+  average_out = {8'(count), 16'(slow_residual), 16'(slow_power), 12'(fast_residual), 12'(fast_power)};
+  histogram_out = histogram;
+endfunction
+
+function automatic logic [47:0] hit_event(int carrier, int prb, int symbol, logic [63:0] average);
+  return {2'd0, 2'(carrier), 9'(prb), 4'(symbol), 10'(average[11:2]), average[63:56], 13'd0};
+endfunction
+
+function automatic void record_update(int record, int re_type, int code, int carrier, int prb, int symbol);
+  logic [63:0] average;
+  logic [127:0] histogram;
+  bit hit;
+
+  sb_record_count++;
+  if (trace_updates)
+    $display("update cycle %0d: record %0d type %0d code %0d symbol %0d", cycle, record, re_type, code, symbol);
+  if (update_logging)
+    update_log.push_back('{record: record, re_type: re_type, code: code, carrier: carrier, prb: prb,
+                           symbol: symbol, cycle: cycle});
+  record_step(sb_average[record], sb_histogram[record], re_type, code, sb_avg, sb_nb, sb_hist,
+              average, histogram, hit);
+  if (hit) begin
+    sb_hit_count++;
+    expected_hits.push_back(hit_event(carrier, prb, symbol, average));
+  end
+  if (re_type == 0)
+    profile_update(carrier, symbol, code);
   sb_average[record] = average;
   sb_histogram[record] = histogram;
 

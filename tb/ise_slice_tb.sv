@@ -88,7 +88,8 @@ module ise_slice_tb;
 
   // BENCH STATE
   longint cycle = 0;
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles = 400000;  // from the start of the running test
+  longint test_start_cycle = 0;
   int errors = 0;
   string test_name = "workload";
 
@@ -108,6 +109,7 @@ module ise_slice_tb;
   int dump_words_seen = 0;
 
   bit trace_updates = 1'b0;  // +trace_updates prints every record update of the scoreboard
+  bit scoreboard_off = 1'b0;  // records and events are judged by the test itself
   bit events_may_be_lost = 1'b0;
   int events_lost = 0;
   int hits_seen = 0;
@@ -124,6 +126,7 @@ module ise_slice_tb;
   longint beats_accepted = 0;
   longint first_accept_cycle = 0;  // first beat taken after the last reset release
   longint last_accept_cycle = 0;
+  longint last_ctl_write_cycle = 0;  // ctl_valid of the latest write at the slice pins
   bit awaiting_first_accept = 1'b0;
   bit rate_window = 1'b0;
   longint rate_beats = 0;
@@ -226,7 +229,7 @@ module ise_slice_tb;
     bit deep_reset;
     bit driving_reset;
     cycle = cycle + 1;
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_start_cycle > watchdog_cycles) begin
       bench_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       $display("BENCH FAIL");
       $finish;
@@ -348,6 +351,7 @@ module ise_slice_tb;
       if (core_rst_n === 1'b1) begin
         answers.push_back('{due: cycle + 3, write: ctl_write, optional: 1'b0});
         if (ctl_write) begin
+          last_ctl_write_cycle = cycle;
           scoreboard_write(int'(ctl_addr), ctl_wdata);
           if (int'(ctl_addr) == REG_DUMP && ctl_wdata[0] && !dump_active) begin
             dump_active = 1'b1;
@@ -395,7 +399,8 @@ module ise_slice_tb;
         bench_error($sformatf("event %012h withdrawn or changed before it was taken", evt_held));
       if (evt_valid === 1'b1 && evt_ready) begin
         received_events.push_back(evt_data);
-        match_event(evt_data);
+        if (!scoreboard_off)
+          match_event(evt_data);
       end
       else if (evt_valid !== 1'b0 && evt_valid !== 1'b1)
         bench_error("evt_valid unknown");
@@ -425,7 +430,8 @@ module ise_slice_tb;
         end else begin
           if (dump_last !== (dump_record == RECORDS - 1))
             bench_error($sformatf("dump_last %b on word 1 of record %0d", dump_last, dump_record));
-          check_dumped_record(dump_record, dump_average, dump_data);
+          if (!scoreboard_off)
+            check_dumped_record(dump_record, dump_average, dump_data);
           dumped_average[dump_record] = dump_average;
           dumped_histogram[dump_record] = dump_data;
           dump_second_word = 1'b0;
@@ -662,15 +668,8 @@ module ise_slice_tb;
   `include "ise_slice_tests.svh"
 
   // TEST SELECTION
-  initial begin
-    int seed;
-    init_log_table();
-    scoreboard_reset();
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    void'($value$plusargs("test=%s", test_name));
-    trace_updates = $test$plusargs("trace_updates");
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "resets": test_resets();
       "same_record": test_same_record();
@@ -682,12 +681,49 @@ module ise_slice_tb;
       "bist_traffic": test_bist_traffic();
       "log_code": test_log_code();
       "model_case": test_model_case();
+      "setting_change": test_setting_change();
+      "bist_wait": test_bist_wait();
       default: begin
-        bench_error($sformatf("unknown test %s", test_name));
+        bench_error($sformatf("unknown test %s", name));
         $display("BENCH FAIL");
         $finish;
       end
     endcase
+  endtask
+
+  // +test takes a list of tests separated by commas. Each test after the first starts from a
+  // reset of its own, with the bench's modes back at their defaults.
+  initial begin
+    int seed;
+    string names [$];
+    int from;
+    init_log_table();
+    scoreboard_reset();
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    trace_updates = $test$plusargs("trace_updates");
+    from = 0;
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name.getc(n) == ",") begin
+        names.push_back(test_name.substr(from, n - 1));
+        from = n + 1;
+      end
+    foreach (names[n]) begin
+      if (n > 0) begin
+        @(negedge core_clk);
+        mbist_start = 1'b0;
+        evt_ready_mode = 0;
+        dump_ready_mode = 0;
+        events_may_be_lost = 1'b0;
+        scoreboard_off = 1'b0;
+        sweep_check = 1'b1;
+        @(posedge core_clk);
+        start_reset(16);
+      end
+      test_start_cycle = cycle;
+      run_test(names[n]);
+    end
     finish_test();
   end
 

@@ -3,14 +3,14 @@ function automatic int constant_code(int i, int q, int res);
   return log_code(longint'(res) * (longint'(i) * i + longint'(q) * q));
 endfunction
 
-// Smallest I amplitude (Q 0) whose stream of 12 REs reaches the code, or full scale.
-function automatic int amplitude_for_code(int code);
+// Smallest I amplitude (Q 0) whose stream of 12 REs, or of res REs, reaches the code, or full scale.
+function automatic int amplitude_for_code(int code, int res = 12);
   int low = 1;
   int high = 32767;
   int middle;
   while (low < high) begin
     middle = (low + high) / 2;
-    if (constant_code(middle, 0, 12) >= code)
+    if (constant_code(middle, 0, res) >= code)
       high = middle;
     else
       low = middle + 1;
@@ -871,28 +871,42 @@ endtask
 task automatic bist_run(bit drop_start_early, int offset);
   longint start_cycle;
   longint done_cycle;
+  longint run_end = 0;
+  longint ready_edges [$];  // edges at which re_ready was high before the run ended
   int words;
   logic [31:0] value;
   drive_mbist_start(1'b1);
   start_cycle = cycle;
-  scoreboard_clear_records();
   done_cycle = 0;
   words = dump_words_seen;
   fork
     begin
+      // Beats are taken until the run begins, so the records are cleared where it ends: at
+      // mbist_done, or where re_ready rises again once the run is surely under way.
       while (cycle < start_cycle + offset + 2560 + 400 && done_cycle == 0) begin
-        @(posedge core_clk);
+        @(negedge core_clk);
         if (mbist_done === 1'b1)
           done_cycle = cycle;
-        else if (cycle > start_cycle + offset + 16 && cycle < start_cycle + offset + 2560 && re_ready !== 1'b0)
-          bench_error("re_ready high during BIST");
+        if (run_end == 0 && (mbist_done === 1'b1 || (re_ready === 1'b1 && cycle > start_cycle + offset + 400))) begin
+          run_end = cycle;
+          scoreboard_clear_records();
+        end
+        if (run_end == 0 && re_ready === 1'b1)
+          ready_edges.push_back(cycle + 1);
         if (done_cycle == 0 && cycle < start_cycle + offset + 2560 && dump_valid === 1'b1)
           bench_error("dump word during BIST");
         if (drop_start_early && cycle == start_cycle + 50)
-          mbist_start <= 1'b0;
+          mbist_start = 1'b0;
         if (cycle == start_cycle + offset + 20)
           push_constant_prb(2, 0, 200, 0, 32, 700, 100);
       end
+      if (run_end == 0)
+        scoreboard_clear_records();
+      foreach (ready_edges[n])
+        if (done_cycle != 0 && ready_edges[n] >= done_cycle - BIST_OPERATIONS && ready_edges[n] < done_cycle)
+          bench_error($sformatf("re_ready high %0d cycles before mbist_done, within the run", done_cycle - ready_edges[n]));
+      if (done_cycle == 0 && run_end != 0 && run_end < start_cycle + offset + QUIET_CYCLES + BIST_OPERATIONS)
+        bench_error($sformatf("re_ready rose again %0d cycles after the start, too soon for a whole run", run_end - start_cycle));
     end
     begin
       wait_cycles(offset + 100);
@@ -959,7 +973,8 @@ endtask
 
 // BIST beside traffic. A burst of one-beat PRBs on one bank keeps beats at the port, codes in the
 // lanes and updates in the pool and the bank. The start edge comes a number of cycles after the
-// first beat of the burst is taken or after its last one. BIST must leave every record zero, with
+// first beat of the burst is taken or after its last one. The slice takes beats until the run
+// begins and none from its first operation to mbist_done. BIST must leave every record zero, with
 // the beats held at the port going in after it, and returns the cycles from the last beat taken
 // before BIST to mbist_done.
 task automatic bist_beside_traffic(input int lead, input bit after_burst, input int bank, input int prbs,
@@ -968,6 +983,7 @@ task automatic bist_beside_traffic(input int lead, input bit after_burst, input 
   longint done_cycle = 0;
   longint accepted_before;
   longint accept_cycle;
+  longint ready_edges [$];  // edges at which re_ready was high before mbist_done
   int record;
   for (int n = 0; n < prbs; n++) begin
     record = bank + 4 * (n % 3);
@@ -986,15 +1002,18 @@ task automatic bist_beside_traffic(input int lead, input bit after_burst, input 
   start_cycle = cycle;
   accept_cycle = last_accept_cycle;
   while (done_cycle == 0 && cycle < start_cycle + BIST_CYCLES + 400) begin
+    if (re_ready === 1'b1)
+      ready_edges.push_back(cycle + 1);
     @(negedge core_clk);
     if (mbist_done === 1'b1)
       done_cycle = cycle;
-    else if (cycle > start_cycle + 4 && re_ready !== 1'b0)
-      bench_error($sformatf("re_ready high %0d cycles after the BIST start", cycle - start_cycle));
     if (done_cycle == 0 && cycle <= start_cycle + 4)
       accept_cycle = last_accept_cycle;
   end
   scoreboard_clear_records();
+  foreach (ready_edges[n])
+    if (done_cycle != 0 && ready_edges[n] >= done_cycle - BIST_OPERATIONS && ready_edges[n] < done_cycle)
+      bench_error($sformatf("re_ready high %0d cycles before mbist_done, within the run", done_cycle - ready_edges[n]));
 
   if (done_cycle == 0)
     bench_error($sformatf("mbist_done never rose after a start %0d cycles into the burst", lead));
@@ -1260,4 +1279,414 @@ task automatic test_model_case();
   watchdog_cycles = 200000;
   run_case("tests/cases/slice_mixed");
   run_case("tests/cases/slice_settings");
+endtask
+
+// 11. SETTING CHANGES UNDER TRAFFIC
+// A write of AVG, NB or HIST lands while one bank takes a request every four cycles, on four
+// records in turn. Each request must take the old or the new value of the register whole, and the
+// requests of the bank switch over once, in order. The records and hits of a burst are therefore
+// replayed with the first s requests on the old value and the others on the new one, for every s,
+// and at least one replay must give exactly what the slice dumped and raised.
+typedef struct {
+  int address;
+  logic [31:0] avg;           // settings before the write
+  logic [31:0] nb;
+  logic [31:0] hist;
+  logic [31:0] written;
+  int offset;                 // cycles from the first beat taken to ctl_valid of the write
+  longint write_cycle;
+  int first;                  // the burst's updates in update_log
+  int count;
+  int event_first;            // its events in received_events
+  int event_count;
+  bit report;                 // print where the switch fell
+} setting_burst_t;
+
+setting_burst_t setting_bursts [$];
+logic [63:0] replay_average [RECORDS];
+logic [127:0] replay_histogram [RECORDS];
+logic [47:0] replay_hits [$];
+logic [47:0] burst_hits [$];
+
+function automatic string register_name(int address);
+  case (address)
+    REG_AVG: return "AVG";
+    REG_NB: return "NB";
+    default: return "HIST";
+  endcase
+endfunction
+
+function automatic string from_write(longint difference);
+  return (difference < 0) ? $sformatf("%0d cycles before ctl_valid", -difference)
+                          : $sformatf("%0d cycles after ctl_valid", difference);
+endfunction
+
+function automatic void replay_burst(setting_burst_t burst, int switch_at);
+  logic [31:0] avg_setting;
+  logic [31:0] nb_setting;
+  logic [31:0] hist_setting;
+  logic [63:0] average;
+  logic [127:0] histogram;
+  update_t update;
+  bit hit;
+  for (int n = 0; n < burst.count; n++) begin
+    replay_average[update_log[burst.first + n].record] = '0;
+    replay_histogram[update_log[burst.first + n].record] = '0;
+  end
+  replay_hits.delete();
+  for (int n = 0; n < burst.count; n++) begin
+    update = update_log[burst.first + n];
+    avg_setting = (n >= switch_at && burst.address == REG_AVG) ? burst.written : burst.avg;
+    nb_setting = (n >= switch_at && burst.address == REG_NB) ? burst.written : burst.nb;
+    hist_setting = (n >= switch_at && burst.address == REG_HIST) ? burst.written : burst.hist;
+    record_step(replay_average[update.record], replay_histogram[update.record], update.re_type, update.code,
+                avg_setting, nb_setting, hist_setting, average, histogram, hit);
+    replay_average[update.record] = average;
+    replay_histogram[update.record] = histogram;
+    if (hit)
+      replay_hits.push_back(hit_event(update.carrier, update.prb, update.symbol, average));
+  end
+endfunction
+
+function automatic bit replay_record_matches(int record);
+  return replay_average[record] == dumped_average[record] && replay_histogram[record] == dumped_histogram[record];
+endfunction
+
+function automatic bit replay_hits_match();
+  if (replay_hits.size() != burst_hits.size())
+    return 1'b0;
+  foreach (replay_hits[n])
+    if (replay_hits[n] != burst_hits[n])
+      return 1'b0;
+  return 1'b1;
+endfunction
+
+function automatic bit replay_burst_matches(setting_burst_t burst);
+  for (int k = 0; k < 4; k++)
+    if (!replay_record_matches(update_log[burst.first + k].record))
+      return 1'b0;
+  return replay_hits_match();
+endfunction
+
+// The four records of a burst are its first four updates. A request that ended at the port after
+// the write must take the new value, so switch points up to that request are tried first. Where
+// none fits, the later ones are tried, and then each record alone, to say what went wrong.
+function automatic void check_setting_burst(setting_burst_t burst);
+  int fitting [$];
+  int first_after;
+  int record;
+  bit found;
+  burst_hits.delete();
+  for (int n = burst.event_first; n < burst.event_first + burst.event_count; n++)
+    if (received_events[n][47:46] == 2'd0)
+      burst_hits.push_back(received_events[n]);
+  first_after = burst.count;
+  for (int n = burst.count - 1; n >= 0; n--)
+    if (update_log[burst.first + n].cycle > burst.write_cycle)
+      first_after = n;
+
+  for (int pass = 0; pass < 6 && fitting.size() == 0; pass++) begin
+    if (pass == 2)
+      bench_error($sformatf("%s written %0d cycles into a burst: no switch point of requests gives the dumped records and %0d hits",
+                            register_name(burst.address), burst.offset, burst_hits.size()));
+    if (pass > 1)
+      record = update_log[burst.first + pass - 2].record;
+    found = 1'b0;
+    for (int s = (pass == 1) ? first_after + 1 : 0; s <= ((pass == 0) ? first_after : burst.count); s++) begin
+      replay_burst(burst, s);
+      if (pass < 2 && replay_burst_matches(burst))
+        fitting.push_back(s);
+      if (pass > 1 && replay_record_matches(record))
+        found = 1'b1;
+    end
+    if (pass == 1 && fitting.size() != 0)
+      bench_error($sformatf("%s written %0d cycles into a burst: request %0d ended at the port after the write and took the old value",
+                            register_name(burst.address), burst.offset, first_after));
+    if (pass > 1 && !found)
+      $display("  record %0d matches no switch point: average %016h histogram %032h", record,
+               dumped_average[record], dumped_histogram[record]);
+  end
+
+  if (fitting.size() != 0 && fitting[0] <= first_after && burst.report) begin
+    $display("setting_change: %s written %0d cycles into the burst, ctl_valid at cycle %0d", register_name(burst.address),
+             burst.offset, burst.write_cycle);
+    if (fitting[0] > 0)
+      $display("setting_change:   last request on the old value: number %0d, ended at the port %s",
+               fitting[0] - 1, from_write(update_log[burst.first + fitting[0] - 1].cycle - burst.write_cycle));
+    if (fitting[$] < burst.count)
+      $display("setting_change:   first request on the new value: number %0d, ended at the port %s",
+               fitting[$], from_write(update_log[burst.first + fitting[$]].cycle - burst.write_cycle));
+    if (fitting.size() > 1)
+      $display("setting_change:   %0d switch points fit, so the switch lies between these two", fitting.size());
+  end
+endfunction
+
+// Each record of a HIST burst counts its updates as bin 5 plus a quarter of bin 15.
+function automatic void check_histogram_split(setting_burst_t burst);
+  int record;
+  int updates;
+  logic [127:0] histogram;
+  for (int k = 0; k < 4; k++) begin
+    record = update_log[burst.first + k].record;
+    histogram = dumped_histogram[record];
+    updates = 0;
+    for (int n = 0; n < burst.count; n++)
+      if (update_log[burst.first + n].record == record)
+        updates++;
+    if (histogram[119:48] !== '0 || histogram[39:0] !== '0 || histogram[121:120] !== 2'd0 ||
+        int'(histogram[47:40]) + int'(histogram[127:122]) != updates)
+      bench_error($sformatf("HIST written %0d cycles into a burst: record %0d reads bin 5 = %0d and bin 15 = %0d after %0d updates",
+                            burst.offset, record, histogram[47:40], histogram[127:120], updates));
+  end
+endfunction
+
+// One burst of 120 one-beat PRBs on records base, base + 4, base + 8 and base + 12 in turn. Kind 0
+// sends I = 100 (code 382), kind 1 random codes of both RE types, and kinds 2 and 3 code 300 once to
+// each record and then code 340, which kind 3 sends only to every other update of a record, with
+// the records out of step.
+task automatic setting_burst(int address, logic [31:0] written, int offset, int base, int kind, bit report);
+  setting_burst_t burst;
+  longint accepted_before;
+  longint first_accept;
+  logic [31:0] restore;
+  int record;
+  int re_type;
+  int amplitude;
+  int quadrature;
+  int ticket;
+  logic [31:0] rdata;
+  bit answered;
+  burst.address = address;
+  burst.report = report;
+  burst.avg = sb_avg;
+  burst.nb = sb_nb;
+  burst.hist = sb_hist;
+  case (address)
+    REG_AVG: burst.written = written & MASK_AVG;
+    REG_NB: burst.written = written & MASK_NB;
+    default: burst.written = written & MASK_HIST;
+  endcase
+  restore = (address == REG_AVG) ? sb_avg : (address == REG_NB) ? sb_nb : sb_hist;
+  burst.first = update_log.size();
+  burst.event_first = received_events.size();
+  for (int n = 0; n < 120; n++) begin
+    record = base + 4 * (n % 4);
+    re_type = 0;
+    quadrature = 0;
+    if (kind == 0) begin
+      amplitude = 100;
+    end else if (kind == 1) begin
+      re_type = $urandom_range(1);
+      amplitude = 200 + $urandom_range(20000);
+      quadrature = $urandom_range(3000);
+    end else begin
+      amplitude = amplitude_for_code((n < 4 || (kind == 3 && (n / 4 + n % 4) % 2 == 0)) ? 300 : 340, 6);
+    end
+    push_constant_prb(record / PRBS, 0, record % PRBS, re_type, 1, amplitude, quadrature);
+  end
+
+  // The request goes out at the next edge and reaches the pins one edge later.
+  accepted_before = beats_accepted;
+  while (beats_accepted == accepted_before)
+    @(negedge core_clk);
+  first_accept = last_accept_cycle;
+  while (cycle < first_accept + offset - 2)
+    @(negedge core_clk);
+  ctl_queue(1'b1, address, written, 1'b0, ticket);
+  ctl_wait(ticket, rdata, answered);
+  if (!answered)
+    bench_error($sformatf("no answer to the write of register %02h", address));
+  burst.write_cycle = last_ctl_write_cycle;
+  burst.offset = int'(burst.write_cycle - first_accept);
+  wait_idle(60);
+  burst.count = update_log.size() - burst.first;
+  burst.event_count = received_events.size() - burst.event_first;
+  if (burst.count != 120)
+    bench_error($sformatf("%0d record updates in a burst of 120 PRBs", burst.count));
+  setting_bursts.push_back(burst);
+  ctl_queue(1'b1, address, restore, 1'b0, ticket);
+  ctl_wait(ticket, rdata, answered);
+endtask
+
+// Phase 0 changes HIST from base 0, bin width 64 and increment 1 to base 0, bin width 1 and
+// increment 4, so that code 382 moves from bin 5 to bin 15. Phase 1 changes K_FAST 1 and K_SLOW 2
+// to K_FAST 4 and K_SLOW 9. Phases 2 and 3 run with K_FAST 0, which makes the fast average the
+// last code, and K_SLOW 15, which holds the slow one at the first, 300. A code of 340 then counts
+// under margin 20 and not under margin 60. Phase 2 changes margin 60 and persistence 2 to margin
+// 20 and persistence 1, so that each record raises a hit at its first request on the new value,
+// and a request with the new margin and the old persistence raises none. Phase 3 changes margin
+// 20 and persistence 2 to margin 60 and persistence 1 while the counts go between 0 and 1, so
+// that only a request with the old margin and the new persistence raises a hit.
+task automatic test_setting_change();
+  int setup_address [7] = '{REG_POOL, REG_NB, REG_HIST, REG_AVG, REG_AVG, REG_NB, REG_NB};
+  logic [31:0] setup_value [7] = '{32'd0, 32'h0000_03FF, 32'h0100_6000, 32'h0000_0201, 32'h0000_0F00,
+                                   32'h0002_003C, 32'h0002_0014};
+  int setup_last [4] = '{2, 3, 5, 6};
+  int phase_address [4] = '{REG_HIST, REG_AVG, REG_NB, REG_NB};
+  logic [31:0] phase_value [4] = '{32'h0400_0000, 32'h0000_0904, 32'h0001_0014, 32'h0001_003C};
+  int phase_first [4] = '{48, 54, 54, 54};
+  int phase_last [4] = '{72, 65, 65, 65};
+  int phase_records [4] = '{0, 400, 600, 1};
+  int setup = 0;
+  int hits;
+  watchdog_cycles = 100000;
+  start_test();
+  scoreboard_off = 1'b1;
+  update_logging = 1'b1;
+  update_log.delete();
+  setting_bursts.delete();
+  received_events.delete();
+
+  for (int phase = 0; phase < 4; phase++) begin
+    for (; setup <= setup_last[phase]; setup++)
+      ctl_write_reg(setup_address[setup], setup_value[setup]);
+    for (int offset = phase_first[phase]; offset <= phase_last[phase]; offset++)
+      setting_burst(phase_address[phase], phase_value[phase], offset,
+                    phase_records[phase] + 16 * (offset - phase_first[phase]), phase,
+                    phase < 3 && offset == 60);
+  end
+
+  wait_idle(100);
+  dump_all();
+  hits = 0;
+  foreach (received_events[n])
+    if (received_events[n][47:46] == 2'd0)
+      hits++;
+  foreach (setting_bursts[n]) begin
+    check_setting_burst(setting_bursts[n]);
+    if (setting_bursts[n].address == REG_HIST)
+      check_histogram_split(setting_bursts[n]);
+  end
+
+  ctl_expect(REG_BEAT_COUNT, 32'(sb_beat_count));
+  ctl_expect(REG_RECORD_COUNT, 32'(sb_record_count));
+  ctl_expect(REG_HIT_COUNT, 32'(hits));
+  $display("setting_change: %0d bursts, %0d hits", setting_bursts.size(), hits);
+  expected_hits.delete();
+  expected_slopes.delete();
+  update_logging = 1'b0;
+  update_log.delete();
+endtask
+
+// 12. BIST START BESIDE TRAFFIC
+// After mbist_start rises the slice goes on taking the beats on offer. The run begins only after
+// the port has had no beat on offer for the quiet window, and no beat is taken from the first of
+// its 2,560 operations to mbist_done. The operations all come before mbist_done, so the run is
+// placed from that edge. Beats held at the port through the run go in after it, and every record
+// reads zero after the run but for their updates.
+task automatic bist_wait_case(int pattern);
+  bit offered [$];  // entry k: a beat on offer at the edge start_cycle + 1 + k
+  bit taken [$];
+  beat_t held [$];
+  longint start_cycle;
+  longint done_cycle = 0;
+  longint accepted_before;
+  int prbs = (pattern == 0) ? 160 : (pattern == 1) ? 16 : 10;
+  int lead = (pattern == 0) ? 40 : (pattern == 1) ? 2 : 100;
+  int record;
+  int idle_cycles = 0;
+  int run_first;
+  int run_last;
+  int last_taken = -1;
+  int during_run = 0;
+  int before_run = 0;
+  int waiting = 0;
+  int longest_wait = 0;
+  int quiet = 0;
+  int longest_quiet = 0;
+
+  // Pattern 0 offers one-beat PRBs back to back, pattern 1 one-beat PRBs 56 idle cycles apart,
+  // and pattern 2 PRBs of 32 beats. Every PRB is of symbol 0, so that no symbol close of the
+  // profiler holds the port. Eight one-beat PRBs are kept back until the source has been
+  // idle for 400 cycles, by which time the run must have begun, so that they wait through it.
+  for (int n = 0; n < prbs + 8; n++) begin
+    record = $urandom_range(RECORDS - 1);
+    push_constant_prb(record / PRBS, 0, record % PRBS, $urandom_range(1), (pattern == 2 && n < prbs) ? 32 : 1,
+                      200 + $urandom_range(12000), $urandom_range(3000), (pattern == 1 && n > 0 && n < prbs) ? 56 : 0);
+  end
+  repeat (8)
+    held.push_front(beat_queue.pop_back());
+
+  accepted_before = beats_accepted;
+  while (beats_accepted < accepted_before + lead)
+    @(negedge core_clk);
+  mbist_start = 1'b1;
+  start_cycle = cycle;
+  while (done_cycle == 0 && cycle < start_cycle + 12000) begin
+    offered.push_back(re_valid);
+    taken.push_back(re_valid && re_ready === 1'b1);
+    idle_cycles = (beat_queue.size() == 0 && !beat_held) ? idle_cycles + 1 : 0;
+    if (idle_cycles == 400)
+      while (held.size() > 0)
+        beat_queue.push_back(held.pop_front());
+    @(negedge core_clk);
+    if (mbist_done === 1'b1)
+      done_cycle = cycle;
+  end
+  scoreboard_clear_records();
+  while (held.size() > 0)
+    beat_queue.push_back(held.pop_front());
+
+  if (done_cycle == 0) begin
+    bench_error($sformatf("traffic pattern %0d: mbist_done never rose", pattern));
+  end else begin
+    run_first = int'(done_cycle - BIST_OPERATIONS - start_cycle - 1);
+    run_last = int'(done_cycle - start_cycle - 2);
+    if (run_first < 0)
+      run_first = 0;
+    for (int k = run_first; k <= run_last; k++)
+      if (taken[k])
+        during_run++;
+    for (int k = 0; k < run_first; k++) begin
+      if (taken[k]) begin
+        before_run++;
+        last_taken = k;
+        waiting = 0;
+      end else if (offered[k]) begin
+        waiting++;
+        if (waiting > longest_wait)
+          longest_wait = waiting;
+      end
+    end
+    for (int k = last_taken + 1; k < run_first; k++) begin
+      quiet = offered[k] ? 0 : quiet + 1;
+      if (quiet > longest_quiet)
+        longest_quiet = quiet;
+    end
+    if (longest_wait > 32)
+      bench_error($sformatf("traffic pattern %0d: a beat offered after mbist_start rose waited %0d cycles at the port before the run",
+                            pattern, longest_wait));
+    if (longest_quiet < QUIET_CYCLES)
+      bench_error($sformatf("traffic pattern %0d: the run began with at most %0d cycles free of offered beats after the last beat taken, %0d needed",
+                            pattern, longest_quiet, QUIET_CYCLES));
+    if (during_run != 0)
+      bench_error($sformatf("traffic pattern %0d: %0d beats taken within the %0d cycles before mbist_done",
+                            pattern, during_run, BIST_OPERATIONS));
+    $display("bist_wait: pattern %0d, %0d beats taken after the start and before the run, longest wait %0d, %0d quiet cycles before the run, mbist_done %0d cycles after the start",
+             pattern, before_run, longest_wait, longest_quiet, done_cycle - start_cycle);
+  end
+  if (mbist_fail !== 8'd0)
+    bench_error($sformatf("mbist_fail %b after a start beside traffic", mbist_fail));
+
+  wait_idle(100);
+  dump_all();
+  for (int r = 0; r < RECORDS; r++)
+    if (dumped_average[r] !== sb_average[r] || dumped_histogram[r] !== sb_histogram[r])
+      bench_error($sformatf("traffic pattern %0d: record %0d reads %016h %032h after the run, expected %016h %032h",
+                            pattern, r, dumped_average[r], dumped_histogram[r], sb_average[r], sb_histogram[r]));
+  drive_mbist_start(1'b0);
+  wait_cycles(8);
+  if (mbist_done !== 1'b0)
+    bench_error("mbist_done still high after mbist_start fell");
+endtask
+
+task automatic test_bist_wait();
+  watchdog_cycles = 100000;
+  start_test();
+  for (int pattern = 0; pattern < 3; pattern++)
+    bist_wait_case(pattern);
+  ctl_write_reg(REG_PROFILE, 32'd1);
+  wait_cycles(300);
+  settle_events();
+  check_counters();
 endtask
