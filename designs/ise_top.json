@@ -76,7 +76,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=axil",
+      "+test=axil,write_wait",
       "+test=axil +seed=2",
       "+test=core_reset",
       "+test=core_reset +seed=3",
@@ -85,7 +85,7 @@
       "+test=report",
       "+test=report +seed=3",
       "+test=collector,ducting_end",
-      "+test=tap",
+      "+test=trst_stopped,tap",
       "+test=model_case"
     ]
   },

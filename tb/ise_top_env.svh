@@ -1018,6 +1018,13 @@ always @(tdo) begin
   if (tap_known && trst_n && $realtime != last_tck_fall) fail("tdo changed away from a falling edge of TCK");
 end
 
+// trst_n puts the TAP in Test-Logic-Reset at once, also while TCK is stopped.
+always @(negedge trst_n) begin
+  tap_state = TLR;
+  tap_known = 0;
+  tck_since_trst = 0;
+end
+
 // A trst_n pulse ends the sequence in progress: its remaining steps return at once.
 task automatic tap_step(input bit mode, input bit data_in, output bit data_out);
   data_out = 1'b0;

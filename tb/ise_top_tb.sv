@@ -22,6 +22,7 @@ module ise_top_tb;
   logic tck = 1'b0;
   bit   core_clock_stop = 0;
   bit   core_on_tck = 0;
+  bit   tck_stop = 0;
   logic core_clk;
   assign core_clk = core_on_tck ? tck : core_clk_pin;
   logic axil_clk;
@@ -227,9 +228,11 @@ module ise_top_tb;
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
   // TCK, free running with its own phase
+  // tck_stop holds TCK low from its next falling edge on.
   initial begin
     #(3.7);
     forever begin
+      if (tck_stop) wait (!tck_stop);
       tck = 1'b1;
       #(tck_period_ns / 2.0);
       tck = 1'b0;
@@ -281,6 +284,8 @@ module ise_top_tb;
         "tap": test_tap();
         "model_case": test_model_case();
         "ducting_end": test_ducting_end();
+        "trst_stopped": test_trst_stopped();
+        "write_wait": test_write_wait();
         default: fail($sformatf("unknown test %s", current));
       endcase
     end

@@ -1767,3 +1767,257 @@ task automatic duct_stall_check(input int mode);
   duct_irq_check();
   duct_irq_clear();
 endtask
+
+// TEST TRST_N WITH TCK STOPPED
+// TCK is held low from before trst_n falls until after it rises, so the TAP
+// gets no edge during its reset. Case 0 leaves the TAP in Shift-DR of BYPASS
+// with ones shifted in. Case 1 leaves it in Run-Test/Idle with START high
+// after a finished run. The reset must lower START, which shows as
+// STATUS.BIST_DONE falling in every cell while trst_n is still low.
+longint unsigned tck_rise_count = 0;
+
+always @(posedge tck) tck_rise_count++;
+
+task automatic test_trst_stopped();
+  bit [3:0] captured;
+  bit [127:0] data_out;
+  bit [31:0] value;
+  bit ignored;
+  longint unsigned rises;
+  realtime fall_time;
+  int polls;
+  power_on();
+  wait_core_ready();
+  tap_idle_after_reset();
+  for (int case_index = 0; case_index < 2; case_index++) begin
+    bit start_case = (case_index == 1);
+    note(start_case ? "trst_n with TCK stopped and START high" : "trst_n with TCK stopped in Shift-DR of BYPASS");
+
+    // STATE BEFORE THE RESET
+    tap_instruction(start_case ? 4'b1000 : 4'b1111, captured);
+    if (start_case) begin
+      tap_data(2, 2'b01, data_out);
+      polls = 0;
+      do begin
+        wait_cycles(200);
+        cell_get(0, CELL_STATUS, value);
+        polls++;
+      end while (value[3] !== 1'b1 && polls < 20);
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        cell_get(cell_index, CELL_STATUS, value);
+        if (value !== 32'h0000_0009) fail($sformatf("cell %0d STATUS 0x%08h after BIST with START high, expected 0x9", cell_index, value));
+      end
+    end else begin
+      tap_step(1'b1, 1'b0, ignored);
+      tap_step(1'b0, 1'b0, ignored);
+      tap_step(1'b0, 1'b0, ignored);
+      repeat (4) tap_step(1'b0, 1'b1, ignored);
+    end
+
+    // RESET WITH NO TCK EDGE
+    @(negedge tck);
+    tck_stop = 1;
+    tms <= 1'b1;
+    tdi <= 1'b0;
+    #(tck_period_ns);
+    rises = tck_rise_count;
+    fall_time = $realtime;
+    trst_n = 1'b0;
+    tap_abort = 1;
+    if (start_case) begin
+      wait_cycles(24);
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+        cell_get(cell_index, CELL_STATUS, value);
+        if (value !== 32'h0000_0001) fail($sformatf("cell %0d STATUS 0x%08h with trst_n low and TCK stopped, expected 0x1 (the TAP reset lowers START, so BIST_DONE falls)", cell_index, value));
+      end
+    end
+    if ($realtime < fall_time + 30 * tck_period_ns) #(fall_time + 30 * tck_period_ns - $realtime);
+    trst_n = 1'b1;
+    #(tck_period_ns);
+    note($sformatf("trst_n low for %0.1f ns with %0d TCK edges", 30 * tck_period_ns, tck_rise_count - rises));
+    tck_stop = 0;
+
+    // IDCODE AND BIST REGISTERS AFTER THE RESET
+    tap_idle_after_reset();
+    tap_data(32, 0, data_out);
+    if (data_out[31:0] !== 32'h015E_5001) fail($sformatf("IDCODE scan 0x%08h after trst_n with TCK stopped, expected 0x015E5001", data_out[31:0]));
+    if (start_case) begin
+      for (int step = 0; step < 2; step++) begin
+        tap_instruction(step == 0 ? 4'b1001 : 4'b1000, captured);
+        tap_data(step == 0 ? 66 : 2, 0, data_out);
+        if (data_out[65:0] !== 66'b0) fail($sformatf("%s captured 0x%017h after trst_n with TCK stopped, expected 0", step == 0 ? "BIST_STATUS" : "BIST_CTRL", data_out[65:0]));
+      end
+      for (int cell_index = 0; cell_index < CELLS; cell_index++) cell_check(cell_index, CELL_STATUS);
+    end
+  end
+endtask
+
+// TEST WRITE WAITING BEHIND READS
+// A write that waits beside reads goes ahead of the second read taken after
+// it, so its B comes within the rest of one read, one more read and its own
+// access. A cell access is counted at 10 axil_clk cycles (20 core cycles, the
+// longest the interface note gives) and a top access at 2. Four cycles more
+// cover the register slices on AW, W and B.
+localparam int CELL_ACCESS_CYCLES = 10;
+localparam int TOP_ACCESS_CYCLES = 2;
+localparam int WRITE_WAIT_LIMIT = 2000;
+
+task automatic test_write_wait();
+  power_on();
+  wait_core_ready();
+  for (int case_index = 0; case_index < 4; case_index++) write_behind_reads(case_index);
+endtask
+
+// The master issues a new AR each time it takes an R, so that `depth` reads
+// stay outstanding, and gives one write with AW and W in the same cycle.
+// Case 0 reads cell STATUS registers beside a write of DUCT_CFG and case 1
+// reads TOP_ID four deep. Cases 2 and 3 read the register being written,
+// DUCT_CFG and a cell's AVG. A read taken (AR handshake) no later than the
+// write returns the old value, of the reads taken after the write only the
+// first may, and a read taken after the B response returns the new value.
+task automatic write_behind_reads(input int case_index);
+  int depth = (case_index == 1) ? 4 : 2;
+  bit cell_target = (case_index == 3);
+  bit same_register = (case_index >= 2);
+  bit cell_reads = (case_index == 0 || case_index == 3);
+  int cell_index = $urandom_range(0, 7);
+  int bound;
+  bit [11:0] write_address;
+  bit [31:0] written;
+  bit [31:0] old_value;
+  bit [31:0] new_value;
+  bit [11:0] read_address [$];
+  int read_edge [$];
+  bit ar_held = 0;
+  bit stop_reads = 0;
+  bit address_done = 0;
+  bit data_done = 0;
+  bit new_seen = 0;
+  int edge_index = 0;
+  int write_start = 8 + $urandom_range(0, 15);
+  int write_edge = -1;
+  int b_edge = -1;
+  int old_after_write = 0;
+  int reads_between = 0;
+  int reads_after_b = 0;
+  int latency_max = 0;
+  int ticket;
+  bound = 2 * (cell_reads ? CELL_ACCESS_CYCLES : TOP_ACCESS_CYCLES) + (cell_target ? CELL_ACCESS_CYCLES : TOP_ACCESS_CYCLES) + 4;
+  write_address = cell_target ? cell_address(cell_index, CELL_AVG) : DUCT_CFG;
+  old_value = cell_target ? cell_model[cell_index].register_value(CELL_AVG) : top_expected(DUCT_CFG);
+  do begin
+    written = $urandom;
+    new_value = written & (cell_target ? 32'h0000_0F07 : 32'h000F_FFFF);
+  end while (new_value == old_value);
+
+  ticket = read_ticket_next++;
+  while (ticket != read_ticket_served) @(posedge axil_clk);
+  ticket = write_ticket_next++;
+  while (ticket != write_ticket_served) @(posedge axil_clk);
+  @(negedge axil_clk);
+  axil_rready <= 1'b1;
+  axil_bready <= 1'b1;
+  forever begin
+    // DRIVE BETWEEN EDGES
+    if (!ar_held) begin
+      if (!stop_reads && read_address.size() < depth) begin
+        axil_arvalid <= 1'b1;
+        axil_araddr <= (case_index == 0) ? cell_address($urandom_range(0, 7), CELL_STATUS) : (case_index == 1) ? TOP_ID : write_address;
+        axil_arprot <= 3'($urandom);
+        ar_held = 1;
+      end else begin
+        axil_arvalid <= 1'b0;
+      end
+    end
+    if (edge_index == write_start) begin
+      axil_awvalid <= 1'b1;
+      axil_awaddr <= write_address;
+      axil_wvalid <= 1'b1;
+      axil_wdata <= written;
+      axil_wstrb <= 4'hF;
+    end
+    @(posedge axil_clk);
+    edge_index++;
+
+    // HANDSHAKES
+    if (axil_arvalid === 1'b1 && axil_arready === 1'b1) begin
+      read_address.push_back(axil_araddr);
+      read_edge.push_back(edge_index);
+      axil_reads_outstanding++;
+      ar_held = 0;
+      if (b_edge >= 0) reads_after_b++;
+    end
+    if (axil_rvalid === 1'b1 && axil_rready === 1'b1) begin
+      bit [11:0] address = read_address.pop_front();
+      int taken = read_edge.pop_front();
+      axil_reads_outstanding--;
+      if (edge_index - taken > latency_max) latency_max = edge_index - taken;
+      if (write_edge >= 0 && b_edge < 0) reads_between++;
+      if (axil_rresp !== 2'b00) fail($sformatf("write wait case %0d: read of 0x%03h answered %b", case_index, address, axil_rresp));
+      else if (!same_register) begin
+        bit [31:0] expected = (case_index == 1) ? top_expected(TOP_ID) : 32'h0000_0001;
+        if (axil_rdata !== expected) fail($sformatf("write wait case %0d: read of 0x%03h returned 0x%08h, expected 0x%08h", case_index, address, axil_rdata, expected));
+      end else if (axil_rdata !== old_value && axil_rdata !== new_value) begin
+        fail($sformatf("write wait case %0d: read of 0x%03h returned 0x%08h, neither the old value 0x%08h nor the new 0x%08h", case_index, address, axil_rdata, old_value, new_value));
+      end else if (write_edge < 0 || taken <= write_edge) begin
+        if (axil_rdata !== old_value) fail($sformatf("write wait case %0d: read of 0x%03h taken at edge %0d, no later than the write, returned the new value 0x%08h", case_index, address, taken, axil_rdata));
+      end else if (b_edge >= 0 && taken > b_edge) begin
+        if (axil_rdata !== new_value) fail($sformatf("write wait case %0d: read of 0x%03h taken at edge %0d, after the B response at edge %0d, returned the old value 0x%08h", case_index, address, taken, b_edge, axil_rdata));
+      end else if (axil_rdata === old_value) begin
+        old_after_write++;
+        if (new_seen) fail($sformatf("write wait case %0d: read of 0x%03h returned the old value after a read that returned the new one", case_index, address));
+        else if (old_after_write == 2) fail($sformatf("write wait case %0d: the second read taken after the write returned the old value 0x%08h", case_index, axil_rdata));
+      end
+      if (same_register && axil_rdata === new_value) new_seen = 1;
+    end
+    if (axil_awvalid === 1'b1 && axil_awready === 1'b1) address_done = 1;
+    if (axil_wvalid === 1'b1 && axil_wready === 1'b1) data_done = 1;
+    if (address_done && data_done && write_edge < 0) begin
+      write_edge = edge_index;
+      axil_writes_outstanding++;
+    end
+    if (axil_bvalid === 1'b1 && axil_bready === 1'b1) begin
+      b_edge = edge_index;
+      axil_writes_outstanding--;
+      if (axil_bresp !== 2'b00) fail($sformatf("write wait case %0d: write of 0x%03h answered %b", case_index, write_address, axil_bresp));
+    end
+
+    // END OF THE CASE
+    // Reads stop four ARs after the B response, or once the write has
+    // waited WRITE_WAIT_LIMIT cycles, so that a starved write ends the case.
+    if (reads_after_b >= 4) stop_reads = 1;
+    if (write_edge >= 0 && b_edge < 0 && edge_index - write_edge >= WRITE_WAIT_LIMIT) stop_reads = 1;
+    if (stop_reads && !ar_held && read_address.size() == 0 && b_edge >= 0) break;
+    if (edge_index > write_start + WRITE_WAIT_LIMIT + 400) break;
+    @(negedge axil_clk);
+    if (address_done) axil_awvalid <= 1'b0;
+    if (data_done) axil_wvalid <= 1'b0;
+  end
+  @(negedge axil_clk);
+  axil_arvalid <= 1'b0;
+  axil_awvalid <= 1'b0;
+  axil_wvalid <= 1'b0;
+  axil_rready <= 1'b0;
+  axil_bready <= 1'b0;
+  read_ticket_served++;
+  write_ticket_served++;
+
+  // BOUND ON THE WRITE
+  if (b_edge < 0) begin
+    fail($sformatf("write wait case %0d: no B response for the write of 0x%03h, %0d reads still outstanding", case_index, write_address, read_address.size()));
+    axil_reads_outstanding = 0;
+    axil_writes_outstanding = 0;
+  end else if (b_edge - write_edge > bound) begin
+    fail($sformatf("write wait case %0d: B response %0d axil_clk cycles after the write of 0x%03h was taken, bound %0d, %0d reads answered meanwhile%s", case_index, b_edge - write_edge, write_address, bound, reads_between, stop_reads && reads_after_b < 4 ? ", and it came only after the reads stopped" : ""));
+  end
+  note($sformatf("write wait case %0d: %0d reads deep, B %0d axil_clk cycles after the write (bound %0d), %0d reads answered meanwhile, longest read %0d cycles", case_index, depth, b_edge - write_edge, bound, reads_between, latency_max));
+
+  // WRITTEN VALUE
+  if (cell_target) begin
+    cell_model[cell_index].write_register(CELL_AVG, written);
+    cell_check(cell_index, CELL_AVG);
+  end else begin
+    top_shadow_write(DUCT_CFG, written, 4'hF);
+    top_check(DUCT_CFG);
+  end
+endtask
