@@ -180,6 +180,7 @@ end
 
 always @(posedge core_clk) begin
   for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    bist_port_sample(cell_index);
     if (re_source_watch && re_valid[cell_index] !== 1'b1) re_source_gaps[cell_index]++;
     if (re_valid[cell_index] === 1'b1 && re_ready[cell_index] === 1'b1 && !re_taken[cell_index] && !re_flush[cell_index]) begin
       beat_t beat;
@@ -1024,6 +1025,90 @@ always @(negedge trst_n) begin
   tap_known = 0;
   tck_since_trst = 0;
 end
+
+// BIST PORT WATCH
+// Armed before the Update-DR that raises START. From that edge on, every
+// cell's re_ready must fall within BIST_CLOSE_LIMIT core cycles and stay low
+// until the run has ended, which the tests see through STATUS.BIST_BUSY.
+// A port counts as closed only after BIST_CLOSED_RUN low cycles in a row,
+// because back-pressure also lowers re_ready for a cycle or two.
+localparam int BIST_CLOSE_LIMIT = 40;
+localparam int BIST_CLOSED_RUN = 16;
+
+bit bist_watch_arm = 0;
+bit bist_watch = 0;
+bit bist_zero_on_reopen = 0;    // clear the model's records when the port reopens
+longint unsigned bist_start_cycle = 0;
+int bist_low_run [CELLS];
+longint unsigned bist_low_start [CELLS];
+bit bist_closed [CELLS];
+longint unsigned bist_close_cycle [CELLS];
+bit bist_reopened [CELLS];
+longint unsigned bist_reopen_cycle [CELLS];
+longint unsigned bist_last_end [CELLS] = '{default: 0};    // cycle of the last re_last taken before the close
+int bist_end_gap [CELLS];
+
+// Edge counts from the falling edge of TCK in Update-DR, for the timing test.
+bit bist_timing_on = 0;
+int bist_edges = 0;
+int bist_fall_edges [CELLS];
+int bist_rise_edges [CELLS];
+
+always @(negedge tck) begin
+  if (bist_watch_arm && tap_known && trst_n && tap_state == UPDATE_DR) begin
+    bist_watch_arm = 0;
+    bist_watch = 1;
+    bist_start_cycle = core_cycle;
+    bist_edges = 0;
+    bist_timing_on = 1;
+    for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+      bist_low_run[cell_index] = 0;
+      bist_closed[cell_index] = 0;
+      bist_reopened[cell_index] = 0;
+      bist_end_gap[cell_index] = -1;
+      bist_fall_edges[cell_index] = -1;
+      bist_rise_edges[cell_index] = -1;
+    end
+  end
+end
+
+always @(posedge core_clk) begin
+  if (bist_timing_on) bist_edges++;
+end
+
+// Sampled between edges, so that the count includes the edge that moved re_ready.
+always @(negedge core_clk) begin
+  if (bist_timing_on) begin
+    for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+      if (bist_fall_edges[cell_index] < 0 && re_ready[cell_index] === 1'b0) bist_fall_edges[cell_index] = bist_edges;
+      else if (bist_fall_edges[cell_index] >= 0 && bist_rise_edges[cell_index] < 0 && re_ready[cell_index] === 1'b1) bist_rise_edges[cell_index] = bist_edges;
+    end
+  end
+end
+
+// Called for each cell at every rising edge, ahead of the beat monitor, so
+// that the model's records are cleared before a beat of the reopening cycle.
+function automatic void bist_port_sample(int cell_index);
+  if (re_ready[cell_index] === 1'b1 && re_valid[cell_index] === 1'b1 && re_last[cell_index] === 1'b1 && !(bist_watch && bist_closed[cell_index])) bist_last_end[cell_index] = core_cycle;
+  if (!bist_watch) return;
+  if (re_ready[cell_index] !== 1'b1) begin
+    if (bist_low_run[cell_index] == 0) bist_low_start[cell_index] = core_cycle;
+    bist_low_run[cell_index]++;
+    if (!bist_closed[cell_index] && bist_low_run[cell_index] == BIST_CLOSED_RUN) begin
+      bist_closed[cell_index] = 1;
+      bist_close_cycle[cell_index] = bist_low_start[cell_index];
+      bist_end_gap[cell_index] = int'(bist_low_start[cell_index] - bist_last_end[cell_index]);
+      if (bist_low_start[cell_index] > bist_start_cycle + BIST_CLOSE_LIMIT) fail($sformatf("cell %0d: re_ready fell %0d core cycles after the Update-DR that raised START, expected at most %0d", cell_index, bist_low_start[cell_index] - bist_start_cycle, BIST_CLOSE_LIMIT));
+    end
+    return;
+  end
+  bist_low_run[cell_index] = 0;
+  if (bist_closed[cell_index] && !bist_reopened[cell_index]) begin
+    bist_reopened[cell_index] = 1;
+    bist_reopen_cycle[cell_index] = core_cycle;
+    if (bist_zero_on_reopen) cell_model[cell_index].zero_records();
+  end
+endfunction
 
 // A trst_n pulse ends the sequence in progress: its remaining steps return at once.
 task automatic tap_step(input bit mode, input bit data_in, output bit data_out);

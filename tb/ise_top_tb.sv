@@ -286,6 +286,7 @@ module ise_top_tb;
         "ducting_end": test_ducting_end();
         "trst_stopped": test_trst_stopped();
         "write_wait": test_write_wait();
+        "bist_timing", "bist_start_fall", "bist_records": test_bist(current);
         default: fail($sformatf("unknown test %s", current));
       endcase
     end

@@ -2021,3 +2021,238 @@ task automatic write_behind_reads(input int case_index);
     top_check(DUCT_CFG);
   end
 endtask
+
+// TEST BIST PORT
+// Memory BIST started through the TAP while the RE ports are watched at the
+// pins. START rises at the falling edge of TCK in Update-DR, and from there
+// every port must close and stay closed until the run has ended, also when
+// START falls before the run ends. Each case runs through bist_case from one
+// call, because its steps hold many TAP and AXI4-Lite sequences.
+localparam int BIST_FALL_LIMIT = 14;    // core cycles, under the 14.75 of half a TCK
+localparam int BIST_OPERATIONS = 2560;
+
+// Loops over the cells that hold register or TAP sequences take this
+// variable as their bound, so that the simulator does not unroll them into
+// eight copies of each sequence.
+int bist_cells = CELLS;
+
+typedef enum int {
+  BIST_TIMING,          // START held high, no traffic
+  BIST_FALL_IN_RUN,     // START falls about 1,100 cycles after it rose, no traffic
+  BIST_FALL_EARLY,      // START falls about 200 cycles after it rose, beats offered
+  BIST_RECORDS          // AVG and POOL 0, back-to-back PRBs through the start
+} bist_case_t;
+
+task automatic bist_ctrl_write(input bit start, input bit watch = 0);
+  bit [127:0] data_out;
+  bist_watch_arm = watch;
+  tap_data(2, {127'b0, start}, data_out);
+  if (watch && !bist_watch) fail("no Update-DR seen for the scan that raises START");
+  if (data_out[1:0] !== {1'b0, !start}) fail($sformatf("BIST_CTRL captured %b, expected %b", data_out[1:0], {1'b0, !start}));
+endtask
+
+// Polls STATUS of every cell until BIST_BUSY reads 0 in each. A read that
+// still finds BIST_BUSY set, accepted after the cell's port reopened, shows
+// that re_ready rose while the run was pending or running.
+task automatic bist_busy_poll(input int limit = 8000);
+  bit busy [CELLS] = '{default: 1};
+  bit seen [CELLS] = '{default: 0};
+  bit reported [CELLS] = '{default: 0};
+  int remaining = CELLS;
+  longint unsigned start = core_cycle;
+  bit [31:0] value;
+  while (remaining > 0 && core_cycle - start < limit) begin
+    for (int cell_index = 0; cell_index < bist_cells; cell_index++) begin
+      if (!busy[cell_index]) continue;
+      cell_get(cell_index, CELL_STATUS, value);
+      if (!value[2]) begin
+        busy[cell_index] = 0;
+        remaining--;
+        continue;
+      end
+      seen[cell_index] = 1;
+      if (bist_reopened[cell_index] && bist_reopen_cycle[cell_index] < read_accept_cycle && !reported[cell_index]) begin
+        reported[cell_index] = 1;
+        fail($sformatf("cell %0d: re_ready rose %0d core cycles after the Update-DR that raised START, while BIST_BUSY still read 1 in a read accepted %0d cycles after it", cell_index, bist_reopen_cycle[cell_index] - bist_start_cycle, read_accept_cycle - bist_start_cycle));
+      end
+    end
+  end
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (busy[cell_index]) fail($sformatf("cell %0d: BIST_BUSY still 1 after %0d core cycles", cell_index, limit));
+    if (!seen[cell_index]) fail($sformatf("cell %0d: BIST_BUSY never read 1 after START rose", cell_index));
+    if (!bist_closed[cell_index]) fail($sformatf("cell %0d: re_ready did not stay low for %0d cycles after START rose", cell_index, BIST_CLOSED_RUN));
+  end
+endtask
+
+// One PRB of one to four beats, each PRB to a record of its own. Half of
+// them are single beats, so that a beat held at the port is more often the
+// last beat of its PRB.
+int bist_prb_count [CELLS] = '{default: 0};
+bit bist_traffic_stop = 0;
+
+function automatic void push_bist_prb(int cell_index);
+  int record = (37 * bist_prb_count[cell_index] + 101 * cell_index) % RECORDS;
+  int beats = ($urandom_range(0, 1) == 0) ? 1 : $urandom_range(2, 4);
+  bist_prb_count[cell_index]++;
+  push_prb(cell_index, record / PRBS, 0, record % PRBS, $urandom_range(0, 1), (beats + 1) / 2, 1 << $urandom_range(4, 12), 1, beats % 2);
+endfunction
+
+task automatic bist_traffic_start();
+  bist_traffic_stop = 0;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    bist_prb_count[cell_index] = 0;
+    re_gap_percent[cell_index] = 0;
+  end
+  fork
+    while (!bist_traffic_stop) begin
+      for (int cell_index = 0; cell_index < bist_cells; cell_index++) begin
+        while (re_queue[cell_index].size() < 12) push_bist_prb(cell_index);
+      end
+      @(posedge core_clk);
+    end
+  join_none
+endtask
+
+function automatic int model_nonzero_records(int cell_index);
+  int count = 0;
+  for (int record = 0; record < RECORDS; record++) begin
+    if (cell_model[cell_index].avg_record[record] != 0 || cell_model[cell_index].hist_record[record] != 0) count++;
+  end
+  return count;
+endfunction
+
+function automatic void bist_timing_report();
+  int fall_low = 1000000;
+  int fall_high = -1;
+  int rise_low = 1000000;
+  int rise_high = -1;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    int fall = bist_fall_edges[cell_index];
+    int rise = bist_rise_edges[cell_index];
+    if (fall < 0 || rise < 0) begin
+      fail($sformatf("cell %0d: re_ready did not fall and rise again (fall %0d, rise %0d)", cell_index, fall, rise));
+      continue;
+    end
+    if (fall > BIST_FALL_LIMIT) fail($sformatf("cell %0d: re_ready fell %0d core cycles after the falling edge of TCK in Update-DR, expected at most %0d", cell_index, fall, BIST_FALL_LIMIT));
+    if (rise - fall < BIST_OPERATIONS) fail($sformatf("cell %0d: re_ready low for %0d core cycles, shorter than a run of %0d operations", cell_index, rise - fall, BIST_OPERATIONS));
+    if (fall < fall_low) fall_low = fall;
+    if (fall > fall_high) fall_high = fall;
+    if (rise < rise_low) rise_low = rise;
+    if (rise > rise_high) rise_high = rise;
+  end
+  note($sformatf("from the falling edge of TCK in Update-DR: re_ready falls after %0d to %0d core cycles and rises after %0d to %0d", fall_low, fall_high, rise_low, rise_high));
+endfunction
+
+function automatic void bist_gap_report();
+  int gap_low = 1000000;
+  int gap_high = -1;
+  int written = 0;
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (bist_end_gap[cell_index] >= 0 && bist_end_gap[cell_index] < gap_low) gap_low = bist_end_gap[cell_index];
+    if (bist_end_gap[cell_index] > gap_high) gap_high = bist_end_gap[cell_index];
+    written += model_nonzero_records(cell_index);
+  end
+  note($sformatf("the last PRB ahead of the close ended %0d to %0d cycles before re_ready fell; %0d records written after the run", gap_low, gap_high, written));
+endfunction
+
+task automatic test_bist(input string name);
+  bist_case_t cases [$];
+  if (name == "bist_timing") cases.push_back(BIST_TIMING);
+  if (name == "bist_start_fall") begin
+    cases.push_back(BIST_FALL_IN_RUN);
+    cases.push_back(BIST_FALL_EARLY);
+  end
+  if (name == "bist_records") cases.push_back(BIST_RECORDS);
+  foreach (cases[index]) bist_case(cases[index]);
+endtask
+
+task automatic bist_case(input bist_case_t kind);
+  bit [3:0] captured;
+  bit [127:0] data_out;
+  bit traffic = (kind == BIST_FALL_EARLY || kind == BIST_RECORDS);
+  bit falls = (kind == BIST_FALL_IN_RUN || kind == BIST_FALL_EARLY);
+  int polls = 0;
+  int dumps [CELLS];
+  int dumped = 0;
+  case (kind)
+    BIST_TIMING: note("re_ready against the Update-DR that raises START");
+    BIST_FALL_IN_RUN: note("START falls during BIST with no beat offered");
+    BIST_FALL_EARLY: note("START falls about 200 cycles after it rose, with beats offered");
+    default: note("BIST started in back-to-back traffic with AVG and POOL at 0");
+  endcase
+  power_on();
+  wait_core_ready();
+
+  // SETUP
+  // Records are filled ahead of a run without traffic, so that the run has
+  // something to clear.
+  if (kind == BIST_RECORDS) begin
+    for (int index = 0; index < 2 * bist_cells; index++) cell_set(index / 2, index % 2 ? CELL_POOL : CELL_AVG, 0);
+  end
+  if (kind == BIST_FALL_IN_RUN) begin
+    for (int cell_index = 0; cell_index < bist_cells; cell_index++) push_random_prbs(cell_index, 12);
+  end
+  tap_idle_after_reset();
+  tap_instruction(4'b1000, captured);
+  while (!re_queues_empty()) @(posedge core_clk);
+  wait_cycles(100);
+  if (traffic) begin
+    bist_traffic_start();
+    wait_cycles(150 + $urandom_range(0, 40));
+  end
+
+  // START AND THE RUN
+  bist_zero_on_reopen = 1;
+  bist_ctrl_write(1'b1, 1'b1);
+  fork
+    if (falls) begin
+      if (kind == BIST_FALL_IN_RUN) wait_until_cycle(bist_start_cycle + 900);
+      bist_ctrl_write(1'b0);
+      note($sformatf("START fell %0d core cycles after it rose", core_cycle - bist_start_cycle));
+    end
+    bist_busy_poll();
+  join
+  wait_cycles(traffic ? 300 : 40);
+  if (kind == BIST_TIMING) bist_timing_report();
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    if (!bist_reopened[cell_index]) fail($sformatf("cell %0d: re_ready low after BIST ended", cell_index));
+  end
+  bist_watch = 0;
+  bist_timing_on = 0;
+  bist_zero_on_reopen = 0;
+  bist_traffic_stop = 1;
+  wait_idle(60);
+  if (kind == BIST_RECORDS) bist_gap_report();
+
+  // STATUS AND START AFTER THE RUN
+  if (kind == BIST_TIMING) begin
+    tap_instruction(4'b1001, captured);
+    do begin
+      tap_data(66, 0, data_out);
+      polls++;
+    end while (data_out[0] !== 1'b1 && polls < 4);
+    if (data_out[1:0] !== 2'b01) fail($sformatf("BIST_STATUS DONE and BUSY %b after the run, expected 01", data_out[1:0]));
+    if (data_out[65:2] !== 64'b0) fail($sformatf("BIST_STATUS FAIL 0x%016h, expected 0", data_out[65:2]));
+    tap_instruction(4'b1000, captured);
+  end
+  if (!falls) bist_ctrl_write(1'b0);
+
+  // RECORDS AFTER THE RUN
+  // Every cell is dumped, except after the run without traffic, where two
+  // cells (one in each row) stand for all.
+  if (kind == BIST_TIMING) return;
+  if (traffic) begin
+    for (int cell_index = 0; cell_index < bist_cells; cell_index++) counters_settle(cell_index);
+  end
+  for (int cell_index = 0; cell_index < bist_cells; cell_index++) begin
+    dumps[cell_index] = dumps_completed[cell_index];
+    if (kind == BIST_FALL_IN_RUN && cell_index != 0 && cell_index != 5) continue;
+    cell_set(cell_index, CELL_DUMP, 1);
+    dumped++;
+  end
+  wait_dumps(20000);
+  for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
+    dumped -= dumps_completed[cell_index] - dumps[cell_index];
+  end
+  if (dumped != 0) fail($sformatf("%0d dumps missing", dumped));
+endtask
