@@ -115,12 +115,10 @@ foreach inst [$block getInsts] {
 # SCAN CHAINS
 # The top's chains are stitched by the places of the second global
 # placement, and the lockup latches are legalized with the rest. A segment
-# takes the flops on TCK alone (the TAP's reset synchronizer) first, then the
-# core tree's, then the configuration tree's. The functional modes time the
-# scan links too, and this order gives only crossings that they bound: TCK
-# to the core clock by one core period, and the configuration clock is
-# synchronous to the core clock. It also keeps TCK off the latch that feeds
-# a slice, where the crossing check would see TCK enter the slice.
+# takes the core tree's flops first, then the configuration tree's. The
+# functional modes time the scan links too, and this order gives them only
+# links between synchronous clocks. The TAP's flops, the only ones on TCK
+# alone, stay off the chains.
 source [file join [file dirname [info script]] .. scan stitch_top.tcl]
 set scan_band 1.62              ;# um, six rows, as in the slice
 scan_stitch_top scan_in scan_out 8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R $scan_band {sync\.stage\[0\]} \

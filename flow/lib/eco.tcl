@@ -323,6 +323,41 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set hold_rounds 4
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS
+# A level may set port_pin_limit_um. Placement pulls a port buffer towards
+# its loads, and the pin net that it leaves behind is held, so no repair
+# can drive it. Each buffer farther than the limit from its pin goes to the
+# core edge beside the pin, where legalization takes it with the repaired
+# cells, and its nets are routed again.
+if {[info exists port_pin_limit_um]} {
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(input|output)\d+$} [$inst getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            if {$distance <= $port_pin_limit_um} {
+                continue
+            }
+            set master [$inst getMaster]
+            $inst setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+                [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            puts [format "eco: %s taken %.1f um to the pin of %s" [$inst getName] $distance [$bterm getName]]
+        }
+    }
+}
+
 set_repair_price $area_per_period
 if {"electrical" in $misses} {
     repair_design
