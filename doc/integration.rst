@@ -463,11 +463,13 @@ by 10 ns.
 Resets
 ------
 
-All three resets are active low and asynchronous at the pins. Each is
-synchronized in the top, so its effect starts two to three cycles of its own
-clock after the pin falls and ends two to three cycles after it rises. They
-may be asserted and released at any time and in any order, alone or
-together.
+All three resets are active low and asynchronous at the pins. They may be
+asserted and released at any time and in any order, alone or together.
+``core_rst_n`` and ``axil_aresetn`` are synchronized in the top, so the
+effect of each starts two to three cycles of its own clock after the pin
+falls and ends two to three cycles after it rises. ``trst_n`` resets the TAP
+as soon as it falls, with or without TCK, and the TAP leaves reset at the
+second rising edge of TCK after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +484,8 @@ together.
      - 8 ``axil_clk`` cycles
      - register file, AXI4-Lite register slices, configuration side of the bridge
    * - ``trst_n``
-     - 4 TCK cycles
-     - TAP controller and its data registers, which lowers ``START``
+     - 10 ns, with or without TCK
+     - TAP controller, instruction and data registers, which lowers ``START``
 
 - ``axil_clk`` runs in every reset state, also while both ``core_rst_n`` and
   ``axil_aresetn`` are asserted, so the SoC can release ``axil_aresetn``
@@ -576,22 +578,24 @@ BIST runs March C- on all 64 macros at core speed, with the block in its
 functional clocking. The TAP instructions are 4 bits and every register
 shifts LSB first.
 
-1. Reset the TAP with ``trst_n`` low for at least 4 TCK cycles, or five TCK
+1. Reset the TAP with ``trst_n`` low for at least 10 ns, or five TCK
    cycles with ``tms`` high. Hold ``tms`` high for three more TCK cycles,
-   which covers the ``trst_n`` synchronizer, then low to reach
-   Run-Test/Idle.
+   which covers the release of the ``trst_n`` synchronizer, then low to
+   reach Run-Test/Idle.
 2. Release ``core_rst_n`` and wait for ``TOP_STATUS.CORE_READY``. A start
    given earlier is held until each slice's sweep has ended.
 3. Load ``BIST_CTRL`` (4'b1000): ``tms`` 1, 1, 0, 0 to Shift-IR, shift
    0, 0, 0, 1 with ``tms`` high on the last bit, then ``tms`` 1, 0 to update
    and return to Run-Test/Idle.
 4. Shift 2'b01 into ``BIST_CTRL`` (``tms`` 1, 0, 0 to Shift-DR, ``tms`` high
-   on the last bit, then 1, 0). Update-DR raises ``START`` and with it
-   ``mbist_start`` of every slice.
+   on the last bit, then 1, 0). ``START`` rises on the falling edge of TCK
+   in Update-DR, and ``mbist_start`` of every slice follows through the
+   synchronizer.
 5. Each slice waits for 64 quiet cycles and runs 2,560 operations. From the
    cycle in which ``mbist_start`` rises at the slice pin to the rise of
-   ``mbist_done`` takes 2,630 core cycles (1.78 us). While it runs,
-   ``re{k}_ready`` is low and dumps wait.
+   ``mbist_done`` takes 2,630 core cycles (1.78 us). ``re{k}_ready`` is
+   low from the rise of ``START`` until the run has ended, also if
+   ``START`` falls before, and dumps wait.
 6. Load ``BIST_STATUS`` (4'b1001) and shift its 66 bits until bit 0
    (``DONE``, every slice done) reads 1. Bit 1 is ``BUSY``, and bit
    2 + 8k + m is the fail flag of macro m of cell k. One scan of the
@@ -919,8 +923,8 @@ check passed in the same run.
   the rule on it ended without an answer after 11 to 14 minutes. Glitches
   on clocks and resets and the crossings are left to sign-off's crossings
   check.
-- The margins at the top are thin: setup {TOP_SETUP} at SS and hold
-  {TOP_HOLD} at FF in sign-off (run R3). The ECO keeps 2 ps of setup and
+- The margins at the top are thin: setup +11.0 ps at SS and hold
+  +1.1 ps at FF in sign-off (run R3). The ECO keeps 2 ps of setup and
   3 ps of hold in its own timing.
 - The top's Liberty model relates the AXI4-Lite ports to ``core_clk`` and
   carries no credit for the shared clock path through the divider, so the

@@ -183,7 +183,8 @@ A beat with ``re{k}_type`` 2 or 3, ``re{k}_carrier`` 3, or ``re{k}_prb``
 above 272 is accepted and discarded, and counts in ``DROP_COUNT``. So is
 every beat while ``CTRL.ENABLE`` is 0. ``re{k}_ready`` is low while the core
 domain is in reset, during the zero sweep that follows every core reset
-(256 cycles), and while memory BIST runs.
+(256 cycles), and from the rise of ``BIST_CTRL.START`` until cell k's BIST
+run has ended, also when ``START`` falls before.
 
 Report stream
 -------------
@@ -210,7 +211,7 @@ domain is in reset.
      - [2:0] cell, [4:3] carrier, [13:5] PRB, [17:14] symbol, [27:18] fast empty-RE power (integer code), [35:28] persistence count, [43:36] cell mask after the merge, [49:44] table entry, [50] new entry, others 0
    * - 3
      - ducting
-     - [1:0] carrier, [9:2] cell mask, [13:10] cells in the mask, [14] ducting ended (release 1.2; 0 in a start word), others 0
+     - [1:0] carrier, [9:2] cell mask, [13:10] cells in the mask, [14] ducting ended (0 in a start word), others 0
    * - 4
      - slot slope
      - [2:0] cell, [4:3] carrier, [8:5] symbols used, [24:9] slope (signed, 8 fraction bits, codes per symbol), [34:25] mean code over the slot, others 0
@@ -239,10 +240,14 @@ ignored. The response codes are OKAY (0), SLVERR (2) and DECERR (3).
      - unmapped, DECERR, reads return 0
 
 One access is executed at a time. When a read and a write are both
-accepted and waiting, the read is executed first. AW and W may arrive in any
-order and in any cycles; the write is executed once both are held. A write
-to a top register takes effect for a read that is accepted after its
-B response. Writes to top registers honour ``axil_wstrb`` byte by byte. A
+accepted and waiting, the read is executed first, and the write is executed
+next, before any further read. A write therefore waits for at most the
+access in progress and one read, and on one register a read executed before
+the write returns the old value and one executed after it the new value
+(a waiting write goes before the second read that is taken after it). AW
+and W may arrive in any order and in any cycles; the write is waiting once
+both are held. A write to a top register takes effect for a read that is
+accepted after its B response. Writes to top registers honour ``axil_wstrb`` byte by byte. A
 write to a cell register with ``axil_wstrb`` other than 4'b1111 is not
 executed and answers SLVERR.
 
@@ -253,8 +258,8 @@ cell that is in flight when a core reset is asserted completes with SLVERR.
 A cell read that completes with SLVERR returns 0. The configuration side
 sees the end of a core reset a few cycles late, so a cell access accepted
 within 9 core cycles after ``core_rst_n`` rises may still answer SLVERR;
-later ones are served. Writes to read-only or unlisted cell words answer
-OKAY and change nothing. Side effects of a cell
+later ones are served. Writes to read-only, clear-on-read or unlisted cell
+words answer OKAY and change nothing. Side effects of a cell
 access (a clear-on-read, a dump start) happen exactly once for each access
 that completes with OKAY, and never for one that completes with SLVERR
 before it reached the slice. An access in flight when the core reset
@@ -312,7 +317,8 @@ Top registers
      - 0x0400_0010
      - [7:0] ``AGE_LIMIT`` (age ticks), [31:16] ``AGE_PERIOD`` (units of 1024 core cycles, 0 stops ageing)
 
-Other offsets up to 0x0FF read 0 and ignore writes, with OKAY.
+Other offsets up to 0x0FF read 0 and ignore writes, with OKAY. Bits
+outside the listed fields read 0 and ignore writes.
 The first age tick after a write of ``AGE_PERIOD`` comes within one new
 period of it.
 ``TOP_CTRL``, ``IRQ_ENABLE``, ``DUCT_CFG`` and ``MERGE_CFG`` are reset by
@@ -405,7 +411,7 @@ Every cell register is reset by the core reset.
      - ``PROFILE``
      - W
      - 0
-     - write [0] = 1 closes the slot of every carrier
+     - write [0] = 1 closes the slot of every carrier; reads 0
 
 Unlisted words read 0 and ignore writes. RW fields outside those listed read
 0. The counters are 32 bits and saturate at all ones. A read of an RC
@@ -519,19 +525,27 @@ Memory BIST
 ~~~~~~~~~~~
 
 A rising edge of ``mbist_start`` starts March C- on all eight macros of the
-slice, once the banks are idle. ``mbist_done`` rises when it ends, if
-``mbist_start`` is still high, and stays high until ``mbist_start`` falls. ``mbist_fail[m]`` is set for a
-macro m that failed and holds until the next start. Macro m is bank m/2, the
-256x64 for even m and the 256x128 for odd m. While BIST runs, ``re_ready``
-is low and a dump waits. After BIST every record reads zero. A fall of
-``mbist_start`` during BIST does not stop it.
+slice, once the banks have been idle and no beat has been offered at the RE
+port for 64 cycles. Until then the slice goes on taking beats, and a beat
+offered in any cycle of this quiet window but its last starts the window
+again. ``re_ready`` is low from that last cycle until the run ends, and a
+dump waits from the rising edge on.
+``mbist_done`` rises when the run ends, if ``mbist_start`` is still high,
+and stays high until ``mbist_start`` falls. ``mbist_fail[m]`` is set for a
+macro m that failed and holds until the next start. Macro m is bank m/2,
+the 256x64 for even m and the 256x128 for odd m. After BIST every record
+reads zero. A fall of ``mbist_start`` after its rising edge does not stop
+the run, also before the run has begun. A rising edge while a run goes on
+is ignored.
 
 TAP
 ---
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, captured as
 4'b0001. A TAP reset (``trst_n`` or five TCK cycles with ``tms`` high)
-selects ``IDCODE``. ``tdo`` is driven on the falling edge of TCK and is 0
+selects ``IDCODE``. ``trst_n`` low resets the TAP at once, also while TCK
+is stopped. The instruction is updated on the falling edge of TCK in
+Update-IR, and ``tdo`` is driven on the falling edge of TCK and is 0
 outside the Shift-IR and Shift-DR states.
 
 .. list-table::
@@ -545,16 +559,18 @@ outside the Shift-IR and Shift-DR states.
      - 32 bits, 0x015E_5001
    * - 4'b1000
      - ``BIST_CTRL``
-     - 2 bits: [0] ``START`` (drives ``mbist_start`` of every slice), [1] reserved, captured as the current value, updated at Update-DR
+     - 2 bits: [0] ``START`` (a rise starts BIST in every slice), [1] reserved, captured as the current value, updated on the falling edge of TCK in Update-DR
    * - 4'b1001
      - ``BIST_STATUS``
-     - 66 bits, read only: [0] ``DONE`` (every slice done), [1] ``BUSY`` (any slice busy), [65:2] ``FAIL``, bit 2 + 8k + m for macro m of cell k
+     - 66 bits, read only: [0] ``DONE`` (``START`` high and every slice done), [1] ``BUSY`` (some slice has ``START`` high and is not done), [65:2] ``FAIL``, bit 2 + 8k + m for macro m of cell k
    * - 4'b1111 and all others
      - ``BYPASS``
      - 1 bit, captured as 0
 
 Shift order is LSB first. ``BIST_CTRL`` is reset by a TAP reset, which
-therefore lowers ``mbist_start``. The core domain passes ``START`` on only
+lowers ``START``. Each slice's ``mbist_start`` stays high from a rise of
+``START`` until that slice is done, so a fall of ``START``, by a scan or a
+TAP reset, stops no run that has been started. The core domain passes ``START`` on only
 after it has seen it low since the last core reset, so a run needs a rising
 edge of ``START`` after both resets.
 
@@ -574,13 +590,16 @@ Resets
      - 8 ``axil_clk`` cycles
      - register file, AXI4-Lite register slices, configuration side of the bridge
    * - ``trst_n``
-     - 4 TCK cycles
-     - TAP controller and its data registers
+     - 10 ns, with or without TCK
+     - TAP controller, instruction and data registers
 
 ``core_rst_n`` and ``axil_aresetn`` may be asserted and released in any
 order and at any time, alone or together. ``axil_clk`` runs in every
-combination, also while both are asserted. Each reset is synchronized in the
-top, so its effect starts two to three cycles of its own clock after the pin
-falls and ends two to three cycles after it rises. ``CORE_READY`` reads 1
+combination, also while both are asserted. Both are synchronized in the
+top, so the effect of each starts two to three cycles of its own clock after
+the pin falls and ends two to three cycles after it rises. The outputs take
+their reset values three to four cycles after the pin falls. ``trst_n``
+resets the TAP as soon as it falls, and the TAP leaves reset at the second
+rising edge of TCK after it rises. ``CORE_READY`` reads 1
 once the core domain is out of reset and every cell has finished its sweep
 (about 270 core cycles after the release).

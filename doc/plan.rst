@@ -343,8 +343,11 @@ After every core reset each bank writes zeros to all 256 entries of both
 macros, all banks together, in the 256 cycles after the reset ends.
 ``re_ready``, dump reads and memory BIST wait for the sweep. Control
 accesses are served during it. The configuration of the averages and the
-histogram is registered inside each bank, so a change applies from the
-second request after the write on, the same for every field of a request.
+histogram is registered inside each bank, and a request takes every field
+of it as it stood in the cycle before the request's U0. A request whose U0
+comes three or more cycles after the cycle in which the write is at the
+slice's control port therefore takes the new value in every field, and an
+earlier one takes the old value in every field.
 
 Slot profiler
 ~~~~~~~~~~~~~
@@ -389,7 +392,8 @@ A dump reads records 0 to 818 in order, through the bank pipelines, at most
 one read every second cycle (the rate of two words a record at the port),
 and keeps at most four records in its buffer so that ``dump_ready`` can
 stop it at any word. ``DUMP_BUSY`` is set from the write of ``DUMP`` until
-the final word has left the pins. A dump interrupted by BIST resumes after
+the final word has left the slice, when its last records may still be on
+their way to the report port. A dump interrupted by BIST resumes after
 it, so its later records read zero.
 
 The control unit answers each request three cycles after it arrives and
@@ -402,13 +406,19 @@ Memory BIST
 On a rising edge of the registered ``mbist_start`` (the edge detector is
 reset by the core reset, so a start held high through a core reset starts
 a new run after the sweep), ``ise_mbist`` waits for the sweep to end and
-then for 64 quiet cycles (every bank idle, no beat or code in the lanes, no
-update or dump read pending), sets ``bist_select``, which switches every macro's inputs to the BIST
+then for 64 quiet cycles (every bank idle, no beat offered at the RE port,
+no beat or code in the lanes, no update or dump read pending), sets ``bist_select``, which switches every macro's inputs to the BIST
 engine inside the SRAM wrappers, and runs March C- on all eight macros at
 once: up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0.
 The data backgrounds are all zeros and all ones. A read is compared in the
 cycle after it. The run takes 2,560 operations. The array is zero at the end,
-which leaves every record as after the sweep. ``bist_select`` changes only
+which leaves every record as after the sweep. Beats are taken while the
+run waits, so that none waits at the port through the run. The port's idle
+flag is registered and ``re_ready`` lags the BIST state by two registers,
+so the BIST closes the port when two cycles of the window are left.
+``re_ready`` is then low in the window's last cycle, and a beat offered in
+any earlier cycle starts the window again. Dump reads
+stop at the rising edge. ``bist_select`` changes only
 while the macros are idle for a cycle on either side, because its own
 transitions are not timed under case analysis. ``mbist_done`` is set at the
 end only if ``mbist_start`` is still high, and the fail flags are cleared at
@@ -468,8 +478,11 @@ to 450 um, and the slice's ``re_ready`` returns the same way. With both ends
 registered the path holds no logic, so the cycle is wire and repeaters.
 The top's register slice offers no beat while its cell is not ready (from
 the core reset until the slice's ``re_ready`` has first risen, which is the
-cell's ``CELL_READY``) or while that cell's BIST runs, so that no beat waits
-in it through a sweep or a BIST.
+cell's ``CELL_READY``) or from the rise of that cell's ``mbist_start`` until
+its ``mbist_done``, so that no beat waits in it through a sweep or a BIST.
+``u_tap`` holds a slice's ``mbist_start`` high until that slice is done, so
+the port stays closed for the whole run, also when ``START`` falls before.
+The slice takes what the register slice holds before its run begins.
 
 Column hubs
 ~~~~~~~~~~~
@@ -494,12 +507,12 @@ otherwise. When the number of set bits rises to ``DUCT_MIN_CELLS`` the
 detector sends a ducting word and sets ``IRQ_STATUS.DUCTING``. Every slope
 event is also passed on as a slope word.
 
-From release 1.2 the detector also reports the end of ducting. When a slope
+The detector also reports the end of ducting. When a slope
 event takes a mask from exactly ``DUCT_MIN_CELLS`` set bits to one fewer,
 it sends a ducting word with bit [14] set behind that event's slope word,
 just as a start word follows its slope word. The word carries the mask and
 count after the event. A start word keeps bit [14] at 0, and only a start
-sets ``IRQ_STATUS.DUCTING``. Release 1.1 sends no end word.
+sets ``IRQ_STATUS.DUCTING``.
 
 Both decisions use the value of ``DUCT_MIN_CELLS`` at the event's look-up,
 and a write of it sends no word by itself. If it is written while a mask is
@@ -517,24 +530,21 @@ cleared), the words wait in the queue, and new events wait in the hubs and
 in the slices' event queues, where a full queue loses events and counts
 them in ``LOST_COUNT`` as at any other time.
 
-The change is made in the metal layers of release 1.1's top, on spare
-cells. A spare flop, ``ducting_end_q``, takes the look-up's end decision
-beside ``ducting_q``: the count compares, the event's mask bit set, and the
-slope below ``DUCT_SLOPE``. It is loaded in every cycle, since only the
-update of a slope event reads it and that update always follows its
-look-up. An assertion in the RTL holds this in simulation, and the own
-check ``check-formal-ducting-end`` proves by k-induction, with every input
-of the collector free, that each read takes the value of its own look-up.
-The update pushes two words
-when either flag is set, and the start pulse keeps ``ducting_q`` alone. The
-flop joins the scan chain behind ``ducting_q`` through a spare AO22 that
-``scan_en`` switches to the chain.
+The flop ``ducting_end_q`` takes the look-up's end decision beside
+``ducting_q``: the count compares, the event's mask bit set, and the slope
+below ``DUCT_SLOPE``. It is loaded in every cycle, since only the update of
+a slope event reads it and that update always follows its look-up. An
+assertion in the RTL holds this in simulation, and the own check
+``check-formal-ducting-end`` proves by k-induction, with every input of the
+collector free, that each read takes the value of its own look-up. The
+update pushes two words when either flag is set, and the start pulse keeps
+``ducting_q`` alone.
 
 The merge table has 64 entries of carrier, PRB, cell mask and age. A hit
 from cell k looks up its carrier and PRB. A match sets bit k of the mask
 and clears the age. A miss takes the lowest free entry, or when none is
 free the entry with the largest age (the lowest index among equals), and
-starts it with bit k alone. Every hit then sends a merged-hit word with the
+starts it with bit k alone and age 0. Every hit then sends a merged-hit word with the
 mask after the merge. ``IRQ_STATUS.NB_MERGED`` is set when a mask reaches two
 cells. Every ``AGE_PERIOD`` x 1024 core cycles each valid entry ages by one
 (saturating at 255), and an entry whose age exceeds ``AGE_LIMIT`` is freed.
@@ -546,7 +556,7 @@ event also starts or ends a ducting, the slope word goes first. Event
 kinds 2 and 3 are discarded, and a slope event for carrier 3 is passed on
 as a slope word without changing a mask. With ``MERGE_ENABLE`` or
 ``DUCT_ENABLE`` cleared, that part passes no words, raises no interrupt and
-keeps its state.
+keeps its state. With ``DUCT_ENABLE`` cleared no slope word is sent either.
 
 Report
 ~~~~~~
@@ -574,28 +584,32 @@ edges.
 Resets
 ~~~~~~
 
-Each reset is synchronized in ``u_reset`` to its own clock with two flops
-(``ise_sync``); assertion and release then both take two to three cycles.
-Every register is reset synchronously. The core reset reaches each slice
+The core and configuration resets are synchronized in ``u_reset`` to their
+own clocks with two flops (``ise_sync``); assertion and release then both
+take two to three cycles, and every register of those domains is reset
+synchronously. The TAP's flops are cleared asynchronously by a synchronizer
+inside ``u_tap`` (``ise_async_reset``), which ``trst_n`` clears at once and
+which releases at the second rising edge of TCK after the pin rises. The core reset reaches each slice
 through one pipeline register, so a slice leaves reset one cycle after the
 top's core domain. Minimum lengths are in the interface note, section
 Resets. The 16 core cycles of ``core_rst_n`` cover the synchronizer (3), the
 distribution register (1), the slice's input register (1) and one full
 configuration handshake of the bridge (4), with margin. The 8
 ``axil_clk`` cycles of ``axil_aresetn`` cover its synchronizer (3) and the
-AXI4-Lite register slices (2). The 4 TCK cycles of ``trst_n`` cover its
-synchronizer (3).
+AXI4-Lite register slices (2). The 10 ns of ``trst_n``, the TAP pin budget,
+cover the spread of the clear over the TAP's flops with margin, and need no
+TCK edge.
 
 A core reset alone clears the slices, the collector, the report path, the
 hubs and the core side of the bridge, and starts a sweep. The register file
 keeps its values and keeps answering. A configuration reset alone clears the
 register file and the configuration side of the bridge; an answer that the
 core side holds for it then is dropped. The TAP reset clears the TAP and
-``BIST_CTRL``, which lowers ``mbist_start``. The core side takes ``START``
+``BIST_CTRL``, which lowers ``START`` but stops no run that has started. The core side takes ``START``
 only once it has seen it low since the last core reset, so that a ``START``
 left high by a TAP that has not been reset yet, or held high through a core
 reset, starts no run. ``START`` must then fall and rise again. ``BIST_STATUS.BUSY`` reads 1
-while some slice has its start high and its done low.
+while ``START`` is high and some slice is not done.
 
 The divider's clear needs both resets in the core domain, so
 ``axil_aresetn`` has a second synchronizer on the core clock for it
@@ -820,14 +834,18 @@ changes to the design are made as ECOs on the frozen databases, each with
 its own sign-off configuration, so that make still rebuilds the frozen
 design from these sources.
 
-Release 1.1 is the exception, and it is rebuilt from its sources rather
-than patched. It adds spare cells, which need a placement of their own, and
-changes the RTL once: the BIST select reaches the SRAM wrappers through
-``ise_select_buffer``, so that the mode constraints name a pin that the RTL
-fixes rather than a flop name that synthesis makes up. The outlines, macro
-places and pins stay as in the table below. The slice's floorplan script
-holds the frozen core size and reports the utilization of the present
-netlist against it (63.13% in release 1.1, against 63.02% at the freeze).
+Releases 1.1 and 1.3 are the exceptions, and they are rebuilt from their
+sources rather than patched. Release 1.1 adds spare cells, which need a
+placement of their own, and changes the RTL once: the BIST select reaches
+the SRAM wrappers through ``ise_select_buffer``, so that the mode
+constraints name a pin that the RTL fixes rather than a flop name that
+synthesis makes up. Release 1.3 changes flops and their resets at both
+levels (the TAP, the BIST's port gating, the banks' configuration
+registers and the register file's access order) and takes the ducting end
+of release 1.2 into the RTL. The outlines, macro places and pins stay as in
+the table below. The slice's floorplan script holds the frozen core size
+and reports the utilization of the present netlist against it (63.62% in
+release 1.3 and 63.13% in release 1.1, against 63.02% at the freeze).
 
 The outlines that the limits take at the freeze:
 

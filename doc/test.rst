@@ -64,9 +64,11 @@ gate follows its functional enable. Capture is a stuck-at capture on TCK,
 not an at-speed one.
 
 We hold ``trst_n`` low through scan test, as the shift simulation does.
-The TAP is not on the chains, and a TAP in reset keeps ``BIST_CTRL.START``
-at 0. Every register is reset synchronously, so ``core_rst_n`` and
-``axil_aresetn`` act only at capture edges and do not disturb a shift.
+The TAP, its reset synchronizer included, is not on the chains, and
+``trst_n`` clears it asynchronously, so a TAP in reset keeps
+``BIST_CTRL.START`` at 0 through shift and capture. Every other register is
+reset synchronously, so ``core_rst_n`` and ``axil_aresetn`` act only at
+capture edges and do not disturb a shift.
 
 Chains
 ~~~~~~
@@ -331,8 +333,10 @@ and all eight slices start together. The elements are up w0; up (r0, w1);
 up (r1, w0); down (r0, w1); down (r1, w0); up r0, with backgrounds of all
 zeros and all ones. Each read is compared in the next cycle, and a failing
 macro keeps its fail flag until the next start. The array is left at zero,
-so every record reads zero after BIST. While BIST runs, ``re{k}_ready`` is
-low and a dump waits.
+so every record reads zero after BIST. ``re{k}_ready`` is low from the
+rise of ``START`` until the run has ended, and the beats that the top's
+register slice holds at the rise enter the slice before the run. A dump
+waits from the rise on.
 
 .. list-table:: Macro numbers
    :header-rows: 1
@@ -350,9 +354,10 @@ low and a dump waits.
 A run is 2,560 operations, one a core cycle, ten on each word. From the
 rise of ``mbist_start`` at a slice pin to the rise of ``mbist_done`` takes
 2,630 core cycles, of which 64 are the quiet window that the banks must
-hold after the zero sweep. From the Update-DR that raises ``START`` to
-``mbist_done`` at every slice it takes 2,634 core cycles (1.79 us at
-677.9 ps), and ``DONE`` reaches ``BIST_STATUS`` three TCK cycles later.
+hold after the zero sweep. From the falling edge of TCK in the Update-DR
+that raises ``START``, ``re{k}_ready`` falls after 4 core cycles and rises
+again after 2,634 (1.79 us at 677.9 ps), once every slice is done, and
+``DONE`` reaches ``BIST_STATUS`` three TCK cycles later.
 
 Sequence
 ~~~~~~~~
@@ -360,8 +365,8 @@ Sequence
 The clocks run as in function (``test_mode`` and ``scan_en`` at 0,
 ``core_clk`` at 677.9 ps, TCK at 50 MHz).
 
-1. Reset the TAP: ``trst_n`` low for at least 4 TCK cycles, then five TCK
-   cycles with ``tms`` high, then Run-Test/Idle.
+1. Reset the TAP: ``trst_n`` low for at least 10 ns, then five TCK cycles
+   with ``tms`` high, then Run-Test/Idle.
 2. Release ``core_rst_n``. BIST waits for the zero sweep by itself, so
    ``START`` may be written at once.
 3. Optionally, read ``IDCODE`` (the instruction after a TAP reset) and
@@ -375,9 +380,11 @@ The clocks run as in function (``test_mode`` and ``scan_en`` at 0,
    taken only after the core side has seen ``START`` low since the last
    core reset.
 
-``START`` must stay high until ``DONE`` has been read, because ``mbist_done``
-falls with it and the fail bits then read 0. A fall of ``START`` during a
-run does not stop the run.
+``START`` must stay high until ``DONE`` has been read, because ``DONE`` and
+the fail bits read 0 while it is low. A fall of ``START`` after its rise
+does not stop the run, also before the run has begun, and the cell's
+``re{k}_ready`` stays low until the run has ended. A rise of ``START``
+while a run goes on is ignored.
 
 .. list-table:: Expected readout
    :header-rows: 1
