@@ -7,18 +7,13 @@ the TAP's flops, the clock divider's and the unused spare flops. Shift and captu
 and every clock gate is scanned through. The 64 SRAM macros are tested by
 March C- at core speed, started and read through an IEEE 1149.1 TAP.
 
-Unless another run is named, every figure below comes from the routed
-netlists of run R1: the chain traces (``make scan-chains-slice`` and
-``make scan-chains-top`` with ``SCAN_SLICE_STAGE`` and ``SCAN_TOP_STAGE``
-at ``route``), the shift simulations and the BIST simulation of the
-routed top with the routed slice in every slice. Codes, bit maps and the
-BIST sequence come from the RTL (``ise_tap``, ``ise_mbist`` and the SRAM
-wrappers). Release 1.1 (run R3) rebuilt both levels with spare cells. Its
-chains have the same lengths, 1,165 flops in each slice chain and 10,338
-or 10,339 at the top, and every chain shifted and BIST passed on all 64
-macros on its final netlists. Release 1.2 puts one spare flop of the top
-on chain 6 (see Scan below); the figures of the changed top name the run
-that made them.
+Unless another run is named, every figure below comes from the final
+netlists of release 1.3 (run L1, the ECO stage of both levels): the chain
+traces (``make scan-chains-slice`` and ``make scan-chains-top`` with
+``SCAN_SLICE_STAGE`` and ``SCAN_TOP_STAGE`` at ``eco``) and the shift
+simulations of the top with the slice's netlist in every slice. Codes, bit
+maps and the BIST sequence come from the RTL (``ise_tap``, ``ise_mbist``
+and the SRAM wrappers).
 
 Scan
 ----
@@ -88,13 +83,17 @@ every flop and every inverter on the links.
      - Scan flops
      - Lockup latches
      - Inverted
-   * - 0 to 7
-     - 1,165 each
+   * - 0, 1
+     - 1,199 each
      - 1 each, at the end (``scan_lockup_k``, DLLx1)
      - yes
+   * - 2 to 7
+     - 1,198 each
+     - 1 each, at the end (``scan_lockup_k``, DLLx1)
+     - no
 
-The slice has 9,320 scan flops in all, and its chains differ by 0 flops
-(the specification allows 1%).
+The slice has 9,586 scan flops in all, and its chains differ by one flop
+(0.08%; the specification allows 1%).
 
 .. list-table:: Top chains (``ise_top``)
    :header-rows: 1
@@ -105,49 +104,49 @@ The slice has 9,320 scan flops in all, and its chains differ by 0 flops
      - Slices in order
      - Inverted
    * - 0
-     - 10,339 (1,019, 9,320)
+     - 10,611 (1,019, 9,592)
      - 1
      - 0, 4, 5, 6, 7, 3, 2, 1
      - yes
    * - 1
-     - 10,339 (1,019, 9,320)
+     - 10,611 (1,019, 9,592)
      - 1
      - 0, 4, 5, 6, 7, 3, 2, 1
      - yes
    * - 2
-     - 10,339 (1,019, 9,320)
+     - 10,603 (1,019, 9,584)
      - 1
      - 0, 4, 5, 6, 7, 3, 2, 1
      - yes
    * - 3
-     - 10,339 (1,019, 9,320)
+     - 10,603 (1,019, 9,584)
      - 1
      - 0, 4, 5, 6, 7, 3, 2, 1
      - yes
    * - 4
-     - 10,338 (1,018, 9,320)
-     - 3
+     - 10,602 (1,018, 9,584)
+     - 2
      - 6, 7, 3, 2, 1, 0, 4, 5
      - no
    * - 5
-     - 10,338 (1,018, 9,320)
+     - 10,602 (1,018, 9,584)
      - 2
      - 7, 3, 2, 1, 0, 4, 5, 6
      - no
    * - 6
-     - 10,338 (1,018, 9,320)
+     - 10,602 (1,018, 9,584)
      - 2
-     - 3, 7, 6, 5, 4, 0, 1, 2
+     - 7, 3, 2, 1, 0, 4, 5, 6
      - no
    * - 7
-     - 10,338 (1,018, 9,320)
+     - 10,602 (1,018, 9,584)
      - 2
      - 7, 3, 2, 1, 0, 4, 5, 6
      - no
 
-The top holds 8,148 scan flops of its own and 82,708 in all. The chains
-differ by one flop (0.01%), and the top's segments by one (0.10%). One load
-takes 10,339 TCK cycles, or 206.8 us at 50 MHz.
+The top holds 8,148 scan flops of its own and 84,836 in all. The chains
+differ by nine flops (0.08%), and the top's segments by one (0.10%). One
+load takes 10,611 TCK cycles, or 212.2 us at 50 MHz.
 
 Placement order
 ~~~~~~~~~~~~~~~
@@ -160,9 +159,9 @@ Chains are stitched by the places of the flops after global placement.
   bands of six rows walked in alternate directions, so that both ends lie
   near the ports.
 - At the top, segment k takes the k-th of eight west-to-east stripes of the
-  top's flops. Within it the flops are walked tree by tree (TCK alone, then
-  the core tree, then the configuration tree), each group along or across
-  the spine, whichever is shorter.
+  top's flops. Within it the flops are walked tree by tree (the core tree,
+  then the configuration tree), each group along or across the spine,
+  whichever is shorter.
 - The slices form a ring, west to east along the south row
   (``u_slice0`` to ``u_slice3``) and back along the north row (``u_slice7``
   to ``u_slice4``). A chain enters the slice nearest the end of its segment
@@ -194,24 +193,21 @@ hold, which covers the skew between trees.
    * - Top chains 0 to 3
      - ``scan_lockup_k_0``
      - core tree and the first slice
-   * - Top chain 4
-     - ``scan_lockup_4_0``, ``_1``, ``_2``
-     - TCK and core tree, core and configuration tree, configuration tree and the first slice
-   * - Top chains 5 to 7
+   * - Top chains 4 to 7
      - ``scan_lockup_k_0``, ``_1``
      - core and configuration tree, configuration tree and the first slice
 
 No latch is added between two slices, because each slice chain already ends
 in its own. The top chain ends in a rising-edge flop rather than a latch, so
 ``scan_out[k]`` changes just after the rising edge and meets the 10 ns
-output budget. Repair has sized up five of the top's 13 latches to DLLx2,
+output budget. Repair has sized up three of the top's 12 latches to DLLx2,
 where they drive long wires. The slices' latches are DLLx1.
 
 Clock gates
 ~~~~~~~~~~~
 
 Each slice has 24 clock gates, all ICGx cells behind ``ise_clock_gate``,
-with the test enable on ``scan_en``. The top has none. Of the 9,320 flops
+with the test enable on ``scan_en``. The top has none. Of the 9,586 flops
 of a slice, 3,763 lie behind a gate. The gates branch from the slice's one
 tree, which is balanced as a whole, so a chain passes between gated and
 ungated flops without a latch.
@@ -233,8 +229,12 @@ ungated flops without a latch.
 Flops left off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The TAP's 218 flops (``u_tap``) and the divider's two (``u_cfg_div``) are
-plain flops. The divider is clocked ahead of the core tree, which would
+The TAP's 220 flops (``u_tap``, its reset synchronizer included) and the
+divider's two (``u_cfg_div``) are plain flops. The top's chain trace fails
+if a scan flop or lockup latch reaches any input of a plain flop on TCK
+(208 at the top, none reached), and the shift simulation shifts once more
+with ``trst_n`` low, where ``tdo`` must stay 0, and once with the TAP out
+of reset, where ``BIST_CTRL`` must read back as written. The divider is clocked ahead of the core tree, which would
 cost hold on a chain, and in test its output reaches no flop, because
 ``u_cfg_clk_mux`` takes TCK after it. The macros are not scanned either. Their read data feed the U1 flops of the
 banks and are unknown to a pattern unless the macros are modelled.
@@ -248,17 +248,6 @@ chain. A metal fix that puts a spare flop to use must also give it a clock
 and put it on a chain through a spare select, and the test description
 must then list it here.
 
-Release 1.2's ducting end uses the top's spare flop ``spare_c62_dff`` as
-``u_collector.ducting_end_q``. Its clock is the core tree's leaf
-``clknet_leaf_87_core_zone_3``, and its data pin is driven by the spare
-AO22 ``spare_c62_ao22``, whose A1 pin is ``scan_en`` and A2 the chain from
-``u_collector.ducting_q``. Its QN feeds the chain on at
-``u_collector.duct_count_q[3]``, through the spare buffer
-``spare_c62_buf_1``. Chain 6 of the changed top therefore holds 10,339
-flops (1,019 of the top and 9,320 in the slices), its inversion count
-changes from even to odd, and the chains still differ by one flop. The
-chain trace takes such a flop as a scan flop, and the shift simulation
-counts it with the scan flops (run DE8, and the release run of 1.2).
 
 TAP
 ---
@@ -421,7 +410,9 @@ R1.
    * - ``make check-scan``
      - every chain of the slice and of the top, traced from the netlist and
        shifted end to end with a random pattern, with the length and
-       polarity of the trace, 256 bits compared on each chain
+       polarity of the trace, 256 bits compared on each chain; at the top
+       also no chain cell in the inputs of a TAP flop, and the shifts with
+       the TAP in reset and out of reset
    * - ``make check-bist-netlist``
      - the sequence above twice, from three random starts and from all ones:
        ``IDCODE``, ``BYPASS``, every ``BIST_STATUS`` read of the table, and
@@ -431,7 +422,8 @@ R1.
      - passes only if the simulations fail where a copy of their input is
        spoilt: a scan input tied low in a chain of the slice and of the top,
        a slice's scan input tied low at the top, two scan inputs swapped at
-       each level, and one bit of one macro word held at 0
+       each level, the TAP's reset driven from a scan flop, and one bit of
+       one macro word held at 0
 
 In run R1 every chain shifted, BIST passed on all 64 macros from every
 start, and each spoilt copy failed on exactly the chains or the macro that
