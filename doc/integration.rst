@@ -11,17 +11,14 @@ bumps. Ports, registers and word formats are in the interface note, and
 function, clocking and floorplan in the plan. These notes give what the chip
 integrator needs beyond them.
 
-Release 1.2 changes the top in its metal layers alone: the collector's
-ducting end word (plan, Collector) is wired from 25 spare cells into
-release 1.1's routed top, with every cell where it was and the pins, pin
-order, outline and grid unchanged (run DE8). The slice is that of release
-1.1. The top's hand-off views come from the changed top's database, and
-its spare list marks the cells in use. Figures that name run R3 come from release 1.1. Unless a run is named,
-the figures come from release 1.0, the top after its ECO (run E1), which
-run R1 rebuilt from a clean checkout with an identical DEF and run R2 took
-through a whole sign-off; release 1.1 added spare cells and a few ECO
-cells and left the pins and the grid as they were. The signal pins have not moved since
-run T7. Coordinates are in um from the lower left corner of the die, and a
+Release 1.3 lays out both levels again from the RTL, the collector's
+ducting end word of release 1.2 included, with the outlines, macro places,
+pins, pin order and grid of release 1.1. Figures that name run L1 or R7
+come from release 1.3, those that name run R3 from release 1.1. Unless a
+run is named, the figures come from release 1.0, the top after its ECO
+(run E1), which run R1 rebuilt from a clean checkout with an identical DEF
+and run R2 took through a whole sign-off. The signal pins have not moved
+since run T7. Coordinates are in um from the lower left corner of the die, and a
 pin's coordinate is the centre of its shape.
 
 Pin map
@@ -549,7 +546,7 @@ Scan
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain k passes the
 top's own segment k, then chain k of every slice in placement order, and
 ends in a rising-edge scan flop on the top's tree. Every flop is scanned
-except the TAP's 218 and the divider's 2. Shift and capture are both clocked
+except the TAP's 220 and the divider's 2. Shift and capture are both clocked
 by TCK.
 
 .. list-table::
@@ -558,18 +555,16 @@ by TCK.
    * - Figure
      - Value
    * - Scan flops, top's own segments
-     - 8,148 (1,018 or 1,019 a chain), 8,149 from release 1.2
+     - 8,148 (1,018 or 1,019 a chain)
    * - Scan flops, each slice
-     - 9,320 (1,165 a chain)
+     - 9,586 (1,198 or 1,199 a chain)
    * - Chain length
-     - 10,338 (chains 4, 5 and 7) and 10,339 (chains 0 to 3, and 6 from release 1.2)
+     - 10,602 to 10,611
    * - Shift time of one load at 50 MHz
-     - 206.8 us
+     - 212.2 us
 
 These counts come from the project's chain trace (``scripts/scan_chains.py``)
-on the routed slice and the routed top at commit 39a855c. There the trace of
-the routed top fails on the cell type of five lockup latches (see Known
-limits and open items), which does not change the counts.
+on the ECO stage of both levels in run L1 (commit 95889dc).
 
 Memory BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,10 +609,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/ise_slice`` and ``build/handoff/ise_top``, all from the
 databases of one stage. That stage is the ECO stage, and
-``HANDOFF_STAGE=route`` takes the routed databases instead. Release 1.2's
-``make signoff`` hands off the changed top, its stage ``ducting_end``
-(``HANDOFF_STAGE=ducting_end HANDOFF_SLICE_STAGE=eco``), beside the
-slice's ECO stage, whose views are the same files as release 1.1's. Every view is
+``HANDOFF_STAGE=route`` takes the routed databases instead. Every view is
 read back once by the tool an integrator would use. ``manifest.txt`` (and
 ``manifest.json`` for scripts) then gives each view's size and SHA-256, the
 database or constraint file that it was written from, the commit of the
