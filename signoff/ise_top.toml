@@ -1,6 +1,10 @@
 include = ["signoff/ise_top.limits.toml", "build/ise_top/power_sources.toml"]
 design = "designs/ise_top.json"
 
+# The timing audit of each mode takes over an hour at the top, and ran past
+# sign-off's default time-out, so every tool's time-out is doubled again.
+patience = 6
+
 [files]
 synth = "build/ise_top/synth/ise_top.v"
 def = "build/ise_top/eco/ise_top.def"
