@@ -902,25 +902,34 @@ Known limits and open items
 ---------------------------
 
 Both levels passed their whole sign-off with ``--release`` in one
-``make signoff`` from a clean clone (run R3, release 1.1), and every own
+``make signoff`` from a clean clone (run R7, release 1.3), and every own
 check passed in the same run.
 
+- ``tdo`` launches on the falling edge of TCK, so it cannot be valid 10 ns
+  before the rising edge at which the next device of a TAP chain captures
+  it. Its budget is counted to the falling edge, where it is met; against
+  the rising edge the outside gets 9.51 ns at SS (run R7). The miss is
+  listed in ``signoff/pending``.
 - Macro timing and power rest on typical-only fakeram views, so the macro
   paths, the slice power and the drop are estimates.
-- DRC was judged on sign-off's samples of windows: 126 of 260 in the slice
-  over five draws, and 550 of 2,750 at the top in one draw (runs R3, D1).
-  The kit has no LVS deck, so sign-off traced the metal to the cells' pins
-  without extracting devices.
+- DRC was judged on sign-off's sample of windows at each level in run R7
+  (52 of 260 in the slice and 550 of 2,750 at the top); no further draws
+  were made for release 1.3. The kit has no LVS deck, so sign-off traced
+  the metal to the cells' pins without extracting devices.
 - The top's equivalence proof runs with the control rule off, since with
   the rule on it ended without an answer after 11 to 14 minutes. Glitches
   on clocks and resets and the crossings are left to sign-off's crossings
   check.
-- The margins at the top are thin: setup +11.0 ps at SS and hold
-  +1.1 ps at FF in sign-off (run R3). The ECO keeps 2 ps of setup and
+- The margins at the top are thin: setup +6.7 ps at SS and hold
+  +2.8 ps at FF in sign-off (run R7). The ECO keeps 2 ps of setup and
   3 ps of hold in its own timing.
+- ``trst_n`` is an asynchronous reset of the TAP. Its port buffer sits at
+  its pin, but no check of crosstalk on its net was made; the router's
+  repair had flagged a swing of 0.69 of the supply while the buffer lay
+  142 um from the pin (run T10).
 - The top's Liberty model relates the AXI4-Lite ports to ``core_clk`` and
   carries no credit for the shared clock path through the divider, so the
-  AXI4-Lite output hold reads 0.8 and 7.9 ps short through the model at TT
-  and FF where the top meets it by 58.3 and 38.1 ps (see Hand-off views).
+  AXI4-Lite output hold can read short through the model at TT and FF
+  where the top meets it (see Hand-off views, run R3).
 - A spare flop put to use needs a clock connection and a hold check, and
   stays off the chains.

@@ -425,7 +425,7 @@ R1.
        each level, the TAP's reset driven from a scan flop, and one bit of
        one macro word held at 0
 
-In run R1 every chain shifted, BIST passed on all 64 macros from every
+In runs R1 and R7 every chain shifted, BIST passed on all 64 macros from every
 start, and each spoilt copy failed on exactly the chains or the macro that
 it touched. Not checked here: capture, timing (sign-off's shift and capture
 modes cover it), and patterns from a pattern generator, which has not been
