@@ -79,7 +79,7 @@
       "+test=axil,write_wait",
       "+test=axil,bist_records +seed=2",
       "+test=core_reset",
-      "+test=core_reset,bist_timing,bist_start_fall +seed=3",
+      "+test=core_reset,bist_timing,bist_start_fall,bist_status +seed=3",
       "+test=reset_min",
       "+test=reset_min +seed=2",
       "+test=report",

@@ -287,6 +287,7 @@ module ise_top_tb;
         "trst_stopped": test_trst_stopped();
         "write_wait": test_write_wait();
         "bist_timing", "bist_start_fall", "bist_records": test_bist(current);
+        "bist_status": test_bist_status();
         default: fail($sformatf("unknown test %s", current));
       endcase
     end

@@ -2256,3 +2256,91 @@ task automatic bist_case(input bist_case_t kind);
   end
   if (dumped != 0) fail($sformatf("%0d dumps missing", dumped));
 endtask
+
+// TEST BIST STATUS ACROSS THE END OF A RUN
+// BIST_STATUS is captured by 2-bit DR scans from Update-DR straight to the
+// next Select-DR, one capture every six TCK cycles, which is as dense as the
+// TAP allows with both DONE and BUSY read. The run is repeated six times and
+// the train starts one TCK cycle later each time, so that some run captures
+// on every TCK edge around the end of BIST.
+localparam int BIST_SCAN_TCK = 6;
+
+// Bounds of loops around TAP sequences, kept in variables for the same
+// reason as bist_cells.
+int bist_status_phases = BIST_SCAN_TCK;
+int bist_status_captures = 40;
+
+// From Run-Test/Idle or Update-DR, and back to Update-DR.
+task automatic bist_status_capture(output longint unsigned capture_cycle, output bit done, output bit busy);
+  bit ignored;
+  tap_step(1'b1, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  tap_step(1'b0, 1'b0, ignored);
+  capture_cycle = core_cycle - bist_start_cycle;
+  tap_step(1'b0, 1'b0, done);
+  tap_step(1'b1, 1'b0, busy);
+  tap_step(1'b1, 1'b0, ignored);
+endtask
+
+task automatic test_bist_status();
+  bit [3:0] captured;
+  bit [127:0] data_out;
+  bit ignored;
+  bit done;
+  bit busy;
+  bit done_seen;
+  int busy_reads;
+  longint unsigned capture_cycle;
+  longint unsigned last_busy;
+  longint unsigned first_done;
+  note("BIST_STATUS every 6 TCK cycles across the end of BIST");
+  power_on();
+  wait_core_ready();
+  tap_idle_after_reset();
+  tap_instruction(4'b1000, captured);
+  bist_zero_on_reopen = 1;
+
+  for (int phase = 0; phase < bist_status_phases; phase++) begin
+    // START AND THE CAPTURE TRAIN
+    bist_ctrl_write(1'b1, 1'b1);
+    tap_instruction(4'b1001, captured);
+    repeat (phase) tap_step(1'b0, 1'b0, ignored);
+    done_seen = 0;
+    busy_reads = 0;
+    last_busy = 0;
+    first_done = 0;
+    for (int capture = 0; capture < bist_status_captures; capture++) begin
+      bist_status_capture(capture_cycle, done, busy);
+      if (done_seen) begin
+        if ({done, busy} !== 2'b10) fail($sformatf("phase %0d: BIST_STATUS DONE %b BUSY %b in a capture %0d core cycles after START rose, after DONE had read 1", phase, done, busy, capture_cycle));
+        break;
+      end
+      if (done && busy) fail($sformatf("phase %0d: BIST_STATUS DONE 1 and BUSY 1 in a capture %0d core cycles after START rose", phase, capture_cycle));
+      if (!done && !busy) fail($sformatf("phase %0d: BIST_STATUS DONE 0 and BUSY 0 in a capture %0d core cycles after START rose, before DONE read 1", phase, capture_cycle));
+      if (busy && !done) begin
+        busy_reads++;
+        last_busy = capture_cycle;
+      end
+      if (done) begin
+        done_seen = 1;
+        first_done = capture_cycle;
+      end
+    end
+    if (!done_seen) fail($sformatf("phase %0d: DONE not read in %0d captures", phase, bist_status_captures));
+    if (busy_reads == 0) fail($sformatf("phase %0d: no capture read BUSY before DONE", phase));
+    note($sformatf("phase %0d: BUSY in %0d captures up to %0d core cycles after START rose, DONE from %0d", phase, busy_reads, last_busy, first_done));
+
+    // START LOW
+    tap_step(1'b0, 1'b0, ignored);
+    tap_instruction(4'b1000, captured);
+    bist_ctrl_write(1'b0);
+  end
+
+  // STATUS AFTER START FELL
+  tap_instruction(4'b1001, captured);
+  tap_data(2, 0, data_out);
+  if (data_out[1:0] !== 2'b00) fail($sformatf("BIST_STATUS DONE and BUSY %b after START fell, expected 00", data_out[1:0]));
+  bist_watch = 0;
+  bist_timing_on = 0;
+  bist_zero_on_reopen = 0;
+endtask
