@@ -109,28 +109,30 @@ module ise_tap (
   end
 
   // BIST STATUS FROM THE CORE DOMAIN
-  // Done and busy are levels and pass two flops each. The fail bits are
-  // stable once a slice is done, so they are sampled only behind its
-  // synchronized done. Done is registered once more beside them, so that a
-  // capture never shows a slice done with its fail bits not yet sampled.
-  // A slice that ends a run after START has fallen shows done for a few
-  // core cycles, which START masks.
+  // Done and the passed-on start are levels and pass two flops each. The
+  // fail bits are stable once a slice is done, so they are sampled only
+  // behind its synchronized done. Done is registered once more beside them,
+  // so that a capture never shows a slice done with its fail bits not yet
+  // sampled. Busy is formed from the same registered done, so that a
+  // capture in a run that START started always shows exactly one of the
+  // two. A slice that ends a run after START has fallen shows done for a
+  // few core cycles, which START masks.
   logic [1:0]  bist_ctrl;
   logic        start_sync;
   logic        start_armed;
   logic        start_level;
   logic [7:0]  start_core;
-  logic        busy_core;
+  logic        passed_core;
   logic [7:0]  done_sync;
   logic [7:0]  done_tck;
-  logic        busy_tck;
+  logic        passed_tck;
   logic [63:0] fail_tck;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      busy_core <= 1'b0;
+      passed_core <= 1'b0;
     end else begin
-      busy_core <= start_level & ~(&mbist_done);
+      passed_core <= start_level;
     end
   end
 
@@ -146,10 +148,10 @@ module ise_tap (
   ise_sync #(
     .STAGES (2),
     .WIDTH  (1)
-  ) u_busy_sync (
+  ) u_passed_sync (
     .clk (tck),
-    .d   (busy_core),
-    .q   (busy_tck)
+    .d   (passed_core),
+    .q   (passed_tck)
   );
 
   always_ff @(posedge tck) begin
@@ -170,7 +172,7 @@ module ise_tap (
       idcode_shift <= IDCODE_VALUE;
       bypass_shift <= 1'b0;
       ctrl_shift <= bist_ctrl;
-      status_shift <= {fail_tck, busy_tck, &done_tck};
+      status_shift <= {fail_tck, passed_tck & bist_ctrl[0] & ~(&done_tck), &done_tck};
     end else if (state == SHIFT_DR) begin
       case (instruction)
         IDCODE:      idcode_shift <= {tdi, idcode_shift[31:1]};

@@ -72,8 +72,8 @@ reason = "the BIST start level passes two flops on the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_slice*.mbist_done", "u_tap.busy_core"]
-reason = "each slice's BIST done and the busy level pass two flops on TCK"
+from = ["u_slice*.mbist_done", "u_tap.passed_core"]
+reason = "each slice's BIST done and the passed-on start level pass two flops on TCK"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,8 +1,8 @@
 # TAP AND CORE DOMAIN
 # The BIST start level crosses to the core clock through a two-flop
-# synchronizer. Done and busy cross back the same way, and the fail bits are
-# sampled only behind the synchronized done. Each crossing is bounded by one
-# core period and has no hold check.
+# synchronizer. Done and the passed-on start level cross back the same way,
+# and the fail bits are sampled only behind the synchronized done. Each
+# crossing is bounded by one core period and has no hold check.
 set_max_delay -ignore_clock_latency 677.9 -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 677.9 -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
