@@ -562,7 +562,7 @@ outside the Shift-IR and Shift-DR states.
      - 2 bits: [0] ``START`` (a rise starts BIST in every slice), [1] reserved, captured as the current value, updated on the falling edge of TCK in Update-DR
    * - 4'b1001
      - ``BIST_STATUS``
-     - 66 bits, read only: [0] ``DONE`` (``START`` high and every slice done), [1] ``BUSY`` (some slice has ``START`` high and is not done), [65:2] ``FAIL``, bit 2 + 8k + m for macro m of cell k
+     - 66 bits, read only: [0] ``DONE`` (``START`` high and every slice done), [1] ``BUSY`` (``START`` high and passed on to the slices, and some slice not done), [65:2] ``FAIL``, bit 2 + 8k + m for macro m of cell k
    * - 4'b1111 and all others
      - ``BYPASS``
      - 1 bit, captured as 0

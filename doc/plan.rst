@@ -608,8 +608,7 @@ core side holds for it then is dropped. The TAP reset clears the TAP and
 ``BIST_CTRL``, which lowers ``START`` but stops no run that has started. The core side takes ``START``
 only once it has seen it low since the last core reset, so that a ``START``
 left high by a TAP that has not been reset yet, or held high through a core
-reset, starts no run. ``START`` must then fall and rise again. ``BIST_STATUS.BUSY`` reads 1
-while ``START`` is high and some slice is not done.
+reset, starts no run. ``START`` must then fall and rise again.
 
 The divider's clear needs both resets in the core domain, so
 ``axil_aresetn`` has a second synchronizer on the core clock for it

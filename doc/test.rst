@@ -309,7 +309,7 @@ in bit 0.
      - every slice has finished a run and still sees ``START`` high
    * - 1
      - ``BUSY``
-     - some slice has ``START`` high and is not done
+     - ``START`` high and passed on to the slices, and some slice not done
    * - 2 + 8k + m
      - ``FAIL``
      - macro m of cell k failed, read as 0 until slice k is done
@@ -346,7 +346,8 @@ rise of ``mbist_start`` at a slice pin to the rise of ``mbist_done`` takes
 hold after the zero sweep. From the falling edge of TCK in the Update-DR
 that raises ``START``, ``re{k}_ready`` falls after 4 core cycles and rises
 again after 2,634 (1.79 us at 677.9 ps), once every slice is done, and
-``DONE`` reaches ``BIST_STATUS`` three TCK cycles later.
+``DONE`` reaches ``BIST_STATUS`` three TCK cycles later, in the capture in
+which ``BUSY`` falls.
 
 Sequence
 ~~~~~~~~
