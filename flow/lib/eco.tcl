@@ -329,12 +329,17 @@ global_route -start_incremental
 # its loads, and the pin net that it leaves behind is held, so no repair
 # can drive it. Each buffer farther than the limit from its pin goes to the
 # core edge beside the pin, where legalization takes it with the repaired
-# cells, and its nets are routed again.
+# cells, and its nets are routed again. A port in port_pin_static keeps its
+# buffer: every mode holds it constant, so no timing would see the slew of
+# the long wire that the buffer would drive from the pin.
+if {![info exists port_pin_static]} {
+    set port_pin_static {}
+}
 if {[info exists port_pin_limit_um]} {
     set core [$block getCoreArea]
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $port_pin_static} {
             continue
         }
         set box [$bterm getBBox]
