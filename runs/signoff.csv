@@ -22,11 +22,11 @@ ise_top,core_area_um2,154446
 ise_top,die_area_um2,267679
 ise_top,excepted_endpoints,652
 ise_top,exceptions,19
-ise_top,hold_slack_ns,0.002839
+ise_top,hold_slack_ns,0.000675
 ise_top,max_delays_ns,30.6779
 ise_top,period_ns,0.6779
-ise_top,power_mw,31.2115
-ise_top,setup_slack_ns,0.006711
+ise_top,power_mw,578.985
+ise_top,setup_slack_ns,0.004585
 ise_top,synth_cells,29956
 ise_top,timed_endpoints,83296
 ise_top,wire_length_um,820057
