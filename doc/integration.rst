@@ -800,7 +800,10 @@ through the divider.
 
 Note that the AXI4-Lite output hold is short through the model at TT and
 FF (0.8 and 7.9 ps), where the top meets it by 58.3 and 38.1 ps with the
-shared path credited.
+shared path credited. In run R8 the setup of ``re{k}_ready`` at SS is short
+through the model as well (-14.3 ps), where the top meets it by 7.5 ps with
+21.4 ps of credit for the ``core_clk`` path that the port register shares
+with the reference register.
 The SoC can credit that path or time these ports with the top's own
 constraints. The read-back lists these shortfalls by name, and fails on any
 other and on a listed one that is gone.
@@ -930,6 +933,8 @@ check passed in the same run.
 - The top's Liberty model relates the AXI4-Lite ports to ``core_clk`` and
   carries no credit for the shared clock path through the divider, so the
   AXI4-Lite output hold can read short through the model at TT and FF
-  where the top meets it (see Hand-off views, run R3).
+  where the top meets it (see Hand-off views, run R3). Likewise the setup
+  of ``re{k}_ready`` at SS reads 14.3 ps short through the model, where the
+  top meets it by 7.5 ps (run R8).
 - A spare flop put to use needs a clock connection and a hold check, and
   stays off the chains.

@@ -160,9 +160,11 @@ HANDOFF_MODEL_TOLERANCE_PS := 5
 # short through the model, as found on the ECO stage's databases. The
 # AXI4-Lite hold meets its budget in the top only with the credit for the
 # clock path from core_clk through the divider that axil_clk shares with the
-# register file's tree, which no Liberty model carries. A listed check that
-# is not short fails too, so the list follows the stage.
-HANDOFF_MODEL_SHORT := axil_out:hold:tt axil_out:hold:ff
+# register file's tree, and the setup of re{k}_ready at SS only with the
+# credit for the core_clk path that its register shares with the reference
+# register. No Liberty model carries such credit. A listed check that is not
+# short fails too, so the list follows the stage.
+HANDOFF_MODEL_SHORT := re_out:setup:ss axil_out:hold:tt axil_out:hold:ff
 
 # One timer session: the hand-off folder, the session's name and its
 # environment.
