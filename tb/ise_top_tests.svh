@@ -2336,6 +2336,31 @@ task automatic test_bist_status();
     bist_ctrl_write(1'b0);
   end
 
+  // START LOW WITH THE CORE SIDE STOPPED
+  // With core_clk running, the passed-on start falls within two TCK edges
+  // of START, before any capture. core_clk is therefore held low across the
+  // scan that lowers START and the capture after it, so that BUSY must fall
+  // on START alone while the core side still passes START on.
+  bist_ctrl_write(1'b1, 1'b1);
+  tap_instruction(4'b1001, captured);
+  busy_reads = 0;
+  do begin
+    bist_status_capture(capture_cycle, done, busy);
+    busy_reads++;
+  end while (!busy && busy_reads < 4);
+  if ({done, busy} !== 2'b01) fail($sformatf("BIST_STATUS DONE %b BUSY %b in a capture %0d core cycles after START rose, expected BUSY alone", done, busy, capture_cycle));
+  tap_step(1'b0, 1'b0, ignored);
+  tap_instruction(4'b1000, captured);
+  core_clock_stop = 1;
+  bist_ctrl_write(1'b0);
+  tap_instruction(4'b1001, captured);
+  bist_status_capture(capture_cycle, done, busy);
+  if ({done, busy} !== 2'b00) fail($sformatf("BIST_STATUS DONE %b BUSY %b after START fell with core_clk stopped, expected 0 and 0", done, busy));
+  note($sformatf("START fell with core_clk stopped %0d core cycles after it rose", capture_cycle));
+  tap_step(1'b0, 1'b0, ignored);
+  core_clock_stop = 0;
+  bist_busy_poll();
+
   // STATUS AFTER START FELL
   tap_instruction(4'b1001, captured);
   tap_data(2, 0, data_out);
