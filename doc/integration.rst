@@ -13,7 +13,7 @@ integrator needs beyond them.
 
 Release 1.3 lays out both levels again from the RTL, the collector's
 ducting end word of release 1.2 included, with the outlines, macro places,
-pins, pin order and grid of release 1.1. Figures that name run L1 or R7
+pins, pin order and grid of release 1.1. Figures that name run R8
 come from release 1.3, those that name run R3 from release 1.1. Unless a
 run is named, the figures come from release 1.0, the top after its ECO
 (run E1), which run R1 rebuilt from a clean checkout with an identical DEF
@@ -564,7 +564,7 @@ by TCK.
      - 212.2 us
 
 These counts come from the project's chain trace (``scripts/scan_chains.py``)
-on the ECO stage of both levels in run L1 (commit 95889dc).
+on the ECO stage of both levels in run R8.
 
 Memory BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -904,18 +904,22 @@ into the logic counts as logic from then on.
 Known limits and open items
 ---------------------------
 
-Both levels passed their whole sign-off with ``--release`` in one
-``make signoff`` from a clean clone (run R7, release 1.3), and every own
-check passed in the same run.
+The slice passed its whole sign-off with ``--release`` in one
+``make signoff`` from a clean clone (run R8, release 1.3). The top passed
+29 of its 30 checks in the same run and failed the record alone, on a count
+of excepted endpoints that ``runs/signoff.csv`` holds from release 1.0. The
+hand-off step of R8 failed on a shortfall through the top's model that is
+now listed (see Hand-off views) and passed when run again on R8's build.
+Every other own check passed in R8.
 
 - ``tdo`` launches on the falling edge of TCK, so it cannot be valid 10 ns
   before the rising edge at which the next device of a TAP chain captures
   it. Its budget is counted to the falling edge, where it is met; against
-  the rising edge the outside gets 9.51 ns at SS (run R7). The miss is
+  the rising edge the outside gets 9.46 ns at SS (run R8). The miss is
   listed in ``signoff/pending``.
 - Macro timing and power rest on typical-only fakeram views, so the macro
   paths, the slice power and the drop are estimates.
-- DRC was judged on sign-off's sample of windows at each level in run R7
+- DRC was judged on sign-off's sample of windows at each level in run R8
   (52 of 260 in the slice and 550 of 2,750 at the top); no further draws
   were made for release 1.3. The kit has no LVS deck, so sign-off traced
   the metal to the cells' pins without extracting devices.
@@ -923,8 +927,8 @@ check passed in the same run.
   the rule on it ended without an answer after 11 to 14 minutes. Glitches
   on clocks and resets and the crossings are left to sign-off's crossings
   check.
-- The margins at the top are thin: setup +6.7 ps at SS and hold
-  +2.8 ps at FF in sign-off (run R7). The ECO keeps 2 ps of setup and
+- The margins at the top are thin: setup +4.8 ps at SS and hold
+  +0.7 ps at FF in sign-off (run R8). The ECO keeps 2 ps of setup and
   3 ps of hold in its own timing.
 - ``trst_n`` is an asynchronous reset of the TAP. Its port buffer sits at
   its pin, but no check of crosstalk on its net was made; the router's

@@ -8,7 +8,7 @@ and every clock gate is scanned through. The 64 SRAM macros are tested by
 March C- at core speed, started and read through an IEEE 1149.1 TAP.
 
 Unless another run is named, every figure below comes from the final
-netlists of release 1.3 (run L1, the ECO stage of both levels): the chain
+netlists of release 1.3 (run R8, the ECO stage of both levels): the chain
 traces (``make scan-chains-slice`` and ``make scan-chains-top`` with
 ``SCAN_SLICE_STAGE`` and ``SCAN_TOP_STAGE`` at ``eco``) and the shift
 simulations of the top with the slice's netlist in every slice. Codes, bit
@@ -130,8 +130,8 @@ The slice has 9,586 scan flops in all, and its chains differ by one flop
      - no
    * - 5
      - 10,602 (1,018, 9,584)
-     - 2
-     - 7, 3, 2, 1, 0, 4, 5, 6
+     - 1
+     - 3, 7, 6, 5, 4, 0, 1, 2
      - no
    * - 6
      - 10,602 (1,018, 9,584)
@@ -190,17 +190,17 @@ hold, which covers the skew between trees.
    * - End of every slice chain
      - ``scan_lockup_0`` to ``scan_lockup_7`` of each slice
      - the slice and the next slice, or the top's last flop
-   * - Top chains 0 to 3
+   * - Top chains 0 to 3 and 5
      - ``scan_lockup_k_0``
      - core tree and the first slice
-   * - Top chains 4 to 7
+   * - Top chains 4, 6 and 7
      - ``scan_lockup_k_0``, ``_1``
      - core and configuration tree, configuration tree and the first slice
 
 No latch is added between two slices, because each slice chain already ends
 in its own. The top chain ends in a rising-edge flop rather than a latch, so
 ``scan_out[k]`` changes just after the rising edge and meets the 10 ns
-output budget. Repair has sized up three of the top's 12 latches to DLLx2,
+output budget. Repair has sized up two of the top's 11 latches to DLLx2,
 where they drive long wires. The slices' latches are DLLx1.
 
 Clock gates
@@ -426,7 +426,7 @@ R1.
        each level, the TAP's reset driven from a scan flop, and one bit of
        one macro word held at 0
 
-In runs R1 and R7 every chain shifted, BIST passed on all 64 macros from every
+In runs R1, R7 and R8 every chain shifted, BIST passed on all 64 macros from every
 start, and each spoilt copy failed on exactly the chains or the macro that
 it touched. Not checked here: capture, timing (sign-off's shift and capture
 modes cover it), and patterns from a pattern generator, which has not been

@@ -1,11 +1,12 @@
-Release 1.3 (T10, T11, L1, R7)
-==============================
+Release 1.3 (T10, T11, L1, R7, L2, R8)
+======================================
 
-Release 1.3 mends six faults of release 1.2 at both levels and lays both
-out again from the RTL, with the ducting end of release 1.2 taken into the
-RTL (commit 39236a2). The faults, their causes and their mends are in the
-commit messages from b709d0f on. Each mend has a test that fails on the
-design before it and passes after:
+Release 1.3 mends six faults of release 1.2 at both levels and a seventh
+in the TAP's BIST status, and lays both levels out again from the RTL, with
+the ducting end of release 1.2 taken into the RTL (commit 39236a2). The
+faults, their causes and their mends are in the commit messages from
+b709d0f on. Each mend has a test that fails on the design before it and
+passes after:
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +43,10 @@ design before it and passes after:
      - ``make check-scan`` (TAP inputs, shifts with the TAP held and kept)
      - 11 of 206 TAP flops fed from ``u_reset.u_tap_sync``, ``tdo`` high in 23 cycles, ``BIST_CTRL`` read back 0
      - pass
+   * - ``BIST_STATUS`` reads ``DONE`` 0 and ``BUSY`` 0 as a run ends
+     - top bench ``bist_status``
+     - on 88949d5: ``DONE 0 and BUSY 0 in a capture 2699 core cycles after START rose, before DONE read 1``
+     - pass (``BUSY`` alone up to the capture before the first ``DONE``, in six phases against TCK)
 
 The metal-only change of release 1.2 (``flow/ise_top/ducting_end.mk``,
 ``flow/ise_top/ducting_end.tcl``, ``eco/ducting_end/``,
@@ -129,3 +134,151 @@ project's checks gave (commit 95889dc, the benches of 023efa9):
 
 The top's bench takes 42 s for its 12 runs in sign-off's bench check,
 over the 40 s that sign-off advises for gatesim and mutants.
+
+Release run R7
+--------------
+
+R7 ran ``make signoff`` with 9 threads from a clean clone of commit ab4aaae
+beside the project, with an empty build folder. Before the top's sign-off
+read its record, the clone was moved on to commit 621113b, which changed
+only the top's rows of ``runs/signoff.csv``. It rebuilt L1's layouts byte
+for byte and took 4 h 6 min::
+
+    ise_slice_signoff        passed     2185 s  SIGNOFF PASS ise_slice: 29 passed
+    ise_top_signoff          FAILED    12302 s  SIGNOFF FAIL ise_top (not signed off): 25 passed;
+                                                failed: clocks, sdc, constrained, exceptions, record
+    signoff: 14 passed, 0 open, 1 failed
+
+- The slice passed with ``--release``: setup +29.1 ps, hold +7.3 ps,
+  mutants 29 of 30 (96.7%) and 95% in control logic, coverage 99.57% of
+  lines and 97.97% of branches, drop 0.283%, 68.46 mW.
+- At the top, the timing audits of the capture and BIST modes ran past
+  sign-off's time-out (60 minutes, tripled by the default patience), so
+  clocks, sdc, constrained and exceptions could not be judged::
+
+      ERROR clocks  0 of 1 items passed, 10050 s
+            error run: openroad had not finished after 60 minutes (patience = 3 ...)
+
+- The top's record failed on power: 578.86 mW measured against 31.21 mW
+  recorded. The recorded figure came from a run in the project's build in
+  which no slice sign-off report was present, so the eight slices (68.46 mW
+  each) were not counted. With the slices' report present, R7 counted them.
+  The four audit figures were not measured.
+- Every other top check passed: setup +6.7 ps, hold +2.8 ps, drop 1.31%,
+  slack 96 of 96, gatesim 24 of 24, mutants 96.7% (survivors 18 and 102),
+  coverage 98.87% of lines, DRC on 550 of 2,750 windows, LVS.
+- Every own check passed, among them flat timing (worst setup +4.3 ps,
+  hold +3.0 ps) and the hand-off (43 views, 601.0 MB).
+
+The same top sign-off's timing group, run again on L1's layout in the
+project's build with ``patience = 6`` (commit 9c6be3b) and 8 threads,
+passed in 9,860 s::
+
+    PASS  exceptions   3 of 3 items passed, 9852 s
+    PASS  constrained  33 of 33 items passed, 9853 s
+    PASS  clocks       32 of 32 items passed, 9853 s
+    PASS  sdc          39 of 39 items passed, 9860 s
+    figures: ... timed_endpoints=83348 exceptions=19 excepted_endpoints=656 max_delays_ns=30.678
+
+Each audit is one single-threaded timer of about 70 minutes a mode, and
+sign-off ran two at a time.
+
+Layout run L2
+-------------
+
+L2 takes the mended BIST status of the TAP (commit 2c99e9f) into the top.
+The slice's inputs were unchanged, and its DEF and GDS were the same as
+L1's. The top was laid out again from synthesis with 9 threads and the
+flow of L1. After routing it stood at -18.2 ps of setup and +2.5 ps of
+hold at FF (L1: -34.8 ps and +4.8 ps), and the ECO closed it::
+
+    eco: ise_top: 10 targets missed in sweep 1, setup -19.8 ps and hold -10.4 ps over 12 modes and corners
+    eco: ise_top: repaired in 7 sessions, 1219 cells added, 336 resized, 0 removed, 3189 nets rerouted,
+         setup 5.5 ps and hold 3.0 ps over 12 modes and corners
+
+L2's top: DEF ``20c5027de4954107``, GDS ``820989ee29698e99``. Its
+sign-off timing on L2 gave setup +4.6 ps and hold +0.7 ps, and the
+electrical check failed::
+
+    FAIL  electrical   17 of 25 items passed
+          fail slew/func/SS: 2 pins over; worst rebuffer8713/A 0.4412 ns (at most 0.32),
+                           input1795/Y 0.3698 ns (at most 0.32)
+
+The ECO had taken ``test_mode``'s port buffer (``input1795``, BUFx2) 150.6 um
+to its pin, so that it drove 208 um of wire (44 fF, 3.2 kOhm) to the first
+buffer of the ``test_mode`` tree. The ECO's own slew count missed it,
+because every mode holds ``test_mode`` constant and the timer checks no slew
+on a constant net. Commit 8d50f31 leaves the buffer of such a port where
+placement put it (``port_pin_static``).
+
+The same run (``--only power,slack,electrical --record``, with the slice's
+sign-off report of R7 present, the slice's layout being the same) renewed
+the top's power, setup and hold in ``runs/signoff.csv`` (commit fc1be1f):
+578.98 mW, +4.6 ps and +0.7 ps.
+
+Release run R8
+--------------
+
+R8 ran ``make signoff`` with 9 threads from a clean clone of commit fc1be1f
+beside the project, with an empty build folder, and took 4 h 26 min::
+
+    ise_slice_signoff        passed     2055 s  SIGNOFF PASS ise_slice: 29 passed
+    handoff                  FAILED      247 s
+    ise_top_signoff          FAILED    13672 s  SIGNOFF FAIL ise_top (not signed off): 29 passed; failed: record
+    signoff: 13 passed, 0 open, 2 failed
+
+- The slice's layout was the same as L1's, and its sign-off gave the same
+  figures as R7's.
+- The top was laid out again as L2 was, with ``test_mode``'s buffer left in
+  place (run L3 within R8). Its ECO::
+
+      eco: ise_top: repaired in 7 sessions, 1299 cells added, 334 resized, 0 removed, 3343 nets rerouted,
+           setup 5.8 ps and hold 3.0 ps over 12 modes and corners
+
+  R8's top: DEF ``1e6e11729d995e78``, GDS ``ffd4b386f1ba9a52``. Sign-off's
+  electrical check passed (worst slew 196.8 ps at SS), and its slack check
+  gave +4.8 ps of setup and +0.7 ps of hold, the hold on RE
+  inputs at FF in the scan modes::
+
+      Startpoint: re6_data[161] (input port clocked by tck)
+      Endpoint: u_re_slice6.skid_data[161]$_DFFE_PP_
+                                              0.0007   slack (MET)
+
+- The timing audits, with ``patience = 6``: clocks, sdc, constrained and exceptions passed, the
+  last at 12,553 s into the top's sign-off. The record then failed on one
+  figure::
+
+      FAIL  record       17 of 18 items passed
+            fail excepted_endpoints: 656, recorded as 652 (within 0.02)
+
+  The endpoint counts in ``runs/signoff.csv`` keep the values of runs R1 and
+  R2, because no record run of the top's timing group could end in time
+  (about three hours). Every other figure, the power of fc1be1f included,
+  was within the record's bounds.
+- Own checks: scan (every chain traced and shifted, chain lengths as in
+  L1, 11 top lockup latches, chain 5 now on the core tree alone), BIST on
+  all 64 macros from four start states, the four-state bench on the RTL
+  (12 of 12) and on the netlists, flat timing (worst setup +5.1 ps, hold
+  +3.1 ps; 509.7 ps insertion and 64.8 ps skew at SS over 84,512 flops),
+  the clock report (516.0 ps and 71.3 ps at SS, clock slew 67.2 ps), the
+  SLVT share (23.35% and 23.78%) and the hold area (4.22% and 5.88%).
+- The hand-off step failed at its read-back of the top's model at SS::
+
+      Error: handoff_readback.tcl, 448 readback: the model of ss misses:
+             re_out setup slack -14.30 ps through the model, not listed as short
+
+  The setup of ``re{k}_ready`` meets its budget in the top by 7.46 ps
+  (R7: 42.6 ps) only with 21.4 ps of credit for the ``core_clk`` path that
+  its register shares with the reference register, which no Liberty model
+  carries. Commit d248e75 lists it with the AXI4-Lite output hold, and the
+  hand-off step, run again on R8's build at that commit (run H1), passed:
+  43 views, 598.3 MB, and the read-back at SS, TT and FF with the listed
+  checks short.
+- Sign-off's mutants at the top left survivor 2 (``bist_ctrl[0]`` held at 1
+  in the new BUSY term). With ``core_clk`` running the term cannot be seen
+  at the ports, because the passed-on start falls within two TCK edges and
+  a capture of ``BIST_STATUS`` needs an IR load first. Commit c78dbc0 reads
+  ``BIST_STATUS`` with ``core_clk`` stopped after ``START`` falls; the
+  mutant fails it and the design passes. Sign-off's bench, coverage and mutants
+  at c78dbc0 in the project's build (run M2) passed with 96.7% of mutants
+  and survivors 18 and 102 alone; the bench took 46 s.

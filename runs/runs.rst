@@ -482,3 +482,91 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      - 0
      - 7,525 (slice), 6,475 (top)
      - ``release_1_2.rst``, ``slice_mutant_102.rst``
+   * - T10
+     - b709d0f and e5e19cc
+     - both levels, release 1.3
+     - ECO: one endpoint 0.6 ps short of setup in func_ss and mbist_ss after two repair sweeps
+     - -0.6 (top)
+     - -4.6
+     - +3.0 (top)
+     - 0
+     - 0
+     -
+     - ``release_1_3.rst``
+   * - T11
+     - T10 with port buffers taken to their pins at placement
+     - top
+     - detailed route, stopped
+     - -117.9
+     -
+     - +3.6
+     - 0
+     -
+     -
+     - ``release_1_3.rst``
+   * - L1
+     - 95889dc
+     - both levels, release 1.3
+     - ECO with port buffers taken to their pins; scan, floorplan and own checks passed
+     - +29.1 (slice), +4.1 (top)
+     - 0
+     - +8.1 (slice), +3.0 (top)
+     - 0
+     - 0
+     -
+     - ``release_1_3.rst``
+   * - R7
+     - ab4aaae, clean clone (record rows of 621113b)
+     - both levels, release 1.3
+     - make signoff with --release: 14 passed, 1 failed; the top's timing audits ran past the time-out and its recorded power was 31.2 mW against 578.9 mW
+     - +29.1 (slice), +6.7 (top)
+     - 0
+     - +7.3 (slice), +2.8 (top)
+     - 0
+     - 0
+     - 7,595 (slice), 6,368 (top)
+     - ``release_1_3.rst``
+   * - L2
+     - 2c99e9f
+     - top, release 1.3
+     - ECO closed; sign-off's electrical check failed on test_mode's wire after its port buffer was taken to the pin
+     - +4.6 (top)
+     - 0
+     - +0.7 (top)
+     - 0
+     - 0
+     -
+     - ``release_1_3.rst``
+   * - R8
+     - fc1be1f, clean clone
+     - both levels, release 1.3
+     - make signoff with --release: 13 passed, 2 failed; slice SIGNOFF PASS; top failed the record of excepted endpoints alone (656 against 652); hand-off read-back short on re{k}_ready setup through the model
+     - +29.1 (slice), +4.8 (top)
+     - 0
+     - +7.3 (slice), +0.7 (top)
+     - 0
+     - 0
+     - 7,595 (slice), 6,392 (top)
+     - ``release_1_3.rst``
+   * - H1
+     - d248e75, R8's build
+     - top hand-off
+     - hand-off step again with re{k}_ready setup at SS listed as short: passed, 43 views, 598.3 MB
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_3.rst``
+   * - M2
+     - c78dbc0, project build
+     - top, sources
+     - sign-off's bench, coverage and mutants: passed; mutants 96.7%, survivors 18 and 102
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_3.rst``

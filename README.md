@@ -12,64 +12,69 @@ banks, with a least-squares power slope per carrier and slot.
 
 ![The routed top: eight slices around the spine, with the RE buses entering from the west](runs/images/ise_top_route.png)
 
-This is release 1.2. It adds the collector's ducting end word (plan,
-Collector) as a metal-only change of release 1.1's routed top: 25 spare
-cells, one of them a flop on scan chain 6, wired in the metal layers with
-no cell added, removed, moved or resized (`runs/ducting_end.rst`). Run R6,
-`make signoff` from a clean clone of commit c37b701 beside the project,
-rebuilt both levels, showed release 1.1's top byte for byte equal to run
-R3's, built the change from it, and gave SIGNOFF PASS with `--release` for
-the slice and for the changed top, with every own check passing:
-`signoff: 19 passed, 0 open, 0 failed`, in 2 h 20 min (`runs/release_1_2.rst`).
-The figures below are R6's unless the last column names another run;
-release 1.1's are in `runs/release_1_1.rst`.
-
-![The changed region of the top: the 57 nets of the ducting end over the cells around the collector](runs/images/ducting_end.png)
+This is release 1.3. It mends seven faults of release 1.2 (the RE port
+gating around memory BIST, the banks' configuration timing, TRST*, a write
+held back by reads on AXI4-Lite, the TAP's update edge, its reset on a
+scan chain, and a BIST_STATUS capture that showed neither DONE nor BUSY),
+takes release 1.2's ducting end word into the RTL, and lays out both levels
+again from the RTL with the outlines, macro places and pins of release 1.1
+(`runs/release_1_3.rst`). Run R8, `make signoff` from a clean clone of
+commit fc1be1f beside the project, rebuilt both levels and gave
+SIGNOFF PASS with `--release` for the slice and SIGNOFF FAIL for the top
+on one check, the record of an endpoint count (656 excepted endpoints
+against 652 recorded), with the top's other 29 checks passing:
+`signoff: 13 passed, 0 open, 2 failed`, in 4 h 26 min. The other failed
+step is the hand-off, whose read-back found the setup of `re{k}_ready` at
+SS short through the top's Liberty model; that check is now listed, and the
+step passed on R8's build at commit d248e75 (run H1). **The top is
+therefore not signed off in release 1.3.** The metal-only change of
+release 1.2 (`flow/ise_top/ducting_end.mk` and its patches and
+configuration) stays in the tree outside the build and CI, and runs at
+commit c37b701; release 1.2's records are in `runs/release_1_2.rst`.
 
 ## Targets and results
 
-Figures come from run R6 (release 1.2) unless the last column names another run.
-`runs/runs.rst` gives the commit of each run and a record of what each
-run decided.
+Figures come from run R8 (release 1.3) unless the last column names another
+run; L2 is the same layout in the project's own build. `runs/runs.rst`
+gives the commit of each run and a record of what each run decided.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 677.9 ps (1.475 GHz), slice | setup at SS, hold at SS, TT and FF, all four modes | setup +37.4 ps, hold +8.0 ps, every mode at SS, TT and FF | R3 |
-| Core clock, top | as above | setup +10.9 ps, hold +1.1 ps, every mode at SS, TT and FF, the changed top | R6 |
-| Configuration clock and TCK | 737.5 MHz divided from the core clock, TCK 50 MHz asynchronous | constrained as such in every mode; sign-off's clock and constraint checks pass | R3 |
-| Uncertainty | 20 ps setup, 8 ps hold | applied to every clock in every mode | R3 |
-| I/O budgets | RE 270 ps, report 340 ps, AXI4-Lite 680 ps, TAP and scan 10 ns | met in every mode at SS, TT and FF in sign-off's slack check, budgets counted from the mean clock arrival at the port registers | R3 |
-| Insertion and skew, slice | at most 380 ps and 60 ps | 254.0 ps and 28.0 ps at SS | R3 |
-| Insertion and skew, top | at most 646 ps (765 ps divided) and 120 ps | 513.5 ps and 79.7 ps at SS with the slices' views; divided clock 531.4 ps; the spare flop on its own leaf | R6 |
-| SLVT share | at most 32% of cells | slice 24.62%, top 18.97%, unused spares apart | R6 |
-| Hold buffers | under 7% of cell area | slice 4.10%, top 3.89% | R6 |
-| RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | R3 |
-| REs per lane per cycle | at least 0.98 | 0.9999 | R3 |
-| Slice floorplan | about 1:1.6, 63% at the floorplan, pins on the short edge | 124.200 x 198.720 um (1:1.600), held at its RTL-freeze size, 63.13%, every pin on the north edge | R3 |
-| Top floorplan | two rows of four slices, channels at most 12 um, pin sides | 540.864 x 494.910 um, channels 8.6 to 8.9 um, pins on their edges | R3 |
-| Die area goals | slice at most 24,800 um2, top at most 269,000 um2 | 24,681 um2 and 267,679 um2 | R3 |
-| Layers | slices M1 to M6, top up to M7, M8 and M9 for power | as specified; sign-off's routing check passes | R3 |
-| IR drop | within 3% at 1.25 times full load; 0.4% to the slice and 2.0% to the top at full load | slice 0.286%, top 1.32% (worst rail) | R6 |
-| Scan | full scan through every clock gate, chains balanced within 1%, lockup latches | slice 8 chains of 1,165 flops (0.00%), top 8 chains of 10,338 or 10,339 flops through all slices (0.01%), chain 6 through the used spare flop; every chain shifts on the final netlists; unused spare flops apart | R6 |
-| Memory BIST | all 64 macros through the TAP | March C- passes on all 64 macros through the TAP on the final netlists, and a stuck bit is caught | R6 |
-| Flat timing, top with slices | no negative slack in any mode or corner | passes in all four modes at SS, TT and FF; worst setup +4.5 ps, worst hold +3.5 ps; 507.3 ps insertion and 74.6 ps skew at SS over all 82,384 flops | R6 |
-| Spare cells | about 1% of each level's placed cells, every standard-cell area within about 25 um | slice 42 clusters, 462 cells (1.0%), farthest 21.7 um; top 65 clusters, 715 cells (1.6%), farthest 21.5 um; release 1.2 uses 25 of the top's, 690 left | R3, R6 |
-| DRC windows | sign-off's sample, and further draws at the release | every draw clean. Slice: five draws cover 126 of 260 windows (R3, D1). Top: sign-off's draw of 550 of 2,750 windows; the changed top's rerouted wires (59 nets, two of them touched by the router alone) lie in 32 windows, which sign-off's draw and two further draws on the same layout cover together, all clean | R3, D1, R6, D2 |
-| Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS with `--release` (29 checks passed; mutants 93.3%, control logic 95%, coverage 99.6% of lines) | R6 |
-| Sign-off, top | SIGNOFF PASS in all four modes | SIGNOFF PASS with `--release` for the changed top (31 checks passed; mutants 96.7%, control logic 100%, coverage 98.9% of lines), frozen base layers, pins and outline, no cell added, removed, moved or resized | R6 |
+| Core clock 677.9 ps (1.475 GHz), slice | setup at SS, hold at SS, TT and FF, all four modes | setup +29.1 ps, hold +7.3 ps, every mode at SS, TT and FF | R8 |
+| Core clock, top | as above | setup +4.8 ps, hold +0.7 ps, every mode at SS, TT and FF | R8 |
+| Configuration clock and TCK | 737.5 MHz divided from the core clock, TCK 50 MHz asynchronous | constrained as such in every mode; sign-off's clock and constraint checks pass | R8 |
+| Uncertainty | 20 ps setup, 8 ps hold | applied to every clock in every mode | R8 |
+| I/O budgets | RE 270 ps, report 340 ps, AXI4-Lite 680 ps, TAP and scan 10 ns | met in every mode at SS, TT and FF in sign-off's slack check, budgets counted from the mean clock arrival at the port registers, with `tdo` counted to the falling edge of TCK. **Not met for `tdo` against the rising edge at which IEEE 1149.1 captures it**: 9.46 ns before that edge at SS, where 10 ns are asked, because `tdo` launches on the falling edge (listed in `signoff/pending`) | R8 |
+| Insertion and skew, slice | at most 380 ps and 60 ps | 267.1 ps and 34.6 ps at SS | R8 |
+| Insertion and skew, top | at most 646 ps (765 ps divided) and 120 ps | 516.0 ps and 71.3 ps at SS with the slices' views; divided clock 529.5 ps | R8 |
+| SLVT share | at most 32% of cells | slice 23.35%, top 23.78%, unused spares apart | R8 |
+| Hold buffers | under 7% of cell area | slice 4.22%, top 5.88% | R8 |
+| RE rate, one cell | at least 4,400 M RE/s | 4,424.8 (slice bench), 4,425 (top bench, slowest cell) | R8 |
+| REs per lane per cycle | at least 0.98 | 0.9999 | R8 |
+| Slice floorplan | about 1:1.6, 63% at the floorplan, pins on the short edge | 124.200 x 198.720 um (1:1.600), held at its RTL-freeze size, 63.62%, every pin on the north edge | R8 |
+| Top floorplan | two rows of four slices, channels at most 12 um, pin sides | 540.864 x 494.910 um, channels 8.6 to 8.9 um, pins on their edges | R8 |
+| Die area goals | slice at most 24,800 um2, top at most 269,000 um2 | 24,681 um2 and 267,679 um2 | R8 |
+| Layers | slices M1 to M6, top up to M7, M8 and M9 for power | as specified; sign-off's routing check passes | R8 |
+| IR drop | within 3% at 1.25 times full load; 0.4% to the slice and 2.0% to the top at full load | slice 0.283%, top 1.31% at full load, with the slices' power counted | R8 |
+| Scan | full scan through every clock gate, chains balanced within 1%, lockup latches | slice 8 chains of 1,198 or 1,199 flops (0.08%), top 8 chains of 10,602 to 10,611 flops through all slices (0.08%); every chain shifts on the final netlists; the TAP, its reset included, and unused spare flops apart | R8 |
+| Memory BIST | all 64 macros through the TAP | March C- passes on all 64 macros through the TAP on the final netlists, and a stuck bit is caught | R8 |
+| Flat timing, top with slices | no negative slack in any mode or corner | passes in all four modes at SS, TT and FF; worst setup +5.1 ps, worst hold +3.1 ps; 509.7 ps insertion and 64.8 ps skew at SS over all 84,512 flops | R8 |
+| Spare cells | about 1% of each level's placed cells, every standard-cell area within about 25 um | slice 42 clusters, 462 cells (1.0%), farthest 21.5 um; top 65 clusters, 715 cells (1.6%), none in use | R8 |
+| DRC windows | sign-off's sample, and further draws at the release | sign-off's draw at each level, clean (52 of 260 windows in the slice, 550 of 2,750 at the top); no further draws were made for release 1.3 | R8 |
+| Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS with `--release` (29 checks passed; mutants 96.7%, control logic 95%, coverage 99.6% of lines) | R8 |
+| Sign-off, top | SIGNOFF PASS in all four modes | SIGNOFF FAIL with `--release` on the record check alone: 29 checks passed, among them all four timing audits, slack, electrical, DRC, LVS, IR and mutants (93.3%, control logic 95%; 96.7% in run M2 with the later test), coverage 98.9% of lines; `excepted_endpoints` measured 656 against 652 recorded in `runs/signoff.csv`, a count that was not renewed | R8 |
 
 ## Size
 
 Placed cells are the standard cells after the ECO, hold and repair buffers
-included, without taps and fillers. Unused spare cells are counted apart;
-the top's 25 spares in use count as its logic, and its synthesized count is
-that of the patched RTL (run R6).
+included, without taps and fillers. Spare cells, none of them in use, are
+counted apart. Synthesized counts are sign-off's (run R8).
 
 | Level | Planned | Synthesized | Placed logic | Spares | Copies | Placed in all |
 |---|---|---|---|---|---|---|
-| `ise_slice` | 37,000 | 40,442 | 48,047 | 462 | 8 | 388,072 |
-| `ise_top` | 25,000 | 29,285 | 42,659 | 690 | 1 | 43,349 |
-| Total | 321,000 | 352,821 | | | | 431,421 |
+| `ise_slice` | 37,000 | 40,851 | 47,631 | 462 | 8 | 384,744 |
+| `ise_top` | 25,000 | 29,416 | 44,256 | 715 | 1 | 44,971 |
+| Total | 321,000 | 356,224 | | | | 429,715 |
 
 The slice runs 3 lanes, where the plan's 4 would have given 44,155 cells
 at synthesis (run S1). The top's own logic, the column hubs, the collector
@@ -115,16 +120,19 @@ committed files.
 
 ## Open items
 
-- Slice mutant 102 (`'!(|upd_valid)'` stuck at 1 in `u_mbist.banks_idle`) survives sign-off's mutant check, and no test can catch it. The own check `check-formal-quiet` proves by k-induction, over the RTL of the pool, the four banks and the BIST with every other input left free, that the BIST's quiet window ends in the same cycle without the term (`runs/slice_mutant_102.rst`, run R6). Survivor 12 remains. Survivor 13 (`&bank_idle` held at 1 in the same line) is not equivalent: the harness's `bank` task, run by hand, ends the mutant's window three cycles early after a bank's last request, so BIST would start that much sooner. The slice bench times BIST against the drain that each run measures and does not see this, and no test pins the cycles from the last beat to the banks' idle.
-- Mutants: at the top only survivor 18 remains in sign-off's draw, which cannot reach an output (`runs/top_mutants.rst`), and that draw put no mutant on the ducting end's new lines. Three further draws held to the collector (`signoff/ise_top_collector_mutants.toml`, seeds 1 to 3) put one there, caught by the ducting end test; they also left 12, 11 and 15 survivors in the collector's older merge-table logic, and their runs fail on that count. No test for these survivors is in the bench yet. A directed merge-table test must fit within sign-off's limits for the bench, 12 runs and 40 s for all runs together. Carrier 3 never reaches the collector from the slices, so the ducting end's carrier term cannot be tested at the top.
-- DRC windows of the change: the 59 rerouted nets, two of them touched by the router alone, lie in 32 windows, all checked clean by sign-off's draw in run R6 and two further draws made in the project's build on the same layout (run D2, `runs/release_1_2.rst`).
-- The top's sign-off margins are thin: setup +10.9 ps at SS and hold +1.1 ps at FF (run R6). The ECO keeps 2 ps of setup and 3 ps of hold in its own timing; on the RE inputs its hold read 2.4 ps better than sign-off's (run SP5).
-- DRC is judged on sign-off's samples of windows. In the slice five draws covered 126 of 260 windows, all clean (runs R3, D1). The top's four further whole-die draws of release 1.1 were not run. The kit has no LVS deck.
+- The top's sign-off in run R8 failed its record alone: `excepted_endpoints` measured 656 against 652 recorded. `runs/signoff.csv` holds that count from runs R1 and R2, and a record run of the top's timing group, about three hours, did not fit before the release; it is the next step.
+- `tdo` is valid 9.46 ns before the rising edge of TCK at which IEEE 1149.1 captures it (run R8, SS, the top's hand-off read-back), where the TAP pin budget asks 10 ns. It launches on the falling edge, as the standard requires, so the full budget before the rising edge cannot be met; the constraints count its budget to the falling edge, where it is met. The miss is listed in `signoff/pending`.
+- Slice mutants: survivor 102 (`'!(|upd_valid)'` stuck at 1 in `u_mbist.banks_idle`) cannot be caught by any test; `check-formal-quiet` proves by k-induction that the BIST's quiet window ends in the same cycle without the term (`runs/slice_mutant_102.rst`), and the proof passes on the release 1.3 RTL with the RE port term in the window. R7's and R8's draws also leave survivor 13 (the clock pin of `u_dump.u_record[0].u_gate` inverted), which no test catches. The earlier survivor 13 (`&bank_idle` held at 1 in `banks_idle`) is not equivalent and still has no test that pins the cycles from a bank's last request to the BIST's start.
+- Top mutants: R8's draw leaves survivor 2 (`bist_ctrl[0]` held at 1 in the BUSY term of `u_tap.status_shift`; commit c78dbc0 adds a test with `core_clk` stopped that kills it, and sign-off's bench, coverage and mutants on that commit (run M2, project build) gave 96.7% with survivors 18 and 102 alone), survivor 18 (`u_report.collector_turn`, which cannot reach an output, `runs/top_mutants.rst`) and survivor 102 (`u_slice7.accept` stuck at 1, so dump reads would go on during BIST); no top test starts a dump while BIST runs. The held collector draws (`signoff/ise_top_collector_mutants.toml`, seeds 1 to 3) were made on release 1.2's patched RTL and left 12, 11 and 15 survivors in the merge-table logic; that configuration includes the metal-only change's and runs at commit c37b701. Carrier 3 never reaches the collector from the slices, so the ducting end's carrier term cannot be tested at the top.
+- The top's bench takes 44 s for its 12 runs in sign-off's bench check (run R8), over the 40 s that sign-off advises for gatesim and mutants.
+- The top's timing audits take about 70 minutes a mode, one single-threaded timer each, so the top's sign-off takes about 3.4 hours; `signoff/ise_top.toml` sets `patience = 6`, and in R8 the audits ended after about 3.5 hours of the top's 3.8-hour sign-off. In run R7, with the default patience, the capture and BIST audits ran past the time-out and the top failed on that alone (`runs/release_1_3.rst`).
+- The top's sign-off margins are thin: setup +4.8 ps at SS and hold +0.7 ps at FF (run R8). The ECO keeps 2 ps of setup and 3 ps of hold in its own timing, and its hold figure was 3.0 ps where sign-off gives 0.7 ps, on RE inputs in the scan modes, whose input delay sign-off counts from another reference register; the difference was not traced further.
+- DRC is judged on sign-off's samples of windows (52 of 260 in the slice, 550 of 2,750 at the top, run R8), all clean; no further draws were made for release 1.3. The kit has no LVS deck.
+- `trst_n` is now an asynchronous reset of the TAP. Its port buffer sits at its pin, but no check of crosstalk on its net was made; the router's repair flagged a swing of 0.69 of the supply while the buffer lay 142 um from the pin (run T10).
 - Macro timing and power rest on typical-only fakeram views, so the macro paths, the power and the drop are estimates.
-- The top's equivalence proof runs with the control rule off; glitches and crossings are left to sign-off's crossings check. For the changed top it pairs the spare flop with `u_collector.ducting_end_q` by a rename of its copy of the netlist.
-- The ducting end's flag loads in every cycle. The own check `check-formal-ducting-end` proves on the patched collector's RTL, with every input free, that each read takes its look-up's value (run R6); the gate-level netlist is tied to that RTL by eqcheck, not by the proof.
+- The top's equivalence proof runs with the control rule off; glitches and crossings are left to sign-off's crossings check.
 - The test that catches the top's mutant 107 drives one bank in each cell, so each bank is driven in two of the eight cells.
-- The top's Liberty model carries no credit for the divided clock's shared path, so the AXI4-Lite output hold reads short through it at TT and FF (`doc/integration.rst`, Hand-off views).
+- The top's Liberty model carries no credit for the divided clock's shared path, so the AXI4-Lite output hold can read short through it at TT and FF (`doc/integration.rst`, Hand-off views).
 - Spare cells are 1.6% of the top's placed cells rather than about 1%, because 62 clusters are needed to bring the long spine within 22 um of a spare.
-- `runs/signoff.csv` was renewed only for placement, routing and size, with `--only`; its other figures are those of runs R1 and R2. The changed top is recorded under the name `ise_top`, so release 1.2's record check compares it with release 1.1's figures.
-- The slice and top came out at 48,509 and 43,349 placed cells, spares included, against the planned 37,000 and 25,000.
+- `runs/signoff.csv` was renewed with `--only` from runs L1 (the slice, commit ab4aaae) and L2 (the top's power, setup and hold, commit fc1be1f). The top's counts of timed and excepted endpoints and of exceptions keep the values of runs R1 and R2; run R8 measured 83,344 timed and 656 excepted endpoints and 19 exceptions; the excepted count, 656 against 652, failed the record, and the counts could not be renewed in this release because a record run of the timing group takes about three hours.
+- The slice and top came out at 48,093 and 44,971 placed cells, spares included (run R8), against the planned 37,000 and 25,000.
