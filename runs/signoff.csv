@@ -17,16 +17,16 @@ ise_slice,wire_length_um,293497
 ise_top,bench_re_rate_mps,4425
 ise_top,bench_workload_end_ns,7058
 ise_top,bench_workload_start_ns,278
-ise_top,cell_area_um2,6367.71
+ise_top,cell_area_um2,6392.44
 ise_top,core_area_um2,154446
 ise_top,die_area_um2,267679
-ise_top,excepted_endpoints,652
+ise_top,excepted_endpoints,656
 ise_top,exceptions,19
-ise_top,hold_slack_ns,0.000675
+ise_top,hold_slack_ns,0.000667
 ise_top,max_delays_ns,30.6779
 ise_top,period_ns,0.6779
 ise_top,power_mw,578.985
-ise_top,setup_slack_ns,0.004585
-ise_top,synth_cells,29956
-ise_top,timed_endpoints,83296
+ise_top,setup_slack_ns,0.004848
+ise_top,synth_cells,29416
+ise_top,timed_endpoints,83344
 ise_top,wire_length_um,820057
