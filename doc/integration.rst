@@ -904,13 +904,10 @@ into the logic counts as logic from then on.
 Known limits and open items
 ---------------------------
 
-The slice passed its whole sign-off with ``--release`` in one
-``make signoff`` from a clean clone (run R8, release 1.3). The top passed
-29 of its 30 checks in the same run and failed the record alone, on a count
-of excepted endpoints that ``runs/signoff.csv`` holds from release 1.0. The
-hand-off step of R8 failed on a shortfall through the top's model that is
-now listed (see Hand-off views) and passed when run again on R8's build.
-Every other own check passed in R8.
+Both levels passed their whole sign-off with ``--release`` in one
+``make signoff`` from a clean clone (run R9, release 1.3), with every own
+check and the hand-off step; the layouts are those of run R8, whose figures
+this note gives.
 
 - ``tdo`` launches on the falling edge of TCK, so it cannot be valid 10 ns
   before the rising edge at which the next device of a TAP chain captures

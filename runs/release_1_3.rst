@@ -1,5 +1,5 @@
-Release 1.3 (T10, T11, L1, R7, L2, R8)
-======================================
+Release 1.3 (T10, T11, L1, R7, L2, R8, H1, M4, C1, R9)
+======================================================
 
 Release 1.3 mends six faults of release 1.2 at both levels and a seventh
 in the TAP's BIST status, and lays both levels out again from the RTL, with
@@ -280,5 +280,56 @@ beside the project, with an empty build folder, and took 4 h 26 min::
   a capture of ``BIST_STATUS`` needs an IR load first. Commit c78dbc0 reads
   ``BIST_STATUS`` with ``core_clk`` stopped after ``START`` falls; the
   mutant fails it and the design passes. Sign-off's bench, coverage and mutants
-  at c78dbc0 in the project's build (run M2) passed with 96.7% of mutants
+  at c78dbc0 in the project's build (run M4) passed with 96.7% of mutants
   and survivors 18 and 102 alone; the bench took 46 s.
+
+Record run C1
+-------------
+
+C1 ran ``signoff run signoff/ise_top.toml --only
+slack,constrained,exceptions,size,placement --record -j 4`` on R8's build
+(top DEF ``1e6e11729d995e78``) at commit fd9cc6d, beside run R9. It took
+2 h 53 min, all five checks passed, and it wrote 11 figures::
+
+    figures: synth_cells=29416 die_area_um2=2.6768e+05 core_area_um2=1.5445e+05 cell_area_um2=6392.4
+             period_ns=0.6779 setup_slack_ns=0.004848 hold_slack_ns=0.000667 timed_endpoints=83344
+             exceptions=19 excepted_endpoints=656 max_delays_ns=30.678
+
+Commit 1b24528 holds that ``runs/signoff.csv``. The excepted endpoints
+rose from 652 (runs R1 and R2) to 656 with the registers that the TAP's
+mend added on its crossing. The top's wire length keeps the value of runs
+R1 and R2.
+
+Release run R9
+--------------
+
+R9 ran ``make signoff`` with 9 threads from a clean clone of commit
+fd9cc6d beside the project, with an empty build folder, and took 4 h 34 min.
+Before the top's sign-off reached its record check, the clone was moved on
+to commit 1b24528, which changed only the top's rows of
+``runs/signoff.csv``. The hand-off step had already started at fd9cc6d, and
+its manifest names that commit::
+
+    ise_slice_signoff        passed     2631 s  SIGNOFF PASS ise_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own_checks               passed      489 s
+    bench_netlist            passed     2173 s
+    ise_top_flat_timing      passed      957 s
+    handoff                  passed     3381 s
+    ise_top_signoff          passed    13593 s  SIGNOFF PASS ise_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: 15 passed, 0 open, 0 failed
+
+- Both layouts are R8's: the top's DEF is ``1e6e11729d995e78`` again, and
+  the slice's sign-off figures equal R8's but for the bench's run time.
+- The top: setup +4.8 ps, hold +0.7 ps, 579.0 mW, drop 1.31%, mutants 29
+  of 30 (96.7%) and 95% in control logic (survivors 18 and 102), coverage
+  98.87% of lines and 95.59% of branches. The record passed::
+
+      pass excepted_endpoints: 656, recorded as 656 (within 0.02)
+      pass setup_slack_ns: 0.004848, recorded as 0.004848 (within 0.0136)
+
+- The slice: setup +29.1 ps, hold +7.3 ps, mutants 96.7% (survivors 13
+  and 102), as in R8.
+- Own checks as in R8, flat timing among them (worst hold +3.1 ps at FF);
+  hand-off 43 views, 598.3 MB.
+- The top's timing audits, with the record run beside them, ended about
+  3.5 hours into the top's sign-off, as in R8.

@@ -559,7 +559,7 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      -
      - ``release_1_3.rst``
-   * - M2
+   * - M4
      - c78dbc0, project build
      - top, sources
      - sign-off's bench, coverage and mutants: passed; mutants 96.7%, survivors 18 and 102
@@ -569,4 +569,26 @@ the worst hold slack at FF, and area is standard-cell area without macros.
      -
      -
      -
+     - ``release_1_3.rst``
+   * - C1
+     - fd9cc6d, R8's build
+     - top
+     - sign-off's slack, constrained, exceptions, size and placement with --record: passed; 656 excepted endpoints recorded
+     - +4.8
+     - 0
+     - +0.7
+     -
+     -
+     - 6,392
+     - ``release_1_3.rst``
+   * - R9
+     - fd9cc6d, moved to 1b24528 before the top's record check
+     - both
+     - make signoff with --release: 15 passed, 0 open, 0 failed; SIGNOFF PASS for the slice and the top
+     - +29.1 (slice), +4.8 (top)
+     - 0
+     - +7.3 (slice), +0.7 (top)
+     - 0
+     - 0
+     - 7,595 (slice), 6,392 (top)
      - ``release_1_3.rst``

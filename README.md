@@ -18,16 +18,15 @@ held back by reads on AXI4-Lite, the TAP's update edge, its reset on a
 scan chain, and a BIST_STATUS capture that showed neither DONE nor BUSY),
 takes release 1.2's ducting end word into the RTL, and lays out both levels
 again from the RTL with the outlines, macro places and pins of release 1.1
-(`runs/release_1_3.rst`). Run R8, `make signoff` from a clean clone of
-commit fc1be1f beside the project, rebuilt both levels and gave
-SIGNOFF PASS with `--release` for the slice and SIGNOFF FAIL for the top
-on one check, the record of an endpoint count (656 excepted endpoints
-against 652 recorded), with the top's other 29 checks passing:
-`signoff: 13 passed, 0 open, 2 failed`, in 4 h 26 min. The other failed
-step is the hand-off, whose read-back found the setup of `re{k}_ready` at
-SS short through the top's Liberty model; that check is now listed, and the
-step passed on R8's build at commit d248e75 (run H1). **The top is
-therefore not signed off in release 1.3.** The metal-only change of
+(`runs/release_1_3.rst`). Run R9, `make signoff` with 9 threads from a
+clean clone of commit fd9cc6d beside the project, with an empty build
+folder, rebuilt both levels (the top's DEF equal to run R8's) and gave
+SIGNOFF PASS with `--release` for the slice (29 checks) and for the top
+(30 checks), with every own check and the hand-off passing:
+`signoff: 15 passed, 0 open, 0 failed`, in 4 h 34 min. Before the top's
+record check ran, the clone was moved on to commit 1b24528, which changed
+only the top's rows of `runs/signoff.csv` (renewed by run C1 on R8's
+layout). The metal-only change of
 release 1.2 (`flow/ise_top/ducting_end.mk` and its patches and
 configuration) stays in the tree outside the build and CI, and runs at
 commit c37b701; release 1.2's records are in `runs/release_1_2.rst`.
@@ -35,7 +34,8 @@ commit c37b701; release 1.2's records are in `runs/release_1_2.rst`.
 ## Targets and results
 
 Figures come from run R8 (release 1.3) unless the last column names another
-run; L2 is the same layout in the project's own build. `runs/runs.rst`
+run; R9 rebuilt the same layouts and gave the same sign-off figures, and L2
+is the same layout in the project's own build. `runs/runs.rst`
 gives the commit of each run and a record of what each run decided.
 
 | Target | Specification | Measured | Run |
@@ -61,8 +61,8 @@ gives the commit of each run and a record of what each run decided.
 | Flat timing, top with slices | no negative slack in any mode or corner | passes in all four modes at SS, TT and FF; worst setup +5.1 ps, worst hold +3.1 ps; 509.7 ps insertion and 64.8 ps skew at SS over all 84,512 flops | R8 |
 | Spare cells | about 1% of each level's placed cells, every standard-cell area within about 25 um | slice 42 clusters, 462 cells (1.0%), farthest 21.5 um; top 65 clusters, 715 cells (1.6%), none in use | R8 |
 | DRC windows | sign-off's sample, and further draws at the release | sign-off's draw at each level, clean (52 of 260 windows in the slice, 550 of 2,750 at the top); no further draws were made for release 1.3 | R8 |
-| Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS with `--release` (29 checks passed; mutants 96.7%, control logic 95%, coverage 99.6% of lines) | R8 |
-| Sign-off, top | SIGNOFF PASS in all four modes | SIGNOFF FAIL with `--release` on the record check alone: 29 checks passed, among them all four timing audits, slack, electrical, DRC, LVS, IR and mutants (93.3%, control logic 95%; 96.7% in run M2 with the later test), coverage 98.9% of lines; `excepted_endpoints` measured 656 against 652 recorded in `runs/signoff.csv`, a count that was not renewed | R8 |
+| Sign-off, slice | SIGNOFF PASS in all four modes | SIGNOFF PASS with `--release` (29 checks passed; mutants 96.7%, control logic 95%, coverage 99.6% of lines) | R9 |
+| Sign-off, top | SIGNOFF PASS in all four modes | SIGNOFF PASS with `--release` (30 checks passed, among them all four timing audits, slack, electrical, DRC, LVS, IR and the record; mutants 96.7%, control logic 95%, coverage 98.9% of lines) | R9 |
 
 ## Size
 
@@ -120,10 +120,9 @@ committed files.
 
 ## Open items
 
-- The top's sign-off in run R8 failed its record alone: `excepted_endpoints` measured 656 against 652 recorded. `runs/signoff.csv` holds that count from runs R1 and R2, and a record run of the top's timing group, about three hours, did not fit before the release; it is the next step.
 - `tdo` is valid 9.46 ns before the rising edge of TCK at which IEEE 1149.1 captures it (run R8, SS, the top's hand-off read-back), where the TAP pin budget asks 10 ns. It launches on the falling edge, as the standard requires, so the full budget before the rising edge cannot be met; the constraints count its budget to the falling edge, where it is met. The miss is listed in `signoff/pending`.
 - Slice mutants: survivor 102 (`'!(|upd_valid)'` stuck at 1 in `u_mbist.banks_idle`) cannot be caught by any test; `check-formal-quiet` proves by k-induction that the BIST's quiet window ends in the same cycle without the term (`runs/slice_mutant_102.rst`), and the proof passes on the release 1.3 RTL with the RE port term in the window. R7's and R8's draws also leave survivor 13 (the clock pin of `u_dump.u_record[0].u_gate` inverted), which no test catches. The earlier survivor 13 (`&bank_idle` held at 1 in `banks_idle`) is not equivalent and still has no test that pins the cycles from a bank's last request to the BIST's start.
-- Top mutants: R8's draw leaves survivor 2 (`bist_ctrl[0]` held at 1 in the BUSY term of `u_tap.status_shift`; commit c78dbc0 adds a test with `core_clk` stopped that kills it, and sign-off's bench, coverage and mutants on that commit (run M2, project build) gave 96.7% with survivors 18 and 102 alone), survivor 18 (`u_report.collector_turn`, which cannot reach an output, `runs/top_mutants.rst`) and survivor 102 (`u_slice7.accept` stuck at 1, so dump reads would go on during BIST); no top test starts a dump while BIST runs. The held collector draws (`signoff/ise_top_collector_mutants.toml`, seeds 1 to 3) were made on release 1.2's patched RTL and left 12, 11 and 15 survivors in the merge-table logic; that configuration includes the metal-only change's and runs at commit c37b701. Carrier 3 never reaches the collector from the slices, so the ducting end's carrier term cannot be tested at the top.
+- Top mutants: R9's draw leaves survivors 18 and 102 (96.7%). R8's draw left survivor 2 (`bist_ctrl[0]` held at 1 in the BUSY term of `u_tap.status_shift`; commit c78dbc0 adds a test with `core_clk` stopped that kills it, and sign-off's bench, coverage and mutants on that commit (run M4, project build) gave 96.7% with survivors 18 and 102 alone), survivor 18 (`u_report.collector_turn`, which cannot reach an output, `runs/top_mutants.rst`) and survivor 102 (`u_slice7.accept` stuck at 1, so dump reads would go on during BIST); no top test starts a dump while BIST runs. The held collector draws (`signoff/ise_top_collector_mutants.toml`, seeds 1 to 3) were made on release 1.2's patched RTL and left 12, 11 and 15 survivors in the merge-table logic; that configuration includes the metal-only change's and runs at commit c37b701. Carrier 3 never reaches the collector from the slices, so the ducting end's carrier term cannot be tested at the top.
 - The top's bench takes 44 s for its 12 runs in sign-off's bench check (run R8), over the 40 s that sign-off advises for gatesim and mutants.
 - The top's timing audits take about 70 minutes a mode, one single-threaded timer each, so the top's sign-off takes about 3.4 hours; `signoff/ise_top.toml` sets `patience = 6`, and in R8 the audits ended after about 3.5 hours of the top's 3.8-hour sign-off. In run R7, with the default patience, the capture and BIST audits ran past the time-out and the top failed on that alone (`runs/release_1_3.rst`).
 - The top's sign-off margins are thin: setup +4.8 ps at SS and hold +0.7 ps at FF (run R8). The ECO keeps 2 ps of setup and 3 ps of hold in its own timing, and its hold figure was 3.0 ps where sign-off gives 0.7 ps, on RE inputs in the scan modes, whose input delay sign-off counts from another reference register; the difference was not traced further.
@@ -134,5 +133,5 @@ committed files.
 - The test that catches the top's mutant 107 drives one bank in each cell, so each bank is driven in two of the eight cells.
 - The top's Liberty model carries no credit for the divided clock's shared path, so the AXI4-Lite output hold can read short through it at TT and FF (`doc/integration.rst`, Hand-off views).
 - Spare cells are 1.6% of the top's placed cells rather than about 1%, because 62 clusters are needed to bring the long spine within 22 um of a spare.
-- `runs/signoff.csv` was renewed with `--only` from runs L1 (the slice, commit ab4aaae) and L2 (the top's power, setup and hold, commit fc1be1f). The top's counts of timed and excepted endpoints and of exceptions keep the values of runs R1 and R2; run R8 measured 83,344 timed and 656 excepted endpoints and 19 exceptions; the excepted count, 656 against 652, failed the record, and the counts could not be renewed in this release because a record run of the timing group takes about three hours.
+- `runs/signoff.csv` was renewed with `--only`: the slice's rows from run L1 (commit ab4aaae), the top's power from run L2 (commit fc1be1f), and the top's endpoint counts, synthesized cells, cell area, setup and hold from run C1 on R8's layout (commit 1b24528). The top's wire length keeps the value of runs R1 and R2 (820,057 um; R9 measured 817,112 um, within the record's bounds).
 - The slice and top came out at 48,093 and 44,971 placed cells, spares included (run R8), against the planned 37,000 and 25,000.
